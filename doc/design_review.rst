@@ -1,0 +1,124 @@
+Schedar-HJE design review
+=========================
+
+The plan was reviewed against the requirements by reviewers who had no part
+in it, working concrete cases through it. Each row gives the failing case,
+its severity, the fix now in the plan or the reason for none, and the test or
+run that covers it. Test names are bench runs (``test=...``) unless a row
+says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - One tag bank grant per lane and cycle, with continuations taking the
+       lane's grant, caps a lane at 0.67 probes a cycle at 50% load (cycle
+       models gave 0.42 to 0.59), below the 0.6 required.
+     - serious
+     - Compare at the tag bank, continuation buffer at bank ``b + 1`` served
+       first, one sub-queue per lane at each bank; queue depths and
+       ``LANES`` set by the cycle model.
+     - cycle model figures in the plan; ``test=workload``
+       (``FIGURE probes_per_lane_cycle``, at least 0.6) and its all-miss
+       figure
+   * - 2
+     - A beat whose probe walks two full buckets, followed by a TLAST beat
+       whose four probes miss at home: the empty TLAST beat leaves in cycle
+       7 and the earlier match in cycle 12, in the next packet.
+     - serious
+     - After a TLAST beat the ingress closes until every earlier probe has
+       retired and the TLAST beat has left.
+     - ``test=review`` (that exact table state), and the bench assertion on
+       every packet that no match leaves after its TLAST
+   * - 3
+     - A home hit without a bank conflict took 11 to 13 cycles: a
+       continuation took the lane's slot, duplicate matches of an older
+       probe went first, and two port stages were reserved.
+     - serious
+     - One-cycle hash (7-cycle base), continuations off the lane slot, a
+       probe's first key read ahead of older probes' later ones, at most
+       one port stage.
+     - the latency assertion on every probe free of conflicts, in
+       ``test=latency`` and the random runs, with duplicate keys
+   * - 4
+     - With in-order issue and a one-entry write-back buffer, two inserts in
+       a row to one bank cost a cycle, about 0.77 inserts a cycle.
+     - serious
+     - Four-entry write-back buffer per bank, issue from any unblocked bank,
+       row index assigned at arrival.
+     - ``test=build`` (``FIGURE build_inserts_per_cycle``, every insert
+       checked by the scoreboard)
+   * - 5
+     - Two-flop reset synchronizers held the register file in reset for two
+       edges after ``hresetn`` rose, so a master's first transfer completed
+       with ``OKAY`` and was lost; ``s_axis_tready`` stayed high for three
+       edges after ``core_rst_n`` fell.
+     - serious
+     - Resets released synchronously by the chip's reset controller and
+       registered once at the pin, timed against the port budgets.
+     - ``test=directed`` (AHB write and read in the first cycle after
+       ``hresetn``, a beat in the first cycle after the post-reset clear),
+       ``test=resets`` (each reset alone in mid-traffic)
+   * - 6
+     - With ``core_rst_n`` held low, STATUS could not say so, and a read
+       would have waited for the core.
+     - moderate
+     - A synchronized core-in-reset level, and STATUS always answered from
+       the ``hclk`` side.
+     - ``test=resets`` (STATUS read with ``core_rst_n`` held low)
+   * - 7
+     - A core reset withdrew ``m_axis_tvalid`` in mid-transfer, which
+       AXI4-Stream forbids, while the result writer was not reset.
+     - moderate
+     - ``core_rst_n`` is also the reset of the partitioner and the result
+       writer (interface specification, section Resets).
+     - ``test=resets``, which expects exactly that
+   * - 8
+     - The hold buffers of 1,144 macro inputs (2,300 to 5,700 instances)
+       were not counted when ``LANES`` was chosen.
+     - minor
+     - The instance count used to set ``LANES`` carries that allowance.
+     - the first clock tree run, which records the hold buffer count beside
+       the instance count (``runs/``)
+   * - 9
+     - The kit's macro model ORs writes, so a clear that writes zero clears
+       nothing in simulation.
+     - minor
+     - The simulations use the project's own macro models.
+     - ``test=directed`` (clear a loaded table, then probe a key that was in
+       it)
+   * - 10
+     - All four tag banks grant a probe whose bucket is full in one cycle.
+       Their continuations fill the four one-place buffers, and each bank
+       then waits for a place in the next one, so the engine hangs and a
+       drain never ends.
+     - serious
+     - Continuation places reserved at issue: a continuation needs one free
+       place in the next bank's buffer and a new request needs two, so the
+       ring always keeps a place.
+     - the cycle model's ring case (which hangs with one place for both);
+       ``test=review`` (four probes with full home buckets in all four banks
+       in one beat, then a control change that must complete)
+   * - 11
+     - The master starts a transfer in the first cycle after ``hresetn``
+       rises. The address-phase flip-flops are still held by the registered
+       reset, so the transfer ends with ``OKAY`` and is lost.
+     - serious
+     - The AHB address-phase flip-flops follow the ``hresetn`` pin itself,
+       and the rest of the register file its registered copy.
+     - ``test=directed`` (write and read in that cycle)
+   * - 12
+     - The plan left open whether a build packet's TLAST sends an empty
+       result packet. A result writer that pairs result packets with probe
+       packets would then be off by one.
+     - moderate
+     - Build packets send nothing on ``m_axis``, and a build TLAST does not
+       close the ingress (interface specification, section Build phase).
+     - ``test=review`` (build packets with TLAST: no ``m_axis`` beat, and no
+       wait)

@@ -1,0 +1,297 @@
+Schedar-HJE design plan
+=======================
+
+Schedar-HJE is the hash-join probe engine of one partition stream of the
+database accelerator. It holds a 1,024-bucket hash table of up to 2,048 build
+rows in twelve SRAM macros, takes four probe tuples a beat from the
+partitioner, and sends the matches to the result writer. It is one flat
+level, ``schedar_hje``, on ASAP7 at 1.0 GHz in the slow corner (SS, 0.63 V,
+100 C), planned at about 50,000 instances. What the ports and registers do is
+specified in the interface specification. This plan gives the structure,
+the pipeline, the floorplan and clocking, and the budgets derived from them.
+
+Table and memories
+------------------
+
+A bucket is a 128-bit word of four 32-bit slots. A slot holds a valid bit
+(bit 31), a 20-bit tag (bits 30:11) and an 11-bit row index (bits 10:0), and
+slot ``k`` sits in bits ``32k+31:32k``. The full keys are stored apart, by
+row index.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macro
+     - count
+     - selected by
+     - address
+   * - tag banks
+     - ``fakeram_256x128`` (16.72 x 84 um)
+     - 4
+     - ``bucket[1:0]``
+     - ``bucket[9:2]``
+   * - key banks
+     - ``fakeram_256x64`` (16.72 x 42 um)
+     - 8
+     - ``row index[2:0]``
+     - ``row index[10:3]``
+
+The macros are single-port and have no write mask, so an insert rewrites the
+whole bucket word. A read returns its word after the clock edge that takes
+the address (218 ps at SS) and only for that cycle, so every read result is
+captured in its read cycle and nothing downstream may stall it. Because the
+bucket after ``b`` is ``b + 1``, a continuation always moves on to the next
+tag bank. The kit's simulation model ORs write data into the stored word, so
+the project's simulations use models of their own (``tb/models``) that write
+as the macro does.
+
+At 50% load (2,048 entries in 4,096 slots) about 16% of buckets are full, a
+probe for a stored key reads 1.5 buckets on average and a probe for an
+absent key 1.23. Because at most half of the slots are ever valid, every
+chain of full buckets ends.
+
+Units
+-----
+
+A lane is one tuple position of the ingress with its own hash. Everything
+after the hash belongs to a tag bank. Each tag bank has its own request
+queue, arbiter, compare, continuation buffer, hit queue and key verify unit,
+so the 128-bit bucket word never leaves its bank's neighbourhood.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``schedar_hje``
+     - top, parameters ``LANES`` and the queue depths, the macros, the core reset register
+   * - ``hje_ingress``
+     - ``s_axis`` handshake, beat register, tuple format checks, row index, TLAST closing
+   * - ``hje_hash``
+     - one lane's hash
+   * - ``hje_sequencer``
+     - per tag bank: lane sub-queues, continuation buffer, arbitration, credits, insert issue, write-back buffer and scoreboard; clear, control changes and drain
+   * - ``hje_tag_xbar``
+     - lane requests to the tag banks' queues, write-back and clear words to the banks
+   * - ``hje_tag_compare``
+     - one tag bank's four-slot compare, full flag, first free slot, insert word
+   * - ``hje_key_verify``
+     - one tag bank's hit queue, key read selection and 64-bit compare
+   * - ``hje_key_xbar``
+     - key bank arbitration, read and write crossbar, return mux
+   * - ``hje_egress``
+     - per-unit match buffers, packing, ``m_axis`` and TLAST
+   * - ``hje_regs``
+     - AHB-Lite register file, the control and status crossings
+   * - ``hje_tag_ram``, ``hje_key_ram``, ``hje_clock_gate``, ``hje_sync``
+     - wrappers of the macros, the clock gate cell and the two-flop synchronizer
+
+Probe pipeline
+--------------
+
+Cycle 0 is the edge at which the beat is accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - beat register loaded
+   * - 1
+     - hash, request written into the lane's sub-queue of its tag bank
+   * - 2
+     - tag bank grant, tag address to the macro
+   * - 3
+     - tag word out, four-slot compare, hit queue and continuation written
+   * - 4
+     - hit queue selection, key bank grant, key address to the macro
+   * - 5
+     - key word out, return mux, 64-bit compare
+   * - 6
+     - match packed into the output register
+   * - 7
+     - ``m_axis_tvalid`` with the match
+
+A probe that meets no conflict and finds its key in its home bucket leaves
+its first match in cycle 7, or 8 with ``LANES`` below 4 (the beat then
+enters over two cycles). The limit is 10 cycles, so one register stage may
+still be added next to a port if timing needs it.
+
+Arbitration and credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tag bank grants one read a cycle: the head of its continuation buffer
+first, then the lane sub-queue heads in round robin. A read is issued only
+when everything it can produce has a place, because the macro's word cannot
+wait.
+
+* A hit queue place is reserved at issue and returned at the compare when
+  nothing matched, or by key verify when the entry retires.
+* A place in the next bank's continuation buffer is reserved at issue and
+  returned at the compare when the bucket is not full. Serving a
+  continuation needs one free place there, and a new request needs two.
+
+The second rule keeps the ring of four continuation buffers from filling.
+New requests leave at least one place free in the buffer they reserve, and
+continuations only move probes along the ring, so at least one bank can
+always serve its continuation and every chain ends. With one free place
+asked of both kinds, four banks that grant four probes with full buckets in
+one cycle fill all four buffers and then wait on each other for ever (the
+cycle model shows that hang).
+
+The ingress accepts a beat only when every lane's sub-queue in every bank
+has two free places, one for the beat now in the hash stage and one for the
+new beat, so ``s_axis_tready`` comes straight from a register.
+
+Key verify reads one key a cycle: the first matching slot of the oldest
+entry that has not had a read yet, and otherwise the next slot of the oldest
+entry with slots left, so a probe's first key read never waits behind
+another probe's later ones. A key read needs a place in its unit's egress
+buffer, reserved at issue. Each key bank serves one read a cycle, and a
+rotating priority picks among the units that ask for it.
+
+Build
+~~~~~
+
+All lanes hash the build tuples, and the ingress gives each present tuple
+the next row index. One new insert issues a cycle, from a bank that is not
+blocked, and its key is written into key bank ``index[2:0]`` at issue, so key
+writes never collide. The insert reads its bucket, puts the tuple into the
+first free slot and writes the word back through a four-entry write-back
+buffer per bank, which writes in a cycle when that bank does not read. A full
+bucket sends the insert on to the next bucket as a continuation. A scoreboard
+holds each bucket from its read to its write-back, and a read of such a
+bucket waits.
+
+Sizing
+------
+
+The queue depths and ``LANES`` are set by the cycle model
+(``model/cycle_model.py``), which runs the throughput workload of the
+interface specification through the arbitration and credit rules above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - value
+     - set by
+   * - ``LANES``
+     - 4
+     - cycle model and first synthesis
+   * - ``SUBQ_DEPTH``
+     - 2
+     - cycle model
+   * - ``CONT_DEPTH``
+     - 4
+     - cycle model
+   * - ``HITQ_DEPTH``
+     - 4
+     - cycle model
+   * - ``EGRESS_DEPTH``
+     - 4
+     - cycle model
+
+Floorplan
+---------
+
+The core is a 4:1 strip between the partitioner (north) and the result
+writer (south). The four tag banks turned with their pins facing south make
+a row of 4 x 84 = 336 um along the north edge, and the eight key banks,
+pins north, a row of 8 x 42 = 336 um along the south edge. With the
+macros' 11,236 um2 and the logic's area from the first synthesis, the
+starting utilization of 52% gives a core of about 380 um by 95 um.
+
+The tag banks are placed in the order 0, 1, 3, 2 from west to east. The
+continuation from bank ``b`` to ``b + 1`` then spans at most two bank widths
+(170 um) instead of three. Each tag bank's queues, compare, hit queue and
+key verify lie in the band below it, above its two nearest key banks. The
+register file, the reset registers and the clock entry sit at the west end.
+
+The probe stream's pins cross over the tag row and the matches over the key
+row on M5 and M7, which the macros leave free. Gaps between macros narrower
+than 14 um carry a placement blockage, because rows there get no tap.
+
+Signals use M1 to M7, and power uses M8 and M9 above rails on M1 and M2.
+
+Clocking and modes
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``core_clk``
+     - 1.0 ns
+     - 30 ps
+     - 8 ps
+   * - ``hclk``
+     - 2.5 ns, asynchronous
+     - 75 ps
+     - 8 ps
+
+In the ``shift`` mode ``scan_en`` is 1 and both clock ports carry the
+tester's 100 MHz clock. Each domain has its own chains: 15 on ``core_clk``
+and one on ``hclk``.
+
+The ``core_clk`` trunk runs from the west pin on M6 and M7 to a spine along
+the strip, and only the nets below the last buffer level use lower layers.
+The limits are 80 ps of skew and 350 ps of insertion delay, since the aging
+derate grows with the insertion delay.
+
+Control and status cross between ``hclk`` and ``core_clk`` by four-phase
+request and acknowledge handshakes over two-flop synchronizers, with the
+data held stable while the request is up. Each crossing path is bounded by
+``set_max_delay`` in the constraints.
+
+Resets
+~~~~~~
+
+Both resets are released synchronously by the chip's reset controller and
+registered at their pins, and they reset their domain's flip-flops
+synchronously, because ASAP7 has no scan flip-flop with an asynchronous
+reset. The AHB address-phase flip-flops follow the ``hresetn`` pin itself,
+so that a transfer in the first cycle after the reset is taken.
+
+Timing budgets
+--------------
+
+The grade derates every cell 4% late for aging at SS on top of the 5% OCV,
+and at FF checks hold with the clock network 4% late. Data transitions are
+limited to 90 ps and clock transitions to 60 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - cycle
+     - budget at SS
+   * - tag macro out, four 20-bit compares, full and first-free, continuation write to bank ``b + 1``
+     - 3
+     - 218 ps macro, about 350 ps logic, up to 170 um of wire
+   * - key verify selection, key bank grant, address to the key macro
+     - 4
+     - up to 280 um of wire before the 50 ps setup
+   * - key macro out, return mux, 64-bit compare
+     - 5
+     - 218 ps macro, up to 280 um of wire back, about 300 ps logic
+   * - AHB input to the address-phase flip-flops
+     - ``hclk``
+     - 1.25 ns external, 1.25 ns internal
+
+Known risks
+-----------
+
+* The key return crosses up to about 280 um in its read cycle.
+* The macros need 50 ps of hold on every input at every corner, so each of
+  the 1,144 macro inputs may take several hold buffers (2,300 to 5,700
+  instances at two to five buffers an input).
+* The clock insertion delay along a 380 um strip comes close to the 350 ps
+  limit.
+* The aging derate, the SLVT cap (25% of instances) and the transition
+  limits leave little margin.
