@@ -170,29 +170,76 @@ Sizing
 
 The queue depths and ``LANES`` are set by the cycle model
 (``model/cycle_model.py``), which runs the throughput workload of the
-interface specification through the arbitration and credit rules above.
+interface specification through the arbitration and credit rules above,
+over three seeds of 16,384 probes each. The table gives the smallest depths
+at which every seed reaches 0.65 probes a lane and cycle (0.6 with a margin
+of 0.05), or the best run where none does. Flops count the sub-queues,
+continuation buffers, hit queues and egress buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - depths (sub-queue, continuation, hit, egress)
+     - flops
+     - all-hit, mean and worst seed
+     - all-miss
+     - build rate
+     - tag bank load
+   * - 2
+     - 3, 3, 4, 2
+     - 7,112
+     - 0.717, 0.711
+     - 0.832
+     - 0.96
+     - 54%
+   * - 3
+     - 6, 4, 4, 4
+     - 13,904
+     - 0.655, 0.654
+     - 0.664
+     - 0.99
+     - 74%
+   * - 4
+     - 16, 8, 8, 8 (best run, short of 0.65)
+     - 41,696
+     - 0.624, 0.616
+     - 0.777
+     - 0.99
+     - 94%
+
+At four lanes the tag banks must serve 0.6 x 1.5 x 4 = 3.6 reads a cycle,
+94% of their capacity once continuations are counted, and the queues grow
+without bound near that load. Even 41,696 flops of queues stay short of the
+margin, and the mean first-match latency rises to 34 cycles. Three lanes
+take a beat over two cycles, which caps them at 0.667 a lane. Only two lanes
+meet the target with margin, so ``LANES`` is 2, with the depths of the first
+row. The first synthesis then gives the instance count, and the planned size
+is corrected to it rather than padded.
+
+The model also checks the continuation rule. Four banks that grant probes
+with full buckets in one cycle drain with two or more places a buffer under
+the two-for-new, one-for-continuation rule, and hang with one place asked of
+both.
 
 .. list-table::
    :header-rows: 1
 
    * - parameter
      - value
-     - set by
    * - ``LANES``
-     - 4
-     - cycle model and first synthesis
-   * - ``SUBQ_DEPTH``
      - 2
-     - cycle model
+   * - ``SUBQ_DEPTH``
+     - 3
    * - ``CONT_DEPTH``
-     - 4
-     - cycle model
+     - 3
    * - ``HITQ_DEPTH``
      - 4
-     - cycle model
    * - ``EGRESS_DEPTH``
-     - 4
-     - cycle model
+     - 2
+
+With ``LANES = 2`` a beat enters over two cycles, so a probe free of
+conflicts leaves its first match 8 cycles after its beat is accepted.
 
 Floorplan
 ---------
