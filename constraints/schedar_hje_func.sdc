@@ -1,0 +1,92 @@
+# Schedar-HJE functional mode
+
+# Clocks
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# Scan enable
+# The layout's own sessions set SCAN_EN_FREE to 1 and leave scan_en free, so that shift paths get hold repair too.
+if {![info exists ::env(SCAN_EN_FREE)] || $::env(SCAN_EN_FREE) != 1} {
+    # Hold scan_en low so that every register captures its functional input.
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Grade
+if {[info exists ::env(GRADE_SDC)] && $::env(GRADE_SDC) ne ""} {
+    set grade_sdc $::env(GRADE_SDC)
+} else {
+    set grade_sdc [file join [file dirname [file dirname [file normalize [info script]]]] build constraints grade.sdc]
+}
+if {![file exists $grade_sdc]} {
+    error "$grade_sdc is missing: run make constraints"
+}
+source $grade_sdc
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set host_outside [at_mean_arrival hclk]
+
+# Probe stream, core reset and match handshake
+set core_inputs [get_ports {s_axis_tvalid s_axis_tlast s_axis_tdata[*] s_axis_tkeep[*] m_axis_tready core_rst_n}]
+set_input_delay {*}$core_outside -max 400 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+
+# Match stream and probe handshake
+set core_outputs [get_ports {s_axis_tready m_axis_tvalid m_axis_tlast m_axis_tdata[*] m_axis_tkeep[*]}]
+set_output_delay {*}$core_outside -max 400 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# AHB-Lite register file and its reset
+set host_inputs [get_ports {hsel hwrite hready haddr[*] htrans[*] hsize[*] hwdata[*] hresetn}]
+set_input_delay {*}$host_outside -max 1250 $host_inputs
+set_input_delay {*}$host_outside -min 0 $host_inputs
+
+set host_outputs [get_ports {hreadyout hresp hrdata[*]}]
+set_output_delay {*}$host_outside -max 1250 $host_outputs
+set_output_delay {*}$host_outside -min 0 $host_outputs
+
+# Scan ports
+# Chains 0 to 14 shift on core_clk and chain 15 on hclk. scan_en reaches both domains, so it is
+# timed against both clocks.
+set core_scan_in [get_ports scan_en]
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_outside -max 400 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 400 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+
+set_input_delay {*}$host_outside -max 1000 [get_ports {scan_in[15]}]
+set_input_delay {*}$host_outside -min 0 [get_ports {scan_in[15]}]
+set_input_delay {*}$host_outside -max 1000 -add_delay [get_ports scan_en]
+set_input_delay {*}$host_outside -min 0 -add_delay [get_ports scan_en]
+set_output_delay {*}$host_outside -max 1000 [get_ports {scan_out[15]}]
+set_output_delay {*}$host_outside -min 0 [get_ports {scan_out[15]}]
+
+# Crossings from core_clk to hclk
+# Status words, the acknowledge and the core-in-reset level reach hclk through two-stage synchronizers, or as words
+# held stable under a synchronized request. One core_clk period bounds them, so that the bits of a word land within
+# one cycle of either clock.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+# The two clocks keep no fixed phase, so a hold check between them has no meaning. The bound above stays.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+
+# Crossings from hclk to core_clk
+# Control words and the request reach core_clk through two-stage synchronizers, or held stable under a synchronized
+# request. One core_clk period bounds them, for the same reason as the other way.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+# The two clocks keep no fixed phase, so a hold check between them has no meaning. The bound above stays.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
