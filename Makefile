@@ -1,0 +1,106 @@
+# Schedar-HJE build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all synth constraints equivalence eqcheck-synth FORCE
+
+THREADS ?= 4
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+include tools/tools.mk
+-include flow/layout.mk
+
+all: synth
+
+# Design
+DESIGN_JSON ?= design.json
+TOP := $(or $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("top", ""))' $(DESIGN_JSON) 2>/dev/null),schedar_hje)
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+
+# Kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+THRESHOLDS := LVT SLVT
+kit_libs = $(foreach vt,$(THRESHOLDS),\
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS := $(call kit_libs,SS)
+TYPICAL_LIBS := $(call kit_libs,TT)
+FAST_LIBS := $(call kit_libs,FF)
+
+MACROS := fakeram_256x128 fakeram_256x64
+MACRO_LIBS := $(MACROS:%=$(KIT_LIB_DIR)/%.lib)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+WIRE_RC := $(PLATFORM_DIR)/setRC.tcl
+
+STAMP := python3 scripts/stamp.py
+
+# Constraints
+CONSTRAINTS_DIR := build/constraints
+GRADE_SDC := $(CONSTRAINTS_DIR)/grade.sdc
+CLOCK_LAYERS := $(CONSTRAINTS_DIR)/clock_layers.tcl
+FUNC_SDC := constraints/$(TOP)_func.sdc
+SHIFT_SDC := constraints/$(TOP)_shift.sdc
+SIGNOFF_HELPER_DIR := /opt/signoff
+
+constraints: $(GRADE_SDC) $(CLOCK_LAYERS)
+
+$(GRADE_SDC) $(CLOCK_LAYERS) &: $(CONSTRAINTS_DIR)/inputs.sha
+	@python3 scripts/grade.py --liberty $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) --macro-liberty $(MACRO_LIBS) \
+	  --tech-lef $(TECH_LEF) --out $(CONSTRAINTS_DIR) --jobs $(THREADS)
+
+$(CONSTRAINTS_DIR)/inputs.sha: FORCE
+	@$(STAMP) $@ scripts/grade.py $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(TECH_LEF)
+
+# Synthesis
+# LANES given on the command line overrides the RTL's default, for trials kept apart under build/synth/lanesN.
+LANES ?=
+SYNTH_DIR := build/synth$(if $(LANES),/lanes$(LANES))
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_PARAMETERS := $(if $(LANES),LANES=$(LANES))
+SLVT_MAX_PERCENT := 25
+
+# Bar cells that the scan swap can't replace
+# Only rising-edge flip-flops with QN have a scan twin (SDFH). DFFHQx4, falling-edge and set-reset flip-flops and
+# latches have none. Scan flip-flops and clock gates go in later or stand in the RTL. The platform's xp cells
+# stay barred against congestion.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* SDF* ICG*
+
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/counts.txt
+
+$(SYNTH_NETLIST) $(SYNTH_DIR)/counts.txt &: $(SYNTH_DIR)/inputs.sha
+	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) lists no files"; exit 1; }
+	$(SYNTH_RECIPE)
+
+$(SYNTH_DIR)/inputs.sha: FORCE | $(GRADE_SDC)
+	@$(STAMP) $@ --words "$(SYNTH_VERSION) $(TOP) $(SYNTH_PARAMETERS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_SLVT_PRICE) $(SLVT_MAX_PERCENT)" \
+	  $(RTL_FILES) $(FUNC_SDC) $(GRADE_SDC) $(SIGNOFF_HELPER_DIR)/sdc.tcl $(SYNTH_SCRIPT) \
+	  $(SLOW_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(WIRE_RC)
+
+# Equivalence
+# EQ_NETLIST names the netlist to prove, by default the synthesized one. For a netlist with stitched chains, give
+# EQ_NAME, EQ_REMOVE_PORTS=scan_out and EQ_CONSTANTS=scan_en=0.
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_NAME ?= synth$(if $(LANES),_lanes$(LANES))
+EQ_DIR := build/eq/$(EQ_NAME)
+EQ_HINTS ?= $(SYNTH_DIR)/stages
+EQ_REMOVE_PORTS ?=
+EQ_CONSTANTS ?=
+
+equivalence eqcheck-synth: $(EQ_DIR)/passed
+
+$(EQ_DIR)/passed: $(EQ_DIR).sha
+	$(EQ_RECIPE)
+
+$(EQ_DIR).sha: FORCE | $(EQ_NETLIST)
+	@$(STAMP) $@ --words "$(EQ_VERSION) $(SYNTH_VERSION) $(TOP) $(SYNTH_PARAMETERS) $(EQ_REMOVE_PORTS) $(EQ_CONSTANTS) $(EQ_BUDGET_S)" \
+	  $(EQ_NETLIST) $(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIBS) tools/tools.mk scripts/drop_ports.py
+
+FORCE:
