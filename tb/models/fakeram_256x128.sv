@@ -13,9 +13,6 @@ module fakeram_256x128 (
   logic         read_taken;
   logic [127:0] noise;
 
-  // Seed the pattern so that four-state runs start defined
-  initial noise = 128'h1;
-
   // Write replaces the whole word
   always_ff @(posedge clk) begin
     if (ce_in && we_in)
@@ -30,7 +27,10 @@ module fakeram_256x128 (
   end
 
   // Step the pattern every cycle, restarting it if it ever reaches zero
-  always_ff @(posedge clk) begin
+  // The seed keeps four-state runs defined, so this process is a plain always.
+  initial noise = 128'h1;
+
+  always @(posedge clk) begin
     if (noise == '0)
       noise <= 128'h1;
     else
