@@ -266,6 +266,10 @@ module hje_regs #(
 
   logic        control_req_sync;
   logic        control_capture;
+  logic        stored_registered;
+  logic [2:0]  probe_registered;
+  logic [2:0]  match_registered;
+  logic        clear_registered;
   logic        status_req_sync;
   logic        status_capture;
   logic [31:0] build_count;
@@ -321,16 +325,32 @@ module hje_regs #(
     status_ack <= status_req_sync;
   end
 
+  // Register the counter inputs
+  // The events come from across the strip, and the match count follows m_axis_tready.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      stored_registered <= 1'b0;
+      probe_registered <= '0;
+      match_registered <= '0;
+      clear_registered <= 1'b0;
+    end else begin
+      stored_registered <= stored_event;
+      probe_registered <= probe_events;
+      match_registered <= match_events;
+      clear_registered <= counters_clear;
+    end
+  end
+
   // Count events
   always_ff @(posedge core_clk) begin
-    if (core_reset || counters_clear) begin
+    if (core_reset || clear_registered) begin
       build_count <= '0;
       probe_count <= '0;
       match_count <= '0;
     end else begin
-      build_count <= build_count + 32'(stored_event);
-      probe_count <= probe_count + 32'(probe_events);
-      match_count <= match_count + 32'(match_events);
+      build_count <= build_count + 32'(stored_registered);
+      probe_count <= probe_count + 32'(probe_registered);
+      match_count <= match_count + 32'(match_registered);
     end
   end
 
