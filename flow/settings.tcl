@@ -1,0 +1,108 @@
+# Layout settings by stage
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Design and files
+set design_name schedar_hje
+set netlist_file [setting_from_env LAYOUT_NETLIST build/synth/schedar_hje.v]
+set sdc_files [setting_from_env LAYOUT_SDC constraints/schedar_hje_func.sdc]
+set clock_layers_file [setting_from_env LAYOUT_CLOCK_LAYERS build/constraints/clock_layers.tcl]
+set layout_dir [setting_from_env LAYOUT_DIR build/layout]
+set report_dir $layout_dir/reports
+set thread_count [setting_from_env LAYOUT_THREADS 8]
+
+# Kit
+set platform_dir [setting_from_env PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+  $platform_dir/lef/fakeram_256x128.lef \
+  $platform_dir/lef/fakeram_256x64.lef]
+set liberty_files {}
+foreach flavour {LVT SLVT} {
+  foreach family {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz \
+                  OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib \
+                  SIMPLE_%s_SS_nldm_211120.lib.gz} {
+    lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[format $family $flavour]
+  }
+}
+lappend liberty_files \
+  $platform_dir/lib/NLDM/fakeram_256x128.lib \
+  $platform_dir/lib/NLDM/fakeram_256x64.lib
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set site_name asap7sc7p5t
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR*}
+
+# Floorplan
+set core_utilization 0.52
+set core_width_over_height 4.0
+set core_margin 1.08
+set tag_macro fakeram_256x128
+set key_macro fakeram_256x64
+set tag_bank_order {0 1 3 2}
+set tag_orientation R90
+set key_orientation R270
+set west_column_min 30.0
+set narrow_gap 14.0
+set macro_halo 1.08
+set buffer_band 4.32
+set buffer_band_density 40
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set m8_width 0.8
+set m8_pitch 5.4
+set m8_offset 1.35
+set m9_width 1.6
+set m9_pitch 16.0
+set m9_offset 4.0
+set m8_m9_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Routing layers
+set signal_layers M2-M7
+set supply_strap_layers {M8 M9}
+
+# Pins
+set north_layers {M5 M7}
+set south_layers {M5 M7}
+set west_layers {M4 M6}
+set west_split 0.5
+
+# Scan
+set scan_flop_map {
+  DFFHQNx1_ASAP7_75t_L  SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L  SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L  SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_domains {core_clk 15 hclk 1}
+set sync_first_stage_pattern *first_stage*
+
+# Placement
+set place_density 0.62
+set place_seed 1
+set repair_slew_margin 10
+set repair_cap_margin 10
+set report_path_count 20
+
+# Pin access trial
+set pin_access_bank {g_tag_bank[0].u_tag_ram.u_macro}
