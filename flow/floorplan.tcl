@@ -49,19 +49,24 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core from the synthesized area
+# Each tag bank stands upright in a slice of the strip as wide as the bank is tall, with its two key
+# banks stacked in a column at the slice's far side and the bank's logic in the channel between.
+set tag_master [[lindex $tag_banks 0] getMaster]
+set key_master [[lindex $key_banks 0] getMaster]
+set column_width [microns [$tag_master getWidth]]
+set column_height [microns [$tag_master getHeight]]
+set key_height [microns [$key_master getHeight]]
+set slice_width $column_height
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [expr {sqrt($core_area / $core_width_over_height)}]
 set core_width [expr {$core_width_over_height * $core_height}]
-set tag_master [[lindex $tag_banks 0] getMaster]
-set key_master [[lindex $key_banks 0] getMaster]
-set tag_width [microns [$tag_master getHeight]]
-set tag_height [microns [$tag_master getWidth]]
-set key_width [microns [$key_master getHeight]]
-set key_height [microns [$key_master getWidth]]
-set macro_row_length [expr {max(4 * $tag_width, 8 * $key_width)}]
-if {$core_width < $macro_row_length + $west_column_min} {
-  puts "Core width [format %.1f $core_width] um is widened to hold the macro rows"
-  set core_width [expr {$macro_row_length + $west_column_min}]
+if {$core_width < 4 * $slice_width + $west_column_min} {
+  puts [format "Core width %.1f um is widened to hold the four slices" $core_width]
+  set core_width [expr {4 * $slice_width + $west_column_min}]
+}
+if {$core_height < $column_height + $south_channel_min} {
+  puts [format "Core height %.1f um is raised to hold the bank columns" $core_height]
+  set core_height [expr {$column_height + $south_channel_min}]
 }
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
@@ -82,69 +87,40 @@ initialize_floorplan -site $site_name \
   -core_area [list $core_llx $core_lly $core_urx $core_ury]
 source $tracks_script
 
-# Find how far a macro's first signal pin lies off the M4 and M5 tracks
-# place_macro cannot snap a turned macro, so its pins are put on the horizontal M4 tracks of their
-# own layer and on the vertical M5 tracks above them here.
-proc track_offsets {inst} {
-  set offsets {}
-  foreach {layer_name axis} {M5 X M4 Y} {
-    set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
-    set pattern [$grid getGridPattern$axis 0]
-    set origin [microns [lindex $pattern 0]]
-    set pitch [microns [lindex $pattern 2]]
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-        set box [$iterm getBBox]
-        set low [expr {$axis eq "X" ? [$box xMin] : [$box yMin]}]
-        set high [expr {$axis eq "X" ? [$box xMax] : [$box yMax]}]
-        set offset [expr {fmod([microns [expr {($low + $high) / 2}]] - $origin, $pitch)}]
-        lappend offsets [expr {$offset < 0 ? $offset + $pitch : $offset}] $pitch
-        break
-      }
-    }
-  }
-  return $offsets
-}
+set column_y [expr {$core_ury - $column_height}]
 
-# Move a row of macros onto the tracks, west and down, or up where it sits on the core edge
-proc snap_to_tracks {insts up} {
-  lassign [track_offsets [lindex $insts 0]] x_offset x_pitch y_offset y_pitch
-  set dx [expr {-round($x_offset * $::dbu)}]
-  if {$up} {
-    set dy [expr {round(fmod($y_pitch - $y_offset, $y_pitch) * $::dbu)}]
-  } else {
-    set dy [expr {-round($y_offset * $::dbu)}]
-  }
-  foreach inst $insts {
-    set location [$inst getLocation]
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {[lindex $location 0] + $dx}] [expr {[lindex $location 1] + $dy}]
-    $inst setPlacementStatus FIRM
-  }
-}
-
-# Place the tag row along the north edge, pins south
-set row_start [expr {$core_urx - 4 * $tag_width}]
-set tag_y [expr {$core_ury - $tag_height}]
+# Place a tag bank and its two key banks in each slice, in ring order
+set bank_span_start [expr {$core_urx - 4 * $slice_width}]
 foreach bank $tag_bank_order {
-  set inst [lindex $tag_banks $bank]
-  set slot [lsearch $tag_bank_order $bank]
-  place_macro -macro_name [$inst getName] -orientation $tag_orientation -exact \
-    -location [list [expr {$row_start + $slot * $tag_width}] $tag_y]
-}
-snap_to_tracks $tag_banks 0
-
-# Place two key banks under each tag bank, pins north
-set key_y $core_lly
-foreach bank $tag_bank_order {
-  set slot [lsearch $tag_bank_order $bank]
+  set slice_x [expr {$bank_span_start + [lsearch $tag_bank_order $bank] * $slice_width}]
+  place_macro -macro_name [[lindex $tag_banks $bank] getName] -orientation $tag_orientation -exact \
+    -location [list $slice_x $column_y]
+  set key_x [expr {$slice_x + $slice_width - $column_width}]
   foreach half {0 1} {
-    set inst [lindex $key_banks [expr {2 * $bank + $half}]]
-    place_macro -macro_name [$inst getName] -orientation $key_orientation -exact \
-      -location [list [expr {$row_start + $slot * $tag_width + $half * $key_width}] $key_y]
+    place_macro -macro_name [[lindex $key_banks [expr {2 * $bank + $half}]] getName] \
+      -orientation $key_orientation -exact -location [list $key_x [expr {$column_y + $half * $key_height}]]
   }
 }
-snap_to_tracks $key_banks 1
+
+# Lower the columns until their pins lie on the M4 tracks
+# place_macro -exact does not snap, and a pin off its track has no way in.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_pitch
+foreach iterm [[lindex $tag_banks 0] getITerms] {
+  if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+    set box [$iterm getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    break
+  }
+}
+set drop [expr {($pin_y - $m4_origin) % $m4_pitch}]
+foreach inst [concat $tag_banks $key_banks] {
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr {$y - $drop}]
+  $inst setPlacementStatus FIRM
+}
+set column_y [expr {$column_y - [microns $drop]}]
 
 # Give each macro its halo
 # The halo is the same on all sides, because the row cutter reads it in the macro's own frame and the
@@ -154,36 +130,33 @@ foreach inst [concat $tag_banks $key_banks] {
   odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
 }
 
-# Block gaps too narrow for tapped rows
-proc block_narrow_gaps {banks} {
-  set boxes [lsort -integer -index 0 [lmap inst $banks {
-    set box [$inst getBBox]
-    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }]]
-  set core [$::block getCoreArea]
-  set edge [$core xMin]
-  foreach box [concat $boxes [list [list [$core xMax] 0 0 0]]] {
-    set gap [microns [expr {[lindex $box 0] - $edge}]]
-    if {$gap > 0 && $gap < $::narrow_gap} {
-      set reference [lindex $boxes 0]
-      create_blockage -region [list [microns $edge] [microns [lindex $reference 1]] \
-        [microns [lindex $box 0]] [microns [lindex $reference 3]]]
-      puts [format "Blocked a gap of %.3f um at x = %.3f um" $gap [microns $edge]]
-    }
-    set edge [expr {max($edge, [lindex $box 2])}]
+# Block gaps between columns too narrow for tapped rows
+set columns [lsort -unique -integer -index 0 [lmap inst [concat $tag_banks $key_banks] {
+  set box [$inst getBBox]
+  list [$box xMin] [$box xMax]
+}]]
+set core [$block getCoreArea]
+set edge [$core xMin]
+foreach column [concat $columns [list [list [$core xMax] [$core xMax]]]] {
+  set gap [microns [expr {[lindex $column 0] - $edge}]]
+  if {$gap > 0 && $gap < $narrow_gap} {
+    create_blockage -region [list [microns $edge] $column_y [microns [lindex $column 0]] $core_ury]
+    puts [format "Blocked a gap of %.3f um at x = %.3f um" $gap [microns $edge]]
   }
+  set edge [expr {max($edge, [lindex $column 1])}]
 }
-block_narrow_gaps $tag_banks
-block_narrow_gaps $key_banks
 
 # Keep room for hold buffers in front of the pins
-set row_end [expr {$core_urx}]
-set tag_band_top [expr {$tag_y - $macro_halo}]
-create_blockage -max_density $buffer_band_density -region [list \
-  $row_start [expr {$tag_band_top - $buffer_band}] $row_end $tag_band_top]
-set key_band_bottom [expr {$key_y + $key_height + $macro_halo}]
-create_blockage -max_density $buffer_band_density -region [list \
-  $row_start $key_band_bottom $row_end [expr {$key_band_bottom + $buffer_band}]]
+foreach inst [concat $tag_banks $key_banks] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq $tag_orientation} {
+    set band_x [expr {[microns [$box xMax]] + $macro_halo}]
+  } else {
+    set band_x [expr {[microns [$box xMin]] - $macro_halo - $buffer_band}]
+  }
+  create_blockage -max_density $buffer_band_density -region [list \
+    $band_x [microns [$box yMin]] [expr {$band_x + $buffer_band}] [microns [$box yMax]]]
+}
 
 # Cut rows under the macros and place taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -18,12 +18,10 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1
 
-# Cross the turned macros with M8 straps, down to their M4 supply pins
+# Drop from the M9 straps to the macros' M4 supply stripes
+# Half the strap pitch is below the column width, so both supplies cross every column.
 define_pdn_grid -name macros -macro -cells [list $tag_macro $key_macro] \
   -voltage_domains CORE -halo $macro_halo
-add_pdn_stripe -grid macros -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset \
-  -spacing [expr {$m8_pitch / 2 - $m8_width}]
-add_pdn_connect -grid macros -layers {M4 M8} -max_rows 2 -max_columns 1
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+add_pdn_connect -grid macros -layers {M4 M9} -max_rows 1 -max_columns 1
 
 pdngen

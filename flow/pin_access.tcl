@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] settings.tcl]
 set start_db $layout_dir/2_place.odb
 source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
-set_routing_layers -signal $signal_layers -clock $clock_layers
+source $clock_layers_file
+set_routing_layers -signal $signal_layers -clock $clock_trunk_bottom-$clock_trunk_top
 
 # Keep only the nets on the trial bank's pins
 # The other nets are removed from this scratch session alone, so the router works on the bank's
@@ -32,5 +33,8 @@ puts "Routing the [dict size $kept] nets of $pin_access_bank"
 global_route -guide_file $report_dir/pin_access_guides.txt
 detailed_route -output_drc $report_dir/pin_access_drc.rpt -droute_end_iter 20
 set opens [check_wiring]
-puts "Pin access trial: $opens wiring faults"
+set report [open $report_dir/pin_access_drc.rpt]
+set violations [regexp -all {violation type} [read $report]]
+close $report
+puts "Pin access trial: $violations violations, $opens wiring faults, on $pin_access_bank"
 write_def $layout_dir/pin_access.def

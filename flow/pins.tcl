@@ -40,13 +40,13 @@ proc stream_lanes {prefix lanes lane_bytes} {
   return $names
 }
 
-# Probe stream over the tag row
+# Probe stream over the banks
 set north_pins [concat {s_axis_tvalid s_axis_tready s_axis_tlast} [stream_lanes s_axis 4 12]]
-place_edge_pins $north_pins north $north_layers $row_start $core_urx
+place_edge_pins $north_pins north $north_layers $bank_span_start $core_urx
 
-# Matches over the key row
+# Matches over the banks
 set south_pins [concat {m_axis_tvalid m_axis_tready m_axis_tlast} [stream_lanes m_axis 4 8]]
-place_edge_pins $south_pins south $south_layers $row_start $core_urx
+place_edge_pins $south_pins south $south_layers $bank_span_start $core_urx
 
 # Scan below the clock entry, register file above it
 set middle [expr {$core_lly + $west_split * $core_height}]

@@ -48,9 +48,10 @@ set core_margin 1.08
 set tag_macro fakeram_256x128
 set key_macro fakeram_256x64
 set tag_bank_order {0 1 3 2}
-set tag_orientation R90
-set key_orientation R270
+set tag_orientation MY
+set key_orientation R0
 set west_column_min 30.0
+set south_channel_min 5.4
 set narrow_gap 14.0
 set macro_halo 1.08
 set buffer_band 4.32
@@ -62,13 +63,9 @@ set tap_distance 25
 
 # Power grid
 set rail_width 0.018
-set m8_width 0.8
-set m8_pitch 5.4
-set m8_offset 1.35
 set m9_width 1.6
 set m9_pitch 16.0
 set m9_offset 4.0
-set m8_m9_cut_pitch 0.114
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
