@@ -154,15 +154,15 @@ module hje_egress #(
     end
   end
 
-  // Report departures a cycle late, to keep m_axis_tready local
+  // Free the places of departing matches
+  assign match_release = waiting & {UNITS{load}};
+
+  // Report the closing beat a cycle late, to keep m_axis_tready away from the ingress
   always_ff @(posedge clk) begin
-    if (reset) begin
-      match_release <= '0;
+    if (reset)
       tlast_sent <= 1'b0;
-    end else begin
-      match_release <= waiting & {UNITS{load}};
+    else
       tlast_sent <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
-    end
   end
 
   assign empty = !m_axis_tvalid && !(|waiting);

@@ -52,10 +52,12 @@ module hje_key_verify #(
   logic [63:0]                           flight_key;
   logic [31:0]                           flight_row_id;
   logic                                  flight_last;
-  logic                                  compared;
-  logic                                  mismatch;
+  logic                                  key_equal;
 
   logic [CREDIT_WIDTH-1:0]               egress_credits;
+  logic [CREDIT_WIDTH-1:0]               credits_less;
+  logic [CREDIT_WIDTH-1:0]               credits_more;
+  logic [CREDIT_WIDTH-1:0]               credits_two_more;
 
   // Pick the lowest free entry
   always_comb begin
@@ -129,6 +131,7 @@ module hje_key_verify #(
   end
 
   assign flight_last = |retire;
+  assign hit_release = flight_last;
 
   // Entry control
   always_ff @(posedge clk) begin
@@ -207,16 +210,13 @@ module hje_key_verify #(
   end
 
   // Compare and pass the match on
+  assign key_equal = read_key == flight_key;
+
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       match_valid <= 1'b0;
-      compared <= 1'b0;
-      hit_release <= 1'b0;
-    end else begin
-      match_valid <= flight_valid && read_key == flight_key;
-      compared <= flight_valid;
-      hit_release <= flight_last;
-    end
+    else
+      match_valid <= flight_valid && key_equal;
   end
 
   always_ff @(posedge clk) begin
@@ -227,13 +227,27 @@ module hje_key_verify #(
   end
 
   // Egress places
-  assign mismatch = compared && !match_valid;
+  // The grant, the key compare and the egress release all arrive late, so the
+  // sums are formed ahead and they only select one.
+  assign credits_less = egress_credits - 1'b1;
+  assign credits_more = egress_credits + 1'b1;
+  assign credits_two_more = egress_credits + 2'd2;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       egress_credits <= CREDIT_WIDTH'(EGRESS_DEPTH);
-    else
-      egress_credits <= egress_credits - CREDIT_WIDTH'(issue) + CREDIT_WIDTH'(mismatch) + CREDIT_WIDTH'(egress_release);
+    end else begin
+      case ({issue, flight_valid && !key_equal, egress_release})
+        3'b000:  egress_credits <= egress_credits;
+        3'b001:  egress_credits <= credits_more;
+        3'b010:  egress_credits <= credits_more;
+        3'b011:  egress_credits <= credits_two_more;
+        3'b100:  egress_credits <= credits_less;
+        3'b101:  egress_credits <= egress_credits;
+        3'b110:  egress_credits <= egress_credits;
+        default: egress_credits <= credits_more;
+      endcase
+    end
   end
 
   assign idle = !(|entry_valid) && !flight_valid;
