@@ -35,11 +35,14 @@ if {[llength $tag_banks] != 4 || [llength $key_banks] != 8} {
   error "expected 4 $tag_macro and 8 $key_macro, found [llength $tag_banks] and [llength $key_banks]"
 }
 
-# Sum the cell and macro areas
+# Sum the cell and macro areas, with scan flops in place of the flops they replace
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[dict exists $scan_flop_map [$master getName]]} {
+    set master [[ord::get_db] findMaster [dict get $scan_flop_map [$master getName]]]
+  }
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

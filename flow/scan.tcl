@@ -204,7 +204,7 @@ proc scan_stitch_chains {} {
         }
       }
       connect_chain $chain $order
-      lappend summary [list $chain $clock [llength $order] [[lindex $order end] getName]]
+      lappend summary [list $chain $clock [llength $order] [string map {\\ ""} [[lindex $order end] getName]]]
       incr chain
     }
   }
