@@ -1,0 +1,86 @@
+# Layout stages
+
+.PHONY: floorplan place ci-place pin-access layout-picture check-floorplan check-floorplan-bad
+
+LAYOUT_DIR ?= build/layout
+LAYOUT_THREADS ?= 8
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_SDC ?= $(FUNC_SDC)
+LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl flow/scan.tcl
+OPENROAD ?= openroad
+
+# Expand the inputs' names when the rules run, since the root Makefile sets them after including this file
+.SECONDEXPANSION:
+
+# Stage sessions share the thread count, the inputs and the grade's slow corner
+$(LAYOUT_DIR)/%: PNR_THREADS = $(LAYOUT_THREADS)
+LAYOUT_ENV = LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC="$(LAYOUT_SDC)" LAYOUT_DIR=$(LAYOUT_DIR) \
+  LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_CLOCK_LAYERS=$(CLOCK_LAYERS) GRADE_SDC=$(GRADE_SDC) \
+  PLATFORM_DIR=$(PLATFORM_DIR)
+
+# Run one stage script into its log, and show the end of the log when it stops
+define LAYOUT_STAGE
+	@mkdir -p $(LAYOUT_DIR)/reports
+	@echo "layout: $(1)"
+	@$(LAYOUT_ENV) $(PNR_RUN) flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/$(1).log; exit 1; }
+endef
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+
+$(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/1_floorplan.def &: $$(LAYOUT_NETLIST) $$(LAYOUT_SDC) $$(GRADE_SDC) \
+    $(LAYOUT_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl
+	$(call LAYOUT_STAGE,floorplan)
+
+place: $(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/place.png
+
+$(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/2_place.def &: $(LAYOUT_DIR)/1_floorplan.odb $$(LAYOUT_SDC) \
+    $$(CLOCK_LAYERS) $(LAYOUT_COMMON) flow/place.tcl
+	$(call LAYOUT_STAGE,place)
+	@cat $(LAYOUT_DIR)/reports/place_summary.rpt
+
+# Draw the placement
+$(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/2_place.def flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -no_splash -gui flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
+
+# Route one bank's pins among the placed cells
+pin-access: $(LAYOUT_DIR)/2_place.odb
+	$(call LAYOUT_STAGE,pin_access)
+	@grep -h "^Pin access" $(LAYOUT_DIR)/pin_access.log
+
+# Hold the placement to the floorplan and scan targets
+check-floorplan: $(LAYOUT_DIR)/2_place.def
+	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/2_place.def \
+	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --settings flow/settings.tcl
+
+# Show that the check catches a floorplan with a turned bank and a stray pin
+check-floorplan-bad:
+	@mkdir -p $(LAYOUT_DIR)
+	@python3 tests/cases/bad_floorplan/make_case.py tests/cases/bad_floorplan
+	@if python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan/placed.def \
+	    --settings flow/settings.tcl > $(LAYOUT_DIR)/check_floorplan_bad.log 2>&1; then \
+	  cat $(LAYOUT_DIR)/check_floorplan_bad.log; echo "check-floorplan-bad: the bad floorplan passed"; exit 1; fi
+	@grep -h "^FAIL" $(LAYOUT_DIR)/check_floorplan_bad.log
+	@for miss in "orientation g_tag_bank\[2\]" "pin side m_axis_tdata\[5\]"; do \
+	  grep -q "^FAIL.*$$miss" $(LAYOUT_DIR)/check_floorplan_bad.log \
+	    || { echo "check-floorplan-bad: missed $$miss"; exit 1; }; done
+	@echo "check-floorplan-bad: both planted faults caught"
+
+# Flow through placement for CI, failing on what the tool reports
+# A constraint that matches nothing, an unconstrained or unclocked endpoint, an illegal placement or an open
+# supply net each stops it, and so does a report that is missing.
+ci-place: $(LAYOUT_DIR)/2_place.def check-floorplan check-floorplan-bad
+	@for log in floorplan place; do \
+	  test -s $(LAYOUT_DIR)/$$log.log || { echo "ci-place: no $$log log"; exit 1; }; \
+	  if grep -E "\[ERROR|\[WARNING STA-[0-9]+\] .*(not found|does nothing)" $(LAYOUT_DIR)/$$log.log; then \
+	    echo "ci-place: $$log.log reports the lines above"; exit 1; fi; done
+	@test -f $(LAYOUT_DIR)/reports/place_check_setup.rpt || { echo "ci-place: no check_setup report"; exit 1; }
+	@if [ -s $(LAYOUT_DIR)/reports/place_check_setup.rpt ]; then head -n 20 $(LAYOUT_DIR)/reports/place_check_setup.rpt; \
+	  echo "ci-place: check_setup is not clean"; exit 1; fi
+	@for net in VDD VSS; do \
+	  grep -q "All shapes on net $$net are connected" $(LAYOUT_DIR)/place.log \
+	    || { echo "ci-place: supply net $$net is not shown connected"; exit 1; }; done
+	@test ! -s $(LAYOUT_DIR)/reports/place_legality.rpt || { echo "ci-place: illegal placement"; exit 1; }
+	@echo "ci-place: passed"
