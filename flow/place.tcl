@@ -32,6 +32,12 @@ foreach blockage [$block getBlockages] {
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
+
+# Repair setup in the functional mode with scan_en low, as sign-off times it
+set_case_analysis 0 [get_ports $scan_enable_port]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $repair_setup_margin
+detailed_placement
 check_placement -verbose -report_file_name $report_dir/place_legality.rpt
 global_connect
 foreach net {VDD VSS} {
@@ -42,8 +48,7 @@ foreach net {VDD VSS} {
 write_db $layout_dir/2_place.odb
 write_def $layout_dir/2_place.def
 
-# Time the functional mode with scan_en low, as sign-off does
-set_case_analysis 0 [get_ports $scan_enable_port]
+# Report the functional mode
 estimate_parasitics -placement
 check_setup -verbose > $report_dir/place_check_setup.rpt
 report_checks -path_delay max -group_path_count $report_path_count -endpoint_path_count 1 \
@@ -125,7 +130,7 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set summary [open $report_dir/place_summary.rpt w]
 puts $summary [format "worst setup slack, func, slow: %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}]]
 puts $summary [format "total negative slack: %.1f ps" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
-puts $summary [format "cells: %d, %.1f%% SLVT" $cells [expr {100.0 * $slvt / $cells}]]
+puts $summary [format "cells: %d, %.1f%% SLVT (limit %g%%)" $cells [expr {100.0 * $slvt / $cells}] $slvt_limit]
 puts $summary [format "utilization: %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
   [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
 close $summary

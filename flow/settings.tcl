@@ -99,6 +99,8 @@ set place_density 0.62
 set place_seed 1
 set repair_slew_margin 10
 set repair_cap_margin 10
+set repair_setup_margin 0
+set slvt_limit 25
 set report_path_count 20
 
 # Pin access trial
