@@ -1,6 +1,6 @@
 # Layout stages
 
-.PHONY: floorplan place ci-place pin-access layout-picture check-floorplan check-floorplan-bad
+.PHONY: floorplan place ci-place pin-access ir-estimate check-floorplan check-floorplan-bad
 
 LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= 8
@@ -49,6 +49,11 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/2_place.def flow/picture.tcl
 pin-access: $(LAYOUT_DIR)/2_place.odb
 	$(call LAYOUT_STAGE,pin_access)
 	@grep -h "^Pin access" $(LAYOUT_DIR)/pin_access.log
+
+# Estimate the static drop with the macros at their budgets
+ir-estimate: $(LAYOUT_DIR)/2_place.odb
+	$(call LAYOUT_STAGE,ir_estimate)
+	@grep -h "^Net \|^Percentage drop" $(LAYOUT_DIR)/ir_estimate.log
 
 # Hold the placement to the floorplan and scan targets
 check-floorplan: $(LAYOUT_DIR)/2_place.def

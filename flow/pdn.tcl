@@ -22,6 +22,6 @@ add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1
 # Half the strap pitch is below the column width, so both supplies cross every column.
 define_pdn_grid -name macros -macro -cells [list $tag_macro $key_macro] \
   -voltage_domains CORE -halo $macro_halo
-add_pdn_connect -grid macros -layers {M4 M9} -max_rows 1 -max_columns 1
+add_pdn_connect -grid macros -layers {M4 M9} -max_rows 1 -max_columns 4 -cut_pitch 0.114
 
 pdngen

@@ -105,3 +105,8 @@ set report_path_count 20
 
 # Pin access trial
 set pin_access_bank {g_tag_bank[0].u_tag_ram.u_macro}
+
+# Drop estimate
+set ir_activity 0.2
+set ir_supply_volts 0.63
+set ir_macro_watts {fakeram_256x128 0.005 fakeram_256x64 0.003}
