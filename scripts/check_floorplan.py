@@ -417,7 +417,7 @@ class Netlist:
                 if inst != "PIN" and (inst, pin) != self.drivers.get(net)]
 
     def next_in_chain(self, net, end_port):
-        """Follow a net through buffers to the next SI pin or the scan output"""
+        """Follow a net through buffers and inverters to the next SI pin or the scan output"""
         seen = set()
         frontier = [net]
         while frontier:
@@ -430,9 +430,10 @@ class Netlist:
             for inst, pin in self.loads(net):
                 if pin == "SI":
                     return inst
-                if not self.is_register(inst) and re.match(r"(BUF|HB)", self.master(inst)):
-                    outputs = [name for name in self.pins_of[inst] if name not in self.inputs(inst)]
-                    frontier.extend(self.pins_of[inst][name] for name in outputs)
+                outputs = [name for name in self.pins_of[inst] if name not in self.inputs(inst)
+                           and name not in ("VDD", "VSS")]
+                if not self.is_register(inst) and len(self.inputs(inst)) == 1 and len(outputs) == 1:
+                    frontier.append(self.pins_of[inst][outputs[0]])
         return None
 
 
