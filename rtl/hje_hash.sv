@@ -1,15 +1,17 @@
-// Hash of one tuple's key
+// Hash bits of one key
 module hje_hash
   import hje_pkg::*;
-(
-  input  logic [KEY_WIDTH-1:0]    key,
-  output logic [BUCKET_WIDTH-1:0] bucket,
-  output logic [TAG_WIDTH-1:0]    tag
+#(
+  parameter int LOW = 0,
+  parameter int HIGH = BUCKET_WIDTH + TAG_WIDTH - 1
+) (
+  input  logic [KEY_WIDTH-1:0] key,
+  output logic [HIGH:LOW]      hash
 );
 
   localparam int HASH_WIDTH = BUCKET_WIDTH + TAG_WIDTH;
 
-  // Masks of hash bits 0 to 29
+  // Masks of hash bits 0 to 29: the bucket is bits 9 to 0, the tag bits 29 to 10
   localparam logic [KEY_WIDTH-1:0] MASK [HASH_WIDTH] = '{
     64'h8ca01e94aaecf795,
     64'haa17f04c81f9b715,
@@ -43,16 +45,11 @@ module hje_hash
     64'h0fefaa74bcadd846
   };
 
-  logic [HASH_WIDTH-1:0] hash;
-
   // Take the parity of the masked key for each bit
   always_comb begin
-    for (int index = 0; index < HASH_WIDTH; index++) begin
+    for (int index = LOW; index <= HIGH; index++) begin
       hash[index] = ^(key & MASK[index]);
     end
   end
-
-  assign bucket = hash[BUCKET_WIDTH-1:0];
-  assign tag = hash[HASH_WIDTH-1:BUCKET_WIDTH];
 
 endmodule
