@@ -3,7 +3,9 @@ module hje_fifo
   import hje_pkg::*;
 #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 2
+  parameter int DEPTH = 2,
+  parameter int FAST_LSB = 0,
+  parameter int FAST_WIDTH = 1
 ) (
   input  logic                          clk,
   input  logic                          reset,
@@ -13,6 +15,7 @@ module hje_fifo
   input  logic                          pop,
   output logic                          head_valid,
   output logic [WIDTH-1:0]              head_data,
+  output logic [FAST_WIDTH-1:0]         head_fast,
   output logic [count_width(DEPTH)-1:0] count,
   output logic [DEPTH-1:0]              entry_valid,
   output logic [DEPTH*WIDTH-1:0]        entry_data
@@ -23,6 +26,7 @@ module hje_fifo
 
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [POINTER_WIDTH-1:0] second_pointer;
 
   // Store each entry behind its own clock gate
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
@@ -77,11 +81,22 @@ module hje_fifo
   assign head_valid = count != '0;
   assign head_data = entry_data[WIDTH*read_pointer +: WIDTH];
 
+  // Keep one field of the head in its own register, clear of the head select
+  assign second_pointer = read_pointer == LAST ? '0 : read_pointer + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (pop && count > 1)
+      head_fast <= entry_data[WIDTH*second_pointer+FAST_LSB +: FAST_WIDTH];
+    else if (push && (count == '0 || (pop && count == 1)))
+      head_fast <= push_data[FAST_LSB +: FAST_WIDTH];
+  end
+
   // Never push into a full queue nor pop an empty one
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(push && !pop && int'(count) == DEPTH));
       assert (!(pop && count == '0));
+      assert (!head_valid || head_fast == head_data[FAST_LSB +: FAST_WIDTH]);
     end
   end
 
