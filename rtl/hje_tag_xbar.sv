@@ -6,7 +6,8 @@ module hje_tag_xbar
 ) (
   // Lanes
   input  logic [LANES-1:0]                 lane_valid,
-  input  logic [LANES*BUCKET_WIDTH-1:0]    lane_bucket,
+  input  logic [LANES-1:0][1:0]            lane_bank,
+  input  logic [LANES*ADDRESS_WIDTH-1:0]   lane_address,
   input  logic [LANES*TAG_WIDTH-1:0]       lane_tag,
   input  logic [LANES*KEY_WIDTH-1:0]       lane_key,
   input  logic [LANES*ROW_ID_WIDTH-1:0]    lane_row,
@@ -33,16 +34,17 @@ module hje_tag_xbar
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_request[lane].tag = lane_tag[TAG_WIDTH*lane +: TAG_WIDTH];
-      lane_request[lane].address = lane_bucket[BUCKET_WIDTH*lane+2 +: ADDRESS_WIDTH];
+      lane_request[lane].address = lane_address[ADDRESS_WIDTH*lane +: ADDRESS_WIDTH];
       lane_request[lane].key = lane_key[KEY_WIDTH*lane +: KEY_WIDTH];
       lane_request[lane].row = lane_row[ROW_ID_WIDTH*lane +: ROW_ID_WIDTH];
       for (int bank = 0; bank < BANKS; bank++) begin
-        bank_push[bank][lane] = lane_valid[lane] & (lane_bucket[BUCKET_WIDTH*lane +: 2] == 2'(bank));
+        bank_push[bank][lane] = lane_valid[lane] & (lane_bank[lane] == 2'(bank));
       end
     end
   end
 
-  // Drive each bank: a read, else a write-back, else the clear's zero word
+  // Drive each bank: a read, else a write-back, else the clear
+  // The write-back word arrives zero while the buffer is empty, which is always so during a clear.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       ram_enable[bank] = bank_read[bank] | bank_write_back[bank] | clearing;
@@ -51,8 +53,7 @@ module hje_tag_xbar
         (bank_read_address[ADDRESS_WIDTH*bank +: ADDRESS_WIDTH] & {ADDRESS_WIDTH{bank_read[bank]}})
         | (bank_write_back_address[ADDRESS_WIDTH*bank +: ADDRESS_WIDTH] & {ADDRESS_WIDTH{bank_write_back[bank]}})
         | (clear_address & {ADDRESS_WIDTH{clearing}});
-      ram_write_data[WORD_WIDTH*bank +: WORD_WIDTH] =
-        bank_write_back_word[WORD_WIDTH*bank +: WORD_WIDTH] & {WORD_WIDTH{bank_write_back[bank]}};
+      ram_write_data[WORD_WIDTH*bank +: WORD_WIDTH] = bank_write_back_word[WORD_WIDTH*bank +: WORD_WIDTH];
     end
   end
 
