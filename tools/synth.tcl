@@ -33,9 +33,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Price threshold voltages
+# Price threshold voltages and leave room for layout
 # Synthesis has no cap on a threshold's share, so the leakiest twin of each cell counts as this much larger.
-set_layout_estimate -figures [list leak_price [setting SYNTH_SLVT_PRICE]]
+# The extra derate lengthens register-to-register paths beyond the grade, for what placement and wires lose.
+set_layout_estimate -figures [list leak_price [setting SYNTH_SLVT_PRICE] derate [setting SYNTH_EXTRA_DERATE]]
 
 # Read the constraints
 foreach folder [setting SYNTH_SDC_DIRS] {

@@ -14,6 +14,10 @@ SYNTH_SCRIPT := tools/synth.tcl
 # by this share of its area, and synth.tcl then holds the result to the cap.
 SYNTH_SLVT_PRICE ?= 0.04
 
+# Leave room for layout
+# Register paths get 5% more late derate than the grade, as the manual advises, for what placement loses.
+SYNTH_EXTRA_DERATE ?= 0.05
+
 # Run synthesis into SYNTH_DIR
 define SYNTH_RECIPE
 	@mkdir -p $(SYNTH_DIR)
@@ -23,7 +27,7 @@ define SYNTH_RECIPE
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	SYNTH_WIRE_RC=$(WIRE_RC) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_SDC_DIRS="$(SIGNOFF_HELPER_DIR) $$(readlink -f $(CONSTRAINTS_DIR))" GRADE_ROLE=slow \
-	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SLVT_PRICE=$(SYNTH_SLVT_PRICE) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SLVT_PRICE=$(SYNTH_SLVT_PRICE) SYNTH_EXTRA_DERATE=$(SYNTH_EXTRA_DERATE) \
 	SYNTH_SLVT_MAX_PERCENT=$(SLVT_MAX_PERCENT) \
 	$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
