@@ -1,14 +1,17 @@
 {
   "top": "schedar_hje",
   "files": [
+    "rtl/hje_pkg.sv",
     "rtl/hje_sync.sv",
     "rtl/hje_clock_gate.sv",
     "rtl/hje_tag_ram.sv",
     "rtl/hje_key_ram.sv",
+    "rtl/hje_fifo.sv",
     "rtl/hje_hash.sv",
     "rtl/hje_ingress.sv",
     "rtl/hje_tag_compare.sv",
     "rtl/hje_tag_xbar.sv",
+    "rtl/hje_bank_sequencer.sv",
     "rtl/hje_sequencer.sv",
     "rtl/hje_key_xbar.sv",
     "rtl/hje_key_verify.sv",
@@ -18,24 +21,60 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "schedar_hje_tb",
-    "files": ["tb/schedar_hje_tb.sv"],
+    "files": [
+      "tb/schedar_hje_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/hje_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/schedar_hje_func.sdc"]},
-  "goal": {"figure": "probes_per_lane_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/schedar_hje_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "probes_per_lane_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
