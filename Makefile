@@ -14,12 +14,12 @@ include tools/tools.mk
 
 all: synth
 
-# Design
+# Read the design list
 DESIGN_JSON ?= design.json
 TOP := $(or $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("top", ""))' $(DESIGN_JSON) 2>/dev/null),schedar_hje)
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
-# Kit
+# Name the kit's views
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 THRESHOLDS := LVT SLVT
@@ -42,7 +42,7 @@ WIRE_RC := $(PLATFORM_DIR)/setRC.tcl
 
 STAMP := python3 scripts/stamp.py
 
-# Constraints
+# Generate the grade
 CONSTRAINTS_DIR := build/constraints
 GRADE_SDC := $(CONSTRAINTS_DIR)/grade.sdc
 CLOCK_LAYERS := $(CONSTRAINTS_DIR)/clock_layers.tcl
@@ -59,7 +59,7 @@ $(GRADE_SDC) $(CLOCK_LAYERS) &: $(CONSTRAINTS_DIR)/inputs.sha
 $(CONSTRAINTS_DIR)/inputs.sha: FORCE
 	@$(STAMP) $@ scripts/grade.py $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(TECH_LEF)
 
-# Synthesis
+# Synthesize
 # LANES given on the command line overrides the RTL's default, for trials kept apart under build/synth/lanesN.
 LANES ?=
 SYNTH_DIR := build/synth$(if $(LANES),/lanes$(LANES))
@@ -84,7 +84,7 @@ $(SYNTH_DIR)/inputs.sha: FORCE | $(GRADE_SDC)
 	  $(RTL_FILES) $(FUNC_SDC) $(GRADE_SDC) $(SIGNOFF_HELPER_DIR)/sdc.tcl $(SYNTH_SCRIPT) \
 	  $(SLOW_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(WIRE_RC)
 
-# Equivalence
+# Prove equivalence
 # EQ_NETLIST names the netlist to prove, by default the synthesized one. For a netlist with stitched chains, give
 # EQ_NAME, EQ_REMOVE_PORTS=scan_out and EQ_CONSTANTS=scan_en=0.
 EQ_NETLIST ?= $(SYNTH_NETLIST)

@@ -1,6 +1,6 @@
 # Schedar-HJE scan shift mode
 
-# Clocks
+# Define the clocks
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -9,15 +9,15 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
-# Scan enable
+# Hold the scan enable
 # Hold scan_en high so that every chain shifts. The tester drives both clock ports at 100 MHz.
 set_case_analysis 1 [get_ports scan_en]
 
-# Drivers and loads
+# Set drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Grade
+# Read the grade
 if {[info exists ::env(GRADE_SDC)] && $::env(GRADE_SDC) ne ""} {
     set grade_sdc $::env(GRADE_SDC)
 } else {
@@ -28,23 +28,23 @@ if {![file exists $grade_sdc]} {
 }
 source $grade_sdc
 
-# Port budgets
+# Count port budgets from the mean clock arrival
 # Every port takes 40% of the shift period.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set host_outside [at_mean_arrival hclk]
 
-# Probe stream, core reset and match handshake
+# Constrain the stream inputs and core reset
 set core_inputs [get_ports {s_axis_tvalid s_axis_tlast s_axis_tdata[*] s_axis_tkeep[*] m_axis_tready core_rst_n}]
 set_input_delay {*}$core_outside -max 4000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 
-# Match stream and probe handshake
+# Constrain the stream outputs
 set core_outputs [get_ports {s_axis_tready m_axis_tvalid m_axis_tlast m_axis_tdata[*] m_axis_tkeep[*]}]
 set_output_delay {*}$core_outside -max 4000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
-# AHB-Lite register file and its reset
+# Constrain the AHB-Lite register file
 set host_inputs [get_ports {hsel hwrite hready haddr[*] htrans[*] hsize[*] hwdata[*] hresetn}]
 set_input_delay {*}$host_outside -max 4000 $host_inputs
 set_input_delay {*}$host_outside -min 0 $host_inputs
@@ -53,7 +53,7 @@ set host_outputs [get_ports {hreadyout hresp hrdata[*]}]
 set_output_delay {*}$host_outside -max 4000 $host_outputs
 set_output_delay {*}$host_outside -min 0 $host_outputs
 
-# Scan ports
+# Constrain the scan ports
 # Chains 0 to 14 shift on core_clk and chain 15 on hclk. scan_en reaches both domains, so it is
 # timed against both clocks.
 set core_scan_in [get_ports scan_en]
@@ -74,14 +74,14 @@ set_input_delay {*}$host_outside -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$host_outside -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$host_outside -min 0 [get_ports {scan_out[15]}]
 
-# Crossings from core_clk to hclk
+# Bound the crossings from core_clk to hclk
 # No chain crosses a domain, so only the functional crossings join the clocks here. Their bound stays at one
 # core_clk period, as in the functional mode, because it bounds the same wires.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 # The two tester clocks keep no agreed phase at the block, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
-# Crossings from hclk to core_clk
+# Bound the crossings from hclk to core_clk
 # The same functional crossings in the other direction, under the same bound.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 # The two tester clocks keep no agreed phase at the block, so a hold check between them has no meaning.

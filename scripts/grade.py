@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-# grade figures from the specification's targets
+# take the grade figures from the specification's targets
 OCV_PERCENT = 5.0
 AGING_PERCENT = 4.0
 TYPICAL_VIEW_PERCENT = 10.0
