@@ -27,6 +27,7 @@ module hje_fifo
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [POINTER_WIDTH-1:0] second_pointer;
+  logic [FAST_WIDTH-1:0]    second_fast;
 
   // Store each entry behind its own clock gate
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
@@ -78,15 +79,25 @@ module hje_fifo
     end
   end
 
+  // Select the head and the entry after it
   assign head_valid = count != '0;
-  assign head_data = entry_data[WIDTH*read_pointer +: WIDTH];
-
-  // Keep one field of the head in its own register, clear of the head select
   assign second_pointer = read_pointer == LAST ? '0 : read_pointer + 1'b1;
 
+  always_comb begin
+    head_data = '0;
+    second_fast = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (read_pointer == POINTER_WIDTH'(entry))
+        head_data = entry_data[WIDTH*entry +: WIDTH];
+      if (second_pointer == POINTER_WIDTH'(entry))
+        second_fast = entry_data[WIDTH*entry+FAST_LSB +: FAST_WIDTH];
+    end
+  end
+
+  // Keep one field of the head in its own register, clear of the head select
   always_ff @(posedge clk) begin
     if (pop && count > 1)
-      head_fast <= entry_data[WIDTH*second_pointer+FAST_LSB +: FAST_WIDTH];
+      head_fast <= second_fast;
     else if (push && (count == '0 || (pop && count == 1)))
       head_fast <= push_data[FAST_LSB +: FAST_WIDTH];
   end
