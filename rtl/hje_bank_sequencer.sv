@@ -103,7 +103,6 @@ module hje_bank_sequencer
   logic                                   probe_read;
   logic                                   continuation_issue;
   logic                                   lane_issue;
-  logic [LANES-1:0]                       probe_pop;
   request_t                               issue_request;
   logic                                   stage_valid;
   logic                                   stage_clock;
@@ -304,14 +303,12 @@ module hje_bank_sequencer
   assign continuation_room_two = continuation_free > CONT_COUNT_WIDTH'(1);
 
   // Tell the ingress how many places each sub-queue keeps after this cycle's pops
-  // Only probe pops count: a build pop waits on the scoreboard, too late for s_axis_tready, so the build
-  // takes its beats a little later than it could.
-  assign probe_pop = lane_pick & {LANES{probe_phase & probe_lane_issue}};
-
+  // The lane head's address comes from its own register, which keeps this path short enough for the
+  // ingress to register s_axis_tready from it.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int places = 1; places <= 3; places++) begin
-        if (probe_pop[lane])
+        if (lane_pop[lane])
           lane_free_next[lane][places-1] = int'(lane_count[lane]) <= SUBQ_DEPTH - places + 1;
         else
           lane_free_next[lane][places-1] = int'(lane_count[lane]) <= SUBQ_DEPTH - places;
