@@ -42,7 +42,7 @@ $(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/2_place.def &: $(LAYOUT_DIR)/1_floorplan
 # Draw the placement
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/2_place.def flow/picture.tcl
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(OPENROAD) -no_init -no_splash -gui flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
 # Route one bank's pins among the placed cells

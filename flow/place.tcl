@@ -36,6 +36,7 @@ detailed_placement
 # Repair setup in the functional mode with scan_en low, as sign-off times it
 set_case_analysis 0 [get_ports $scan_enable_port]
 estimate_parasitics -placement
+set slack_before_repair [expr {1e12 * [sta::worst_slack_cmd max]}]
 repair_timing -setup -setup_margin $repair_setup_margin
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/place_legality.rpt
@@ -128,7 +129,8 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set summary [open $report_dir/place_summary.rpt w]
-puts $summary [format "worst setup slack, func, slow: %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}]]
+puts $summary [format "worst setup slack, func, slow: %.1f ps (%.1f ps before setup repair)" \
+  [expr {1e12 * [sta::worst_slack_cmd max]}] $slack_before_repair]
 puts $summary [format "total negative slack: %.1f ps" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
 puts $summary [format "cells: %d, %.1f%% SLVT (limit %g%%)" $cells [expr {100.0 * $slvt / $cells}] $slvt_limit]
 puts $summary [format "utilization: %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
