@@ -64,7 +64,7 @@ set tap_distance 25
 # Power grid
 set rail_width 0.018
 set m9_width 1.6
-set m9_pitch 12.8
+set m9_pitch 9.6
 set m9_offset 4.0
 set stack_cut_pitch 0.114
 set m8_resistance 8.4e-3
