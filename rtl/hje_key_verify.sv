@@ -36,14 +36,23 @@ module hje_key_verify #(
 
   logic [HITQ_DEPTH-1:0]                 free_select;
   logic [HITQ_DEPTH-1:0]                 allocate;
-  logic [HITQ_DEPTH-1:0]                 candidate;
-  logic [HITQ_DEPTH-1:0]                 pick;
-  logic [HITQ_DEPTH-1:0]                 retire;
+  logic [10:0]                           first_hit_row;
+
+  // Entry state as seen by this cycle's pick
+  logic [HITQ_DEPTH-1:0]                 flight_on;
   logic [HITQ_DEPTH-1:0][3:0]            remaining_after;
   logic [HITQ_DEPTH-1:0][10:0]           next_row_after;
-  logic [10:0]                           first_hit_row;
+  logic [HITQ_DEPTH-1:0]                 waiting_first;
+  logic [HITQ_DEPTH-1:0]                 waiting_any;
+  logic [HITQ_DEPTH-1:0][10:0]           waiting_row;
+  logic [HITQ_DEPTH-1:0]                 pick_first;
+  logic [HITQ_DEPTH-1:0]                 pick_any;
+  logic [HITQ_DEPTH-1:0]                 pick;
+  logic [10:0]                           row_first;
+  logic [10:0]                           row_any;
+  logic [HITQ_DEPTH-1:0]                 retire;
   logic                                  any_first;
-  logic                                  issue;
+  logic                                  credit_free;
 
   // Read in flight and compare
   logic                                  flight_valid;
@@ -51,13 +60,11 @@ module hje_key_verify #(
   logic [10:0]                           flight_row;
   logic [63:0]                           flight_key;
   logic [31:0]                           flight_row_id;
-  logic                                  flight_last;
   logic                                  key_equal;
 
   logic [CREDIT_WIDTH-1:0]               egress_credits;
   logic [CREDIT_WIDTH-1:0]               credits_less;
   logic [CREDIT_WIDTH-1:0]               credits_more;
-  logic [CREDIT_WIDTH-1:0]               credits_two_more;
 
   // Pick the lowest free entry
   always_comb begin
@@ -81,57 +88,72 @@ module hje_key_verify #(
     end
   end
 
-  // Precompute the row after the one being issued
+  // Take the read in flight out of its entry
+  // An entry's state follows a granted read one cycle late, so the grant only
+  // sets flight_valid and never reaches the wide entry registers in its own cycle.
   always_comb begin
     for (int e = 0; e < HITQ_DEPTH; e++) begin
+      flight_on[e] = flight_valid && flight_entry[e];
       remaining_after[e] = entry_remaining[e] & ~lowest(entry_remaining[e]);
       next_row_after[e] = '0;
       for (int k = 3; k >= 0; k--) begin
         if (remaining_after[e][k])
           next_row_after[e] = entry_rows[e][k];
       end
+      waiting_first[e] = entry_first[e] && !flight_on[e];
+      if (flight_on[e]) begin
+        waiting_any[e] = remaining_after[e] != 4'b0;
+        waiting_row[e] = next_row_after[e];
+      end else begin
+        waiting_any[e] = entry_valid[e] && entry_remaining[e] != 4'b0;
+        waiting_row[e] = entry_next_row[e];
+      end
     end
   end
 
   // Choose the slot to read
   // First slots of waiting entries go ahead of later slots, each class oldest first.
+  // Both classes are picked side by side and the choice between them comes last.
   always_comb begin
-    any_first = |entry_first;
     for (int e = 0; e < HITQ_DEPTH; e++) begin
-      if (any_first)
-        candidate[e] = entry_first[e];
-      else
-        candidate[e] = entry_valid[e] && entry_remaining[e] != 4'b0;
-    end
-    for (int e = 0; e < HITQ_DEPTH; e++) begin
-      pick[e] = candidate[e];
+      pick_first[e] = waiting_first[e];
+      pick_any[e] = waiting_any[e];
       for (int f = 0; f < HITQ_DEPTH; f++) begin
-        if (f != e && candidate[f] && older[f][e])
-          pick[e] = 1'b0;
+        if (f != e && waiting_first[f] && older[f][e])
+          pick_first[e] = 1'b0;
+        if (f != e && waiting_any[f] && older[f][e])
+          pick_any[e] = 1'b0;
       end
     end
   end
 
   always_comb begin
-    read_row = '0;
+    row_first = '0;
+    row_any = '0;
     for (int e = 0; e < HITQ_DEPTH; e++) begin
-      if (pick[e])
-        read_row = read_row | entry_next_row[e];
+      if (pick_first[e])
+        row_first = row_first | waiting_row[e];
+      if (pick_any[e])
+        row_any = row_any | waiting_row[e];
     end
   end
 
-  assign read_request = |candidate && egress_credits != '0;
-  assign issue = read_request && read_grant;
+  assign any_first = |waiting_first;
+  assign pick = any_first ? pick_first : pick_any;
+  assign read_row = any_first ? row_first : row_any;
+
+  // The read in flight holds an egress place until its compare
+  assign credit_free = egress_credits > CREDIT_WIDTH'(flight_valid);
+  assign read_request = |waiting_any && credit_free;
 
   // Retire an entry when its last slot is compared
   always_comb begin
     for (int e = 0; e < HITQ_DEPTH; e++) begin
-      retire[e] = flight_valid && flight_entry[e] && entry_remaining[e] == 4'b0;
+      retire[e] = flight_on[e] && remaining_after[e] == 4'b0;
     end
   end
 
-  assign flight_last = |retire;
-  assign hit_release = flight_last;
+  assign hit_release = |retire;
 
   // Entry control
   always_ff @(posedge clk) begin
@@ -144,7 +166,7 @@ module hje_key_verify #(
           entry_valid[e] <= 1'b1;
           entry_first[e] <= 1'b1;
         end
-        if (issue && pick[e])
+        if (flight_on[e])
           entry_first[e] <= 1'b0;
         if (retire[e])
           entry_valid[e] <= 1'b0;
@@ -163,7 +185,7 @@ module hje_key_verify #(
         entry_rows[e] <= hit_rows;
         entry_remaining[e] <= hit_mask;
         entry_next_row[e] <= first_hit_row;
-      end else if (issue && pick[e]) begin
+      end else if (flight_on[e]) begin
         entry_remaining[e] <= remaining_after[e];
         entry_next_row[e] <= next_row_after[e];
       end
@@ -189,7 +211,7 @@ module hje_key_verify #(
     if (reset)
       flight_valid <= 1'b0;
     else
-      flight_valid <= issue;
+      flight_valid <= read_grant;
   end
 
   always_ff @(posedge clk) begin
@@ -227,25 +249,19 @@ module hje_key_verify #(
   end
 
   // Egress places
-  // The grant, the key compare and the egress release all arrive late, so the
-  // sums are formed ahead and they only select one.
+  // A match keeps its place until the egress releases it, and a mismatch never
+  // takes one. The compare and the release arrive late, so they only select a sum.
   assign credits_less = egress_credits - 1'b1;
   assign credits_more = egress_credits + 1'b1;
-  assign credits_two_more = egress_credits + 2'd2;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       egress_credits <= CREDIT_WIDTH'(EGRESS_DEPTH);
     end else begin
-      case ({issue, flight_valid && !key_equal, egress_release})
-        3'b000:  egress_credits <= egress_credits;
-        3'b001:  egress_credits <= credits_more;
-        3'b010:  egress_credits <= credits_more;
-        3'b011:  egress_credits <= credits_two_more;
-        3'b100:  egress_credits <= credits_less;
-        3'b101:  egress_credits <= egress_credits;
-        3'b110:  egress_credits <= egress_credits;
-        default: egress_credits <= credits_more;
+      case ({flight_valid && key_equal, egress_release})
+        2'b01:   egress_credits <= credits_more;
+        2'b10:   egress_credits <= credits_less;
+        default: egress_credits <= egress_credits;
       endcase
     end
   end
