@@ -104,3 +104,8 @@ $(EQ_DIR).sha: FORCE | $(EQ_NETLIST)
 	  $(EQ_NETLIST) $(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIBS) tools/tools.mk scripts/drop_ports.py
 
 FORCE:
+
+# Continuous integration
+.PHONY: ci
+ci:
+	@bash scripts/ci.sh

@@ -34,7 +34,7 @@ $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/1_floorplan.def &: $$(LAYOUT_NETLIST
 
 place: $(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/place.png
 
-$(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/2_place.def &: $(LAYOUT_DIR)/1_floorplan.odb $$(LAYOUT_SDC) \
+$(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/2_place.def $(LAYOUT_DIR)/2_place.v &: $(LAYOUT_DIR)/1_floorplan.odb $$(LAYOUT_SDC) \
     $$(CLOCK_LAYERS) $(LAYOUT_COMMON) flow/place.tcl
 	$(call LAYOUT_STAGE,place)
 	@cat $(LAYOUT_DIR)/reports/place_summary.rpt

@@ -48,6 +48,7 @@ foreach net {VDD VSS} {
 # Write the placement
 write_db $layout_dir/2_place.odb
 write_def $layout_dir/2_place.def
+write_verilog $layout_dir/2_place.v
 
 # Report the functional mode
 estimate_parasitics -placement

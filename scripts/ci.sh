@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=""
+
+# Run one step into its log, and count it
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    echo "ci: $name"
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - started)) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        tail -n 30 "$log_dir/$name.log"
+        echo "ci: $name FAILED in $((SECONDS - started)) s (log $log_dir/$name.log)"
+    fi
+}
+
+
+step constraints make constraints
+step signoff-function signoff run signoff/schedar_hje.toml --only lock,design,bench,mutants --out build/signoff/ci
+step place make ci-place
+step equivalence make equivalence EQ_NETLIST=build/layout/2_place.v EQ_NAME=layout EQ_REMOVE_PORTS=scan_out EQ_CONSTANTS=scan_en=0
+step signoff-early signoff run signoff/schedar_hje.toml --early build/layout/2_place.def --out build/signoff/ci-early
+
+echo "ci: failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
