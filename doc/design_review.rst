@@ -122,3 +122,12 @@ says otherwise.
        close the ingress (interface specification, section Build phase).
      - ``test=review`` (build packets with TLAST: no ``m_axis`` beat, and no
        wait)
+   * - 13
+     - Routing the pins of one turned tag bank left 615 violations, all on
+       M4 at the pin edge: the turned edge runs along M4 inside the macro's
+       obstruction and 24 nm from its supply stripes.
+     - serious
+     - The banks stand upright in four slices, tag bank west and its two key
+       banks east of the slice, as the plan allowed when pin access failed.
+     - run 002 (pin access of one bank, turned and upright); the routed
+       layout's router check

@@ -245,23 +245,38 @@ Floorplan
 ---------
 
 The core is a 4:1 strip between the partitioner (north) and the result
-writer (south). The four tag banks turned with their pins facing south make
-a row of 4 x 84 = 336 um along the north edge, and the eight key banks,
-pins north, a row of 8 x 42 = 336 um along the south edge. With the
-macros' 11,236 um2 and the logic's area from the first synthesis, the
-starting utilization of 52% gives a core of about 380 um by 95 um.
+writer (south), 368.8 um by 92.3 um. The cells of the first synthesis with
+their scan flip-flops take 6,438 um2 and the macros 11,236 um2, and at the
+starting utilization of 52% these need 33,988 um2, which at 4:1 is
+92.2 um by 368.8 um after snapping to rows and sites. The core is smaller
+than the 380 um by 95 um first planned because two lanes need fewer queues
+than four.
 
-The tag banks are placed in the order 0, 1, 3, 2 from west to east. The
-continuation from bank ``b`` to ``b + 1`` then spans at most two bank widths
-(170 um) instead of three. Each tag bank's queues, compare, hit queue and
-key verify lie in the band below it, above its two nearest key banks. The
-register file, the reset registers and the clock entry sit at the west end.
+The banks stand upright. The strip is cut into four slices as wide as a tag
+bank is tall (84 um), one for each tag bank, in the order 0, 1, 3, 2 from
+west to east, so that a continuation from bank ``b`` to ``b + 1`` spans at
+most two slices. In each slice the tag bank stands at the west side with its
+pins facing east, two key banks are stacked at the east side with their pins
+facing west, and the bank's queues, compare, hit queue and key verify fill
+the 50.6 um channel between them. The register file, the reset registers
+and the clock entry sit in the column west of the slices.
 
-The probe stream's pins cross over the tag row and the matches over the key
-row on M5 and M7, which the macros leave free. Gaps between macros narrower
-than 14 um carry a placement blockage, because rows there get no tap.
+The plan first turned the banks into two rows, tag banks north with their
+pins south and key banks south with their pins north. A turned macro has its
+M4 pins on an edge that runs along M4's own direction, inside the macro's M4
+obstruction and 24 nm from its M4 supply stripes, and routing the pins of
+one turned bank left 615 violations. The same bank upright routed clean
+(run 002), so the columns were chosen, as the plan allowed.
 
-Signals use M1 to M7, and power uses M8 and M9 above rails on M1 and M2.
+The probe stream's pins are on the north edge and the matches on the south
+edge, on M5 and M7. The register interface, clocks, resets and scan are on
+the west edge, on M4 and M6. Gaps between macros narrower than 14 um carry a
+placement blockage, because rows there get no tap.
+
+Signals use M1 to M7. The supply has rails on M1 and M2 and straps on M9,
+1.6 um wide at a 9.6 um pitch (six times the width, against a limit of
+twelve), which reach the rails and the macros' M4 supply stripes through via
+stacks.
 
 Clocking and modes
 ------------------
