@@ -1,6 +1,6 @@
 # Layout stages
 
-.PHONY: floorplan place ci-place pin-access ir-estimate check-floorplan check-floorplan-bad
+.PHONY: floorplan place cts ci-place pin-access ir-estimate check-floorplan check-floorplan-bad
 
 LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= 8
@@ -44,6 +44,14 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/2_place.def flow/picture.tcl
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
+
+# Build the clock trees and repair setup and hold at both corners
+cts: $(LAYOUT_DIR)/3_cts.odb
+
+$(LAYOUT_DIR)/3_cts.odb $(LAYOUT_DIR)/3_cts.def &: $(LAYOUT_DIR)/2_place.odb $$(LAYOUT_SDC) $$(CLOCK_LAYERS) \
+    $(LAYOUT_COMMON) flow/cts.tcl
+	$(call LAYOUT_STAGE,cts)
+	@cat $(LAYOUT_DIR)/reports/cts_summary.rpt
 
 # Route one bank's pins among the placed cells
 pin-access: $(LAYOUT_DIR)/2_place.odb

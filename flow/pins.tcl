@@ -56,8 +56,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend scan_pins "$scan_in_port\[$chain\]" "$scan_out_port\[$chain\]"
 }
 place_edge_pins $scan_pins west $west_layers $core_lly [expr {$middle - 2.0}]
+# Layers alternate from M4, so the order puts both clock pins on M6, where their trunks run.
 place_edge_pins {core_rst_n core_clk} west $west_layers [expr {$middle - 2.0}] [expr {$middle + 2.0}]
-set ahb_pins [concat {hclk hresetn hsel hwrite hready} [bus_bits htrans 0 1] [bus_bits hsize 0 2] \
+set ahb_pins [concat {hresetn hclk hsel hwrite hready} [bus_bits htrans 0 1] [bus_bits hsize 0 2] \
   [bus_bits haddr 0 7] [bus_bits hwdata 0 31] {hreadyout hresp} [bus_bits hrdata 0 31]]
 place_edge_pins $ahb_pins west $west_layers [expr {$middle + 2.0}] $core_ury
 

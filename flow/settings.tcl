@@ -25,17 +25,21 @@ set cell_lefs [list \
 set macro_lefs [list \
   $platform_dir/lef/fakeram_256x128.lef \
   $platform_dir/lef/fakeram_256x64.lef]
-set liberty_files {}
-foreach flavour {LVT SLVT} {
-  foreach family {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz \
-                  OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib \
-                  SIMPLE_%s_SS_nldm_211120.lib.gz} {
-    lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[format $family $flavour]
+proc kit_liberty {process} {
+  set files {}
+  foreach flavour {LVT SLVT} {
+    foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz \
+                    OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib \
+                    SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      lappend files $::platform_dir/lib/NLDM/asap7sc7p5t_[format $family $flavour $process]
+    }
   }
+  lappend files \
+    $::platform_dir/lib/NLDM/fakeram_256x128.lib \
+    $::platform_dir/lib/NLDM/fakeram_256x64.lib
+  return $files
 }
-lappend liberty_files \
-  $platform_dir/lib/NLDM/fakeram_256x128.lib \
-  $platform_dir/lib/NLDM/fakeram_256x64.lib
+set liberty_files [kit_liberty SS]
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set site_name asap7sc7p5t
@@ -103,6 +107,27 @@ set repair_cap_margin 10
 set repair_setup_margin 0
 set slvt_limit 25
 set report_path_count 20
+
+# Clock tree
+# Clock wires are estimated as M5, which has 19 ohm/um against the platform's 51.
+set clock_estimate_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set macro_clock_stretch 50
+set clock_max_skew 50
+set clock_max_slew 50
+set clock_trunk_rule clock_trunk
+set macro_clock_pin clk
+set hold_margin 10
+set hold_buffer_percent 35
+set scan_enable_fanout 24
+
+# Routing
+set antenna_diode DECAPx1_ASAP7_75t_L
+set route_seed 1
+set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # Pin access trial
 set pin_access_bank {g_tag_bank[0].u_tag_ram.u_macro}

@@ -4,9 +4,18 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 file mkdir $layout_dir $report_dir
 
-# Read the kit
-foreach liberty $liberty_files {
-  read_liberty $liberty
+# Read the kit, at the slow corner alone or at slow and fast
+if {[info exists layout_corners] && [llength $layout_corners] > 1} {
+  define_corners {*}[dict keys $layout_corners]
+  dict for {corner process} $layout_corners {
+    foreach liberty [kit_liberty $process] {
+      read_liberty -corner $corner $liberty
+    }
+  }
+} else {
+  foreach liberty $liberty_files {
+    read_liberty $liberty
+  }
 }
 if {[info exists start_db]} {
   read_db $start_db
