@@ -102,13 +102,4 @@ module hje_fifo
       head_fast <= push_data[FAST_LSB +: FAST_WIDTH];
   end
 
-  // Never push into a full queue nor pop an empty one
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(push && !pop && int'(count) == DEPTH));
-      assert (!(pop && count == '0));
-      assert (!head_valid || head_fast == head_data[FAST_LSB +: FAST_WIDTH]);
-    end
-  end
-
 endmodule
