@@ -31,13 +31,16 @@ module hje_tag_compare
   assign free_slot = first_of(~slot_valid);
 
   // Fill that slot, keep the others
+  // Slots fill in order and are never emptied, so the last slot of a word that is written back is still empty
+  // unless the insert takes it, and it is not copied from the read word.
   always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
+    for (int slot = 0; slot < SLOTS - 1; slot++) begin
       if (free_slot[slot])
         insert_word[SLOT_WIDTH*slot +: SLOT_WIDTH] = {1'b1, tag, row_index};
       else
         insert_word[SLOT_WIDTH*slot +: SLOT_WIDTH] = read_word[SLOT_WIDTH*slot +: SLOT_WIDTH];
     end
+    insert_word[SLOT_WIDTH*(SLOTS-1) +: SLOT_WIDTH] = {1'b1, tag, row_index} & {SLOT_WIDTH{free_slot[SLOTS-1]}};
   end
 
 endmodule
