@@ -1,5 +1,7 @@
 # Testbench runs
 
+SHELL := /bin/bash
+
 include tools/sim.mk
 
 BENCH_DIR := build/bench

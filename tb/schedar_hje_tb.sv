@@ -180,10 +180,10 @@ module schedar_hje_tb;
     // ---------------------------------------------------------------------------
     // Random channels: one per process, so every simulator draws the same stimulus
 
-    localparam int STREAM_TEST = 0;
-    localparam int STREAM_SOURCE = 1;
-    localparam int STREAM_SINK = 2;
-    localparam int STREAM_JUNK = 3;
+    localparam int CHANNEL_TEST = 0;
+    localparam int CHANNEL_SOURCE = 1;
+    localparam int CHANNEL_SINK = 2;
+    localparam int CHANNEL_JUNK = 3;
 
     logic [63:0] random_state [4];
 
@@ -205,11 +205,6 @@ module schedar_hje_tb;
     int          bucket_fill [BUCKETS];
     int          home_rows [BUCKETS][$];
     int          rows_of_key [logic [63:0]][$];
-
-    // Tag banks of the buckets an entry can sit in: its home up to the first bucket that is not full
-    function automatic logic [3:0] entry_banks(int row);
-      return tag_banks_read(row_key[row]);
-    endfunction
 
     // ---------------------------------------------------------------------------
     // Engine state as seen at the ports
@@ -285,6 +280,7 @@ module schedar_hje_tb;
     int      sink_ready_percent;
     longint  first_offer_edge;
     longint  rate_marks [$];
+    real     workload_figure;
 
     bit           match_stalled;
     logic [255:0] held_data;
@@ -305,16 +301,6 @@ module schedar_hje_tb;
     longint  ring_match [64];
     longint  ring_build [64];
     int      ring_epoch [64];
-
-    task automatic wait_owed(int count);
-      int waited;
-      waited = 0;
-      while (owed_total < count) begin
-        core_cycles(1);
-        if (++waited > 20000)
-          give_up($sformatf("%0d matches in flight", count));
-      end
-    endtask
 
     // ---------------------------------------------------------------------------
     // Beats
@@ -420,7 +406,7 @@ module schedar_hje_tb;
           value ^= pivot_hash[row];
           key ^= pivot_key[row];
         end
-      mix = draw(STREAM_TEST);
+      mix = draw(CHANNEL_TEST);
       foreach (null_keys[index])
         if (mix[index])
           key ^= null_keys[index];
@@ -442,7 +428,7 @@ module schedar_hje_tb;
     function automatic logic [63:0] fresh_key();
       logic [63:0] key;
       do
-        key = draw(STREAM_TEST);
+        key = draw(CHANNEL_TEST);
       while (used_keys.exists(key));
       used_keys[key] = 1;
       return key;
@@ -450,7 +436,7 @@ module schedar_hje_tb;
 
     function automatic logic [63:0] key_in_bucket(int bucket);
       logic [29:0] target;
-      target = {20'(draw(STREAM_TEST)), 10'(bucket)};
+      target = {20'(draw(CHANNEL_TEST)), 10'(bucket)};
       return fresh_key_with_hash(target);
     endfunction
 
@@ -529,6 +515,11 @@ module schedar_hje_tb;
         bucket = next_bucket(bucket);
       end
       return banks;
+    endfunction
+
+    // Tag banks of the buckets an entry can sit in: its home up to the first bucket that is not full
+    function automatic logic [3:0] entry_banks(int row);
+      return tag_banks_read(row_key[row]);
     endfunction
 
     function automatic logic [7:0] key_banks_of_rows(logic [63:0] key);
@@ -903,12 +894,22 @@ module schedar_hje_tb;
       end
     endtask
 
+    task automatic wait_owed(int count);
+      int waited;
+      waited = 0;
+      while (owed_total < count) begin
+        core_cycles(1);
+        if (++waited > 20000)
+          give_up($sformatf("%0d matches in flight", count));
+      end
+    endtask
+
     // ---------------------------------------------------------------------------
     // Beats
 
     function automatic beat_t empty_beat(bit last);
       beat_t beat;
-      beat.data = {6{draw(STREAM_TEST)}};
+      beat.data = {6{draw(CHANNEL_TEST)}};
       beat.keep = '0;
       beat.last = last;
       return beat;
@@ -923,7 +924,7 @@ module schedar_hje_tb;
 
     function automatic logic [31:0] new_row_id();
       next_row_id++;
-      return {12'(draw(STREAM_TEST)), 20'(next_row_id)};
+      return {12'(draw(CHANNEL_TEST)), 20'(next_row_id)};
     endfunction
 
     // Present tuples four a beat; TLAST on the last beat if asked
@@ -962,9 +963,9 @@ module schedar_hje_tb;
     task automatic drive_idle_bus();
       pins.hsel = 1'b0;
       pins.htrans = HTRANS_IDLE;
-      pins.haddr = 8'(draw(STREAM_JUNK));
-      pins.hwrite = draw(STREAM_JUNK) & 1;
-      pins.hsize = 3'(draw(STREAM_JUNK));
+      pins.haddr = 8'(draw(CHANNEL_JUNK));
+      pins.hwrite = draw(CHANNEL_JUNK) & 1;
+      pins.hsize = 3'(draw(CHANNEL_JUNK));
       -> drive_pins;
     endtask
 
@@ -1006,7 +1007,7 @@ module schedar_hje_tb;
                                 output logic [31:0] read_data, output bit error_response);
       ahb_align();
       drive_address(trans, write, address, size);
-      pins.hwdata = 32'(draw(STREAM_JUNK));
+      pins.hwdata = 32'(draw(CHANNEL_JUNK));
       -> drive_pins;
       @(hclk_tick);
       if (hready !== 1'b1)
@@ -1307,14 +1308,14 @@ module schedar_hje_tb;
       int crowd [4];
       int roll;
       for (int index = 0; index < 4; index++)
-        crowd[index] = below(STREAM_TEST, BUCKETS);
+        crowd[index] = below(CHANNEL_TEST, BUCKETS);
       keys.delete();
       for (int index = 0; index < count; index++) begin
-        roll = below(STREAM_TEST, 100);
+        roll = below(CHANNEL_TEST, 100);
         if (roll < copy_percent && keys.size() != 0)
-          keys.push_back(keys[below(STREAM_TEST, keys.size())]);
+          keys.push_back(keys[below(CHANNEL_TEST, keys.size())]);
         else if (roll < copy_percent + crowd_percent)
-          keys.push_back(key_in_bucket(crowd[below(STREAM_TEST, 4)]));
+          keys.push_back(key_in_bucket(crowd[below(CHANNEL_TEST, 4)]));
         else
           keys.push_back(fresh_key());
       end
@@ -1323,10 +1324,10 @@ module schedar_hje_tb;
     function automatic logic [11:0] random_keep(int absent_percent, int malformed_percent);
       int          roll;
       logic [11:0] keep;
-      roll = below(STREAM_TEST, 100);
+      roll = below(CHANNEL_TEST, 100);
       if (roll < malformed_percent) begin
         do
-          keep = 12'(draw(STREAM_TEST));
+          keep = 12'(draw(CHANNEL_TEST));
         while (keep == 12'h000 || keep == KEEP_ALL);
         return keep;
       end
@@ -1345,7 +1346,7 @@ module schedar_hje_tb;
         beat = with_tuple(beat, position, keys[index], new_row_id(), random_keep(absent_percent, malformed_percent));
         position++;
         if (position == TUPLES || index == keys.size() - 1) begin
-          beat.last = percent(STREAM_TEST, last_percent);
+          beat.last = percent(CHANNEL_TEST, last_percent);
           send_beat(beat);
           beat = empty_beat(0);
           position = 0;
@@ -1357,8 +1358,8 @@ module schedar_hje_tb;
     task automatic random_probe_keys(int count, int hit_percent, output logic [63:0] keys [$]);
       keys.delete();
       for (int index = 0; index < count; index++)
-        if (row_count != 0 && percent(STREAM_TEST, hit_percent))
-          keys.push_back(row_key[below(STREAM_TEST, row_count)]);
+        if (row_count != 0 && percent(CHANNEL_TEST, hit_percent))
+          keys.push_back(row_key[below(CHANNEL_TEST, row_count)]);
         else
           keys.push_back(fresh_key());
     endtask
@@ -1468,12 +1469,12 @@ module schedar_hje_tb;
       logic [63:0] hot;
       step = "duplicate keys";
       set_phase(0, 1);
-      hot = key_in_bucket(below(STREAM_TEST, BUCKETS));
+      hot = key_in_bucket(below(CHANNEL_TEST, BUCKETS));
       keys.delete();
       for (int copy = 0; copy < 7; copy++)
         keys.push_back(hot);
       for (int index = 0; index < 20; index++)
-        keys.push_back(index % 3 == 2 ? keys[7 + below(STREAM_TEST, index)] : fresh_key());
+        keys.push_back(index % 3 == 2 ? keys[7 + below(CHANNEL_TEST, index)] : fresh_key());
       keys.push_back(hot);
       send_keys(keys, 0);
       set_phase(1, 0);
@@ -1507,7 +1508,7 @@ module schedar_hje_tb;
               keep = (position == pattern % TUPLES) ? 12'(1 << pattern) : KEEP_ALL;
             else
               keep = (position == pattern % TUPLES) ? ~12'(1 << (pattern - 12)) : (position == 0 ? 12'h000 : KEEP_ALL);
-            beat = with_tuple(beat, position, phase == 0 ? fresh_key() : (row_count != 0 ? row_key[below(STREAM_TEST, row_count)] : fresh_key()),
+            beat = with_tuple(beat, position, phase == 0 ? fresh_key() : (row_count != 0 ? row_key[below(CHANNEL_TEST, row_count)] : fresh_key()),
                               new_row_id(), keep);
           end
           send_beat(beat);
@@ -1573,7 +1574,7 @@ module schedar_hje_tb;
       step = "tag collisions";
       set_phase(0, 1);
       for (int group = 0; group < 6; group++) begin
-        value = 30'(draw(STREAM_TEST));
+        value = 30'(draw(CHANNEL_TEST));
         for (int index = 0; index < 3; index++)
           keys.push_back(fresh_key_with_hash(value));
         probes.push_back(fresh_key_with_hash(value));
@@ -1634,7 +1635,7 @@ module schedar_hje_tb;
       step = "TLAST after a long walk";
       for (int round = 0; round < 8; round++) begin
         set_phase(0, 1);
-        home = below(STREAM_TEST, BUCKETS);
+        home = below(CHANNEL_TEST, BUCKETS);
         walker = key_in_bucket(home);
         keys.delete();
         for (int index = 0; index < 3; index++)
@@ -1705,37 +1706,38 @@ module schedar_hje_tb;
     // Four probes continue around the ring of tag banks at once
     task automatic ring_case();
       logic [63:0] keys [$];
-      logic [63:0] stored [$];
-      logic [63:0] probes [$];
       int          base;
       beat_t       beat;
       step = "four continuations";
-      for (int round = 0; round < 2; round++) begin
+      for (int round = 0; round < 3; round++) begin
         set_phase(0, 1);
-        base = round == 0 ? 4 * below(STREAM_TEST, 240) : 1016;
+        base = round == 1 ? 1016 : 4 * below(CHANNEL_TEST, 240);
         keys.delete();
+
+        // Buckets base to base+7 full, with spills homed in the first four into base+8 and base+9
         for (int bucket = 0; bucket < 8; bucket++)
           for (int index = 0; index < 4; index++)
             keys.push_back(key_in_bucket((base + bucket) % BUCKETS));
-        keys.push_back(key_in_bucket((base + 7) % BUCKETS));
+        for (int bucket = 0; bucket < 4; bucket++)
+          keys.push_back(key_in_bucket((base + bucket) % BUCKETS));
         keys.push_back(keys[0]);
         send_keys(keys, 0);
         set_phase(1, 0);
-        for (int bucket = 0; bucket < 8; bucket++)
+        for (int bucket = 0; bucket < 9; bucket++)
           if (!bucket_full((base + bucket) % BUCKETS))
             fail($sformatf("bench: bucket %0d of the ring case is not full", (base + bucket) % BUCKETS));
 
-        // Beats whose four probes start in buckets 4k to 4k+3 together
-        for (int beat_index = 0; beat_index < 24; beat_index++) begin
-          beat = empty_beat(beat_index == 23);
+        // Beats whose four probes start in buckets base to base+3 together, most of them for stored keys
+        for (int beat_index = 0; beat_index < 32; beat_index++) begin
+          beat = empty_beat(beat_index == 31);
           for (int position = 0; position < TUPLES; position++)
             beat = with_tuple(beat, position,
-                              beat_index % 3 == 0 ? keys[4 * position + below(STREAM_TEST, 4)] :
-                                                    key_in_bucket((base + position) % BUCKETS),
+                              beat_index % 4 == 3 ? key_in_bucket((base + position) % BUCKETS) :
+                              beat_index % 4 == 2 ? keys[32 + position] : keys[4 * position + below(CHANNEL_TEST, 4)],
                               new_row_id(), KEEP_ALL);
           send_beat(beat);
         end
-        sink_ready_percent = round == 0 ? 100 : 30;
+        sink_ready_percent = round == 2 ? 25 : 100;
         wait_results();
         sink_ready_percent = 100;
         set_phase(0, 0);
@@ -1840,7 +1842,7 @@ module schedar_hje_tb;
       sink_ready_percent = 70;
       send_random_beats(probes, 5, 0, 5);
       wait_owed(8);
-      core_cycles(below(STREAM_TEST, 20));
+      core_cycles(below(CHANNEL_TEST, 20));
       note($sformatf("core reset for %0d cycles with %0d matches owed", length, owed_total));
       core_reset_pulse(length, 1);
       wait_clear_done();
@@ -2160,13 +2162,13 @@ module schedar_hje_tb;
       send_random_beats(probes, 5, 1, 4);
       end_packet();
       wait_owed(8);
-      core_cycles(below(STREAM_TEST, 20));
+      core_cycles(below(CHANNEL_TEST, 20));
       note($sformatf("%s at minimum length with %0d matches owed", name, owed_total));
       fork
         if (kind != 1)
           core_reset_pulse(CORE_RESET_CYCLES, 1);
         if (kind != 0) begin
-          core_cycles(below(STREAM_TEST, 3));
+          core_cycles(below(CHANNEL_TEST, 3));
           register_reset_pulse(REGISTER_RESET_CYCLES);
         end
       join
@@ -2259,23 +2261,43 @@ module schedar_hje_tb;
       check_registers(where);
     endtask
 
+    // Length of a CTRL transfer on an idle core: from the write to the STATUS read that shows it applied
+    task automatic measure_control_transfer(output int hclk_cycles_taken);
+      logic [31:0] value;
+      longint      written;
+      set_phase(0, 0);
+      ctrl_write(1, 0);
+      written = hclk_edge;
+      value = 32'h4;
+      while (value[STATUS_CTRL_PENDING] !== 1'b0 && hclk_edge - written < 400)
+        reg_read(ADDR_STATUS, value);
+      hclk_cycles_taken = int'(hclk_edge - written);
+      wait_ctrl_applied();
+    endtask
+
     task automatic resets_test();
-      int first;
-      first = seed % 2;
+      int control_hclk;
+      int hclk_span;
+      int core_span;
       step = "resets";
+      measure_control_transfer(control_hclk);
+      hclk_span = control_hclk + 4;
+      core_span = hclk_span * 5 / 2;
+      note($sformatf("a CTRL change on an idle core takes at most %0d hclk cycles; resets are swept over %0d hclk and %0d core cycles",
+                     control_hclk, hclk_span, core_span));
       reset_in_traffic(0);
       reset_in_traffic(1);
       reset_in_traffic(2);
       for (int kind = 0; kind < 3; kind++) begin
-        for (int offset = first; offset < (kind == 1 ? 16 : 36); offset += 2) begin
-          step = $sformatf("reset %0d across a CTRL transfer at %0d", kind, offset);
+        for (int offset = 0; offset < (kind == 1 ? hclk_span : core_span); offset++) begin
+          step = $sformatf("%s across a CTRL transfer at %0d", reset_name(kind), offset);
           reset_across_control(kind, offset);
         end
-        for (int offset = first; offset < (kind == 1 ? 14 : 30); offset += 2) begin
-          step = $sformatf("reset %0d across a status copy at %0d", kind, offset);
+        for (int offset = 0; offset < (kind == 1 ? 14 : 30); offset++) begin
+          step = $sformatf("%s across a status copy at %0d", reset_name(kind), offset);
           reset_across_status(kind, offset);
         end
-        note($sformatf("reset kind %0d swept across control and status transfers", kind));
+        note($sformatf("%s swept across control and status transfers", reset_name(kind)));
       end
     endtask
 
@@ -2287,30 +2309,30 @@ module schedar_hje_tb;
       logic [63:0] probes [$];
       int          rounds;
       step = "random traffic";
-      rounds = 6;
+      rounds = 12;
       for (int round = 0; round < rounds; round++) begin
-        source_gap_percent = below(STREAM_TEST, 40);
-        sink_ready_percent = 30 + below(STREAM_TEST, 71);
-        if (round == 0 || percent(STREAM_TEST, 30))
+        source_gap_percent = below(CHANNEL_TEST, 40);
+        sink_ready_percent = 30 + below(CHANNEL_TEST, 71);
+        if (round == 0 || percent(CHANNEL_TEST, 30))
           set_phase(0, 1);
         else
           set_phase(0, 0);
-        random_build_keys(80 + below(STREAM_TEST, 300), 15, 15, keys);
+        random_build_keys(80 + below(CHANNEL_TEST, 300), 15, 15, keys);
         send_random_beats(keys, 8, 1, 10);
         set_phase(1, 0);
         for (int burst = 0; burst < 3; burst++) begin
-          random_probe_keys(100 + below(STREAM_TEST, 250), 65, probes);
+          random_probe_keys(100 + below(CHANNEL_TEST, 250), 65, probes);
           send_random_beats(probes, 8, 1, 6);
-          if (burst != 2 || percent(STREAM_TEST, 70))
+          if (burst != 2 || percent(CHANNEL_TEST, 70))
             end_packet();
-          if (percent(STREAM_TEST, 50))
+          if (percent(CHANNEL_TEST, 50))
             wait_results();
         end
         wait_results();
         note($sformatf("random round %0d: gaps %0d%%, ready %0d%%, %0d entries, %0d probes, %0d matches so far",
                        round, source_gap_percent, sink_ready_percent, row_count, probes_accepted, matches_taken));
         check_registers($sformatf("after random round %0d", round));
-        if (percent(STREAM_TEST, 30))
+        if (percent(CHANNEL_TEST, 30))
           clear_errors();
       end
     endtask
@@ -2331,9 +2353,9 @@ module schedar_hje_tb;
         random_probe_keys(600, 85, probes);
         for (int index = 0; index < probes.size(); index++) begin
           beat = empty_beat(index % 150 == 149);
-          beat = with_tuple(beat, below(STREAM_TEST, TUPLES), probes[index], new_row_id(), KEEP_ALL);
-          if (percent(STREAM_TEST, 20))
-            beat = with_tuple(beat, (index + 1) % TUPLES, probes[below(STREAM_TEST, probes.size())], new_row_id(), KEEP_ALL);
+          beat = with_tuple(beat, below(CHANNEL_TEST, TUPLES), probes[index], new_row_id(), KEEP_ALL);
+          if (percent(CHANNEL_TEST, 20))
+            beat = with_tuple(beat, (index + 1) % TUPLES, probes[below(CHANNEL_TEST, probes.size())], new_row_id(), KEEP_ALL);
           send_beat(beat);
         end
         end_packet();
@@ -2375,7 +2397,7 @@ module schedar_hje_tb;
       set_phase(0, 1);
       keys.delete();
       for (int index = 0; index < 96; index++)
-        keys.push_back(key_in_bucket(index % 3 == 0 ? 400 : index % 3 == 1 ? 404 : 401 + below(STREAM_TEST, 2)));
+        keys.push_back(key_in_bucket(index % 3 == 0 ? 400 : index % 3 == 1 ? 404 : 401 + below(CHANNEL_TEST, 2)));
       for (int index = 0; index < 64; index++)
         keys.push_back(key_in_bucket(1020 + index % 8));
       send_keys(keys, 0);
@@ -2394,7 +2416,7 @@ module schedar_hje_tb;
       for (int index = 0; index < row_count; index++)
         stored.push_back(row_key[index]);
       for (int index = 0; index < probes; index++)
-        keys.push_back(all_miss ? fresh_key() : stored[below(STREAM_TEST, stored.size())]);
+        keys.push_back(all_miss ? fresh_key() : stored[below(CHANNEL_TEST, stored.size())]);
       first_offer_edge = -1;
       for (int packet = 0; packet < probes / 4096; packet++)
         send_keys(keys[4096*packet : 4096*packet+4095], 1);
@@ -2402,6 +2424,7 @@ module schedar_hje_tb;
       wait_results();
       figure_value = real'(probes) / (real'(lanes) * real'((all_miss ? last_result_edge : last_match_edge) - first_offer_edge));
       $display("FIGURE %s %0.4f", figure, figure_value);
+      workload_figure = figure_value;
       note($sformatf("%s: %0d probes from cycle %0d to %0d", figure, probes, first_offer_edge,
                      all_miss ? last_result_edge : last_match_edge));
     endtask
@@ -2418,8 +2441,10 @@ module schedar_hje_tb;
       sink_ready_percent = 100;
       $display("FIGURE workload_probe_start_ns %0.1f", $realtime);
       workload_phase(0, 16384, "probes_per_lane_cycle");
+      if (workload_figure < 0.6)
+        fail($sformatf("the workload gives %0.4f probes per lane and cycle, below 0.6", workload_figure));
       $display("FIGURE workload_probe_end_ns %0.1f", $realtime);
-      workload_phase(1, 8192, "miss_probes_per_lane_cycle");
+      workload_phase(1, 16384, "miss_probes_per_lane_cycle");
       check_registers("after the workload");
     endtask
 
@@ -2643,7 +2668,7 @@ module schedar_hje_tb;
 
       // Source: hold a beat until it is taken, then offer the next or idle with junk
       if (taken || !s_axis_tvalid) begin
-        if (source_queue.size() != 0 && !percent(STREAM_SOURCE, source_gap_percent)) begin
+        if (source_queue.size() != 0 && !percent(CHANNEL_SOURCE, source_gap_percent)) begin
           offered = source_queue.pop_front();
           stream.tvalid = 1'b1;
           stream.tdata = offered.data;
@@ -2653,14 +2678,14 @@ module schedar_hje_tb;
             first_offer_edge = core_edge;
         end else begin
           stream.tvalid = 1'b0;
-          stream.tdata = {6{draw(STREAM_JUNK)}};
-          stream.tkeep = 48'(draw(STREAM_JUNK));
-          stream.tlast = draw(STREAM_JUNK) & 1;
+          stream.tdata = {6{draw(CHANNEL_JUNK)}};
+          stream.tkeep = 48'(draw(CHANNEL_JUNK));
+          stream.tlast = draw(CHANNEL_JUNK) & 1;
         end
       end
 
       // Sink
-      stream.m_tready = percent(STREAM_SINK, sink_ready_percent);
+      stream.m_tready = percent(CHANNEL_SINK, sink_ready_percent);
 
       -> core_tick;
       return stream;
