@@ -41,6 +41,7 @@ module schedar_hje
 
   // Scan
   input  logic         scan_en,
+  // The chains are stitched in the layout, so the RTL leaves scan_in open
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
