@@ -12,7 +12,8 @@ Ports
 -----
 
 The level is ``schedar_hje``. Its parameter ``LANES`` (2 to 4) sets the
-number of tuples hashed per cycle. The delivered design uses ``LANES = 4``.
+number of tuples hashed per cycle. The delivered design uses ``LANES = 2``,
+which takes a beat over two cycles.
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +130,9 @@ row id above it. Its 12 byte qualifiers are ``s_axis_tkeep[12i+11:12i]``.
    * - any other pattern
      - malformed: the tuple is dropped and ``ERROR.KEEP`` is set
 
+A malformed tuple is never stored and never probed, in either phase, and
+takes no row index.
+
 Any mix of present, absent and malformed positions is allowed in a beat, and
 a beat may carry no tuple at all (for example an empty beat with
 ``s_axis_tlast``). The engine follows the AXI4-Stream handshake: a beat is
@@ -206,9 +210,10 @@ Latency
 A probe meets a conflict when another request is served ahead of it at its
 tag bank, or its key read loses the key bank to another probe. A probe that
 meets no conflict and finds its key in its home bucket leaves its first
-match on ``m_axis`` exactly 7 cycles after the edge that accepted its beat
-(8 cycles with ``LANES`` below 4), provided ``m_axis_tready`` is high. The
-limit is 10 cycles.
+match on ``m_axis`` at most 8 cycles after the edge that accepted its beat,
+provided ``m_axis_tready`` is high: 7 cycles for a tuple in the first half
+of its beat and 8 for one in the second half (with ``LANES = 4`` every tuple
+takes 7). The limit is 10 cycles.
 
 The bench checks the limit on every probe ``P`` for which the following can
 be shown from the ports and the table contents, because each of them rules
@@ -236,7 +241,8 @@ probe beat offered to the last match taken. It must be at least 0.6. The
 same workload with keys that are not stored gives the all-miss figure. The
 cycle model's and the bench's figures are given in the plan.
 
-The build stores at most one tuple a cycle.
+The build stores at most one tuple a cycle, and about 0.93 a cycle on
+uniform keys (the bench's build run gives the figure).
 
 Registers
 ---------
