@@ -165,6 +165,23 @@ bucket sends the insert on to the next bucket as a continuation. A scoreboard
 holds each bucket from its read to its write-back, and a read of such a
 bucket waits.
 
+Timing choices in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three choices keep long wires out of the critical cycles.
+
+* The grant of the one new insert a cycle is registered a cycle ahead. The
+  granted bank checks itself again and issues, or the grant lapses. The
+  request and grant wires span the strip, and would otherwise sit in front
+  of the tag address pins. The build then stores about 0.93 tuples a cycle
+  against the cycle model's 0.96.
+* The bank bits (hash bits 1:0) of all four positions are computed from the
+  port and stored with the beat. The rest of the hash runs in cycle 1, so
+  the sub-queue write enables do not wait for the whole hash.
+* With two lanes the second half of a beat shifts down into the lane
+  registers, so no select sits in front of the hash. It waits a cycle only
+  when one of its sub-queues has no place.
+
 Sizing
 ------
 
