@@ -265,6 +265,8 @@ module hje_regs #(
   // core_clk side
 
   logic        control_req_sync;
+  logic        hresetn_sync;
+  logic [2:0]  reset_hold;
   logic        control_capture;
   logic        stored_registered;
   logic [2:0]  probe_registered;
@@ -284,8 +286,26 @@ module hje_regs #(
     .sync_out(control_req_sync)
   );
 
+  // Register file reset, seen from the core
+  hje_sync u_hresetn_sync (
+    .clk     (core_clk),
+    .async_in(hresetn),
+    .sync_out(hresetn_sync)
+  );
+
+  // Hold off a take for three cycles after a core reset
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      reset_hold <= '1;
+    else
+      reset_hold <= {reset_hold[1:0], 1'b0};
+  end
+
   // Control handshake, core side
-  assign control_capture = !control_ack && control_req_sync;
+  // A request is not taken while hresetn is low, nor just after a core reset:
+  // by then an hresetn that overlapped the core reset has reached the core, so
+  // a change that hresetn withdraws is never taken.
+  assign control_capture = !control_ack && control_req_sync && hresetn_sync && !reset_hold[2];
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
