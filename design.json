@@ -47,12 +47,27 @@
   "bench": {
     "top": "schedar_hje_tb",
     "files": [
+      "tb/models/fakeram_256x128.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/models/ICGx1_ASAP7_75t_L.sv",
+      "tb/hje_tb_pkg.sv",
       "tb/schedar_hje_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/join_vectors.hex"
+    ],
     "seconds": 40,
     "plusargs": [
+      "+test=directed",
+      "+test=review",
+      "+test=ahb",
+      "+test=resets +seed=1 +verilator+rand+reset+2",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=latency +seed=3",
+      "+test=build",
       "+test=workload"
     ]
   },
