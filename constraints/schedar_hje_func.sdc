@@ -90,3 +90,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 # The two clocks keep no fixed phase, so a hold check between them has no meaning. The bound above stays.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+
+# Bound the register file reset into the core's synchronizer
+# hresetn reaches core_clk only at its two-stage synchronizer. Its input delay already holds the 1.25 ns that
+# the host side takes, so the bound is that budget plus one core_clk period for the wire inside the block.
+set_max_delay 2250 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]

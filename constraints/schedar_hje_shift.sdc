@@ -86,3 +86,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 # The two tester clocks keep no agreed phase at the block, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+
+# Bound the register file reset into the core's synchronizer
+# hresetn reaches core_clk only at its two-stage synchronizer. Its input delay already holds the 4 ns that
+# the tester takes, so the bound is that budget plus one functional core_clk period inside the block.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
