@@ -211,19 +211,15 @@ report_clock_latency -digits 1 > $report_dir/cts_latency_before_repair.rpt
 set_case_analysis 0 [get_ports $scan_enable_port]
 set slack_before_repair [expr {1e12 * [sta::worst_slack_cmd max]}]
 repair_timing -setup -setup_margin $repair_setup_margin
-unset_case_analysis [get_ports $scan_enable_port]
 
 # Repair hold at both corners, shift paths included
 # The SRAMs ask for 50 ps of hold on every input, which takes most of the buffers.
 set hold_before_repair [expr {1e12 * [sta::worst_slack_cmd min]}]
-set insts_before_hold [count_insts]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set hold_buffers [expr {[count_insts] - $insts_before_hold}]
+set hold_buffers [repair_hold_in_modes $hold_margin $hold_buffer_percent]
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/cts_legality.rpt
 
 # Recover setup that hold repair spent
-set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $repair_setup_margin
 detailed_placement
 
@@ -266,13 +262,13 @@ while {[llength $nets] > 0} {
   set nets $next
 }
 
+set slacks [mode_slacks]
 set summary [open $report_dir/cts_summary.rpt w]
 puts $summary [format "worst setup slack, func, both corners: %.1f ps (%.1f ps before setup repair)" \
-  [expr {1e12 * [sta::worst_slack_cmd max]}] $slack_before_repair]
-puts $summary [format "total negative slack: %.1f ps" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
-unset_case_analysis [get_ports $scan_enable_port]
-puts $summary [format "worst hold slack, scan_en free, both corners: %.1f ps (%.1f ps before hold repair)" \
-  [expr {1e12 * [sta::worst_slack_cmd min]}] $hold_before_repair]
+  [dict get $slacks func setup] $slack_before_repair]
+puts $summary [format "total negative slack: %.1f ps" [dict get $slacks func tns]]
+puts $summary [format "worst hold slack, both corners: func %.1f ps, shift %.1f ps (%.1f ps before hold repair)" \
+  [dict get $slacks func hold] [dict get $slacks shift hold] $hold_before_repair]
 puts $summary "clock tree cells: $tree_buffers, trunk nets with $clock_trunk_rule: $trunk_nets"
 puts $summary "instances: $insts_before_tree before the tree, $insts_after_tree after it, [count_insts] after repair"
 puts $summary "hold buffers: $hold_buffers"

@@ -41,3 +41,30 @@ source $rc_script
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_dont_use $dont_use_cells
+
+# Repair hold in each mode in turn, with scan_en held as sign-off holds it
+# Left free, scan_en's own paths miss setup by far, and hold repair then no longer guards setup.
+proc repair_hold_in_modes {margin buffer_percent} {
+  set added 0
+  foreach level {0 1} {
+    set_case_analysis $level [get_ports $::scan_enable_port]
+    set before [llength [[ord::get_db_block] getInsts]]
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+    incr added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
+  }
+  set_case_analysis 0 [get_ports $::scan_enable_port]
+  return $added
+}
+
+# Report the worst slacks with scan_en low and high
+proc mode_slacks {} {
+  set slacks {}
+  foreach {mode level} {func 0 shift 1} {
+    set_case_analysis $level [get_ports $::scan_enable_port]
+    dict set slacks $mode setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+    dict set slacks $mode tns [expr {1e12 * [sta::total_negative_slack_cmd max]}]
+    dict set slacks $mode hold [expr {1e12 * [sta::worst_slack_cmd min]}]
+  }
+  set_case_analysis 0 [get_ports $::scan_enable_port]
+  return $slacks
+}
