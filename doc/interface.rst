@@ -106,7 +106,9 @@ which takes a beat over two cycles.
 
 Both clocks must run while their reset is asserted. ``scan_en`` must be 0
 in functional operation. Until the scan chains are stitched in the layout,
-``scan_out`` is driven low.
+``scan_out`` is driven low. In the layout each ``scan_out`` bit is the
+output of the last register of its chain, which is data outside scan shift
+and can be unknown after reset.
 
 Streams
 -------
