@@ -99,9 +99,13 @@ foreach bank $tag_bank_order {
   place_macro -macro_name [[lindex $tag_banks $bank] getName] -orientation $tag_orientation -exact \
     -location [list $slice_x $column_y]
   set key_x [expr {$slice_x + $slice_width - $column_width}]
+
+  # Part the stacked key banks by a few M4 tracks
+  # Abutted, the top pin of the lower bank has no way in that keeps its spacing to the upper bank.
   foreach half {0 1} {
+    set key_y [expr {$column_y + $half * $key_height - (1 - $half) * $key_stack_gap}]
     place_macro -macro_name [[lindex $key_banks [expr {2 * $bank + $half}]] getName] \
-      -orientation $key_orientation -exact -location [list $key_x [expr {$column_y + $half * $key_height}]]
+      -orientation $key_orientation -exact -location [list $key_x $key_y]
   }
 }
 

@@ -55,8 +55,9 @@ set tag_bank_order {0 1 3 2}
 set tag_orientation MY
 set key_orientation R0
 set west_column_min 30.0
-set south_channel_min 5.4
+set south_channel_min 11.0
 set narrow_gap 14.0
+set key_stack_gap 0.48
 set macro_halo 1.08
 set buffer_band 4.32
 set buffer_band_density 40
@@ -124,10 +125,20 @@ set hold_buffer_percent 35
 set scan_enable_fanout 24
 
 # Routing
+# An overflow at global route stops the run before detailed routing.
+set groute_allow_congestion 0
 set antenna_diode DECAPx1_ASAP7_75t_L
 set route_seed 1
-set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Decap cells go in before detailed routing, since their own M1 can break spacing to wires laid before
+# them. The last gaps, as after an ECO, take plain fillers. Each threshold needs its own cells.
+set decap_cells {}
+set filler_cells {}
+foreach flavour {L SL} {
+  foreach size {10 6 4 2 1} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$flavour
+  }
+  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 
 # Pin access trial
 set pin_access_bank {g_tag_bank[0].u_tag_ram.u_macro}
