@@ -1,6 +1,6 @@
 # Layout stages
 
-.PHONY: floorplan place cts ci-place pin-access ir-estimate check-floorplan check-floorplan-bad
+.PHONY: floorplan place cts groute route eco final gds clock-report handoff ci-place pin-access ir-estimate check-floorplan check-floorplan-bad
 
 LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= 8
@@ -13,17 +13,18 @@ OPENROAD ?= openroad
 .SECONDEXPANSION:
 
 # Stage sessions share the thread count, the inputs and the grade's slow corner
-$(LAYOUT_DIR)/%: PNR_THREADS = $(LAYOUT_THREADS)
+$(LAYOUT_DIR)/% clock-report handoff: PNR_THREADS = $(LAYOUT_THREADS)
 LAYOUT_ENV = LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC="$(LAYOUT_SDC)" LAYOUT_DIR=$(LAYOUT_DIR) \
   LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_CLOCK_LAYERS=$(CLOCK_LAYERS) GRADE_SDC=$(GRADE_SDC) \
   PLATFORM_DIR=$(PLATFORM_DIR)
 
 # Run one stage script into its log, and show the end of the log when it stops
+# A second argument adds settings, and a third names the log.
 define LAYOUT_STAGE
 	@mkdir -p $(LAYOUT_DIR)/reports
-	@echo "layout: $(1)"
-	@$(LAYOUT_ENV) $(PNR_RUN) flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
-	  || { tail -n 20 $(LAYOUT_DIR)/$(1).log; exit 1; }
+	@echo "layout: $(or $(3),$(1))"
+	@$(LAYOUT_ENV) $(2) $(PNR_RUN) flow/$(1).tcl > $(LAYOUT_DIR)/$(or $(3),$(1)).log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/$(or $(3),$(1)).log; exit 1; }
 endef
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -52,6 +53,89 @@ $(LAYOUT_DIR)/3_cts.odb $(LAYOUT_DIR)/3_cts.def &: $(LAYOUT_DIR)/2_place.odb $$(
     $(LAYOUT_COMMON) flow/cts.tcl
 	$(call LAYOUT_STAGE,cts)
 	@cat $(LAYOUT_DIR)/reports/cts_summary.rpt
+
+# Route globally, and stop there to judge congestion
+groute: $(LAYOUT_DIR)/4_groute.odb $(LAYOUT_DIR)/groute.png
+
+$(LAYOUT_DIR)/4_groute.odb $(LAYOUT_DIR)/4_groute.def &: $(LAYOUT_DIR)/3_cts.odb $$(LAYOUT_SDC) $$(CLOCK_LAYERS) \
+    $(LAYOUT_COMMON) flow/route.tcl
+	$(call LAYOUT_STAGE,route,ROUTE_STAGE=global,groute)
+	@cat $(LAYOUT_DIR)/reports/groute_summary.rpt
+
+# Route in detail, from the clock tree on
+route: $(LAYOUT_DIR)/5_route.odb
+
+$(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def &: $(LAYOUT_DIR)/3_cts.odb $$(LAYOUT_SDC) $$(CLOCK_LAYERS) \
+    $(LAYOUT_COMMON) flow/route.tcl
+	$(call LAYOUT_STAGE,route)
+	@cat $(LAYOUT_DIR)/reports/route_summary.rpt
+
+# Repair the last timing and limit misses on the routed layout, when sign-off shows some
+eco: $(LAYOUT_DIR)/5_eco.odb
+
+$(LAYOUT_DIR)/5_eco.odb $(LAYOUT_DIR)/5_eco.def &: $(LAYOUT_DIR)/5_route.odb $(LAYOUT_COMMON) flow/eco.tcl
+	$(call LAYOUT_STAGE,eco)
+	@cat $(LAYOUT_DIR)/reports/eco_summary.rpt
+
+# Fill the rows and write the final layout and netlist, from the ECO's layout with ECO=1
+ECO ?= 0
+ROUTED_STAGE := $(if $(filter 1,$(ECO)),5_eco,5_route)
+
+final: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.png
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/$(ROUTED_STAGE).odb \
+    $(LAYOUT_COMMON) flow/final.tcl
+	$(call LAYOUT_STAGE,final,LAYOUT_ROUTED=$(ROUTED_STAGE))
+	@cat $(LAYOUT_DIR)/reports/final_summary.rpt
+
+# Stream the layout with the cells' own layouts; the SRAMs have none and stay black boxes
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+gds: $(LAYOUT_DIR)/final.gds
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/merge_gds.py
+	@echo "layout: gds"
+	@python3 scripts/merge_gds.py --def $< --top $(TOP) --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --black-box 'fakeram_.*' \
+	  --out $@ > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	@tail -n 1 $(LAYOUT_DIR)/gds.log
+
+# Measure skew, insertion delay and clock wire by layer on the extracted layout
+CLOCK_MAX_SKEW_PS ?= 80
+CLOCK_MAX_LATENCY_PS ?= 350
+
+clock-report: $(LAYOUT_DIR)/final.odb
+	$(call LAYOUT_STAGE,clock_timing)
+	@python3 scripts/clock_report.py --latency $(LAYOUT_DIR)/reports/clock_latency.tsv --def $(LAYOUT_DIR)/final.def \
+	  --max-skew-ps $(CLOCK_MAX_SKEW_PS) --max-latency-ps $(CLOCK_MAX_LATENCY_PS) --out $(LAYOUT_DIR)/reports/clock_report.rpt
+
+# Write the hand-off views: GDS, abstract, Liberty and SPEF at each corner, netlist and constraints
+HANDOFF_DIR := build/handoff
+VIEW_CORNERS := SS:slow TT:typical FF:fast
+
+handoff: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
+	@mkdir -p $(HANDOFF_DIR)/work
+	@grep -v "^\s*set_driving_cell" $(FUNC_SDC) > $(HANDOFF_DIR)/work/views.sdc
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "handoff: views at $${corner%%:*}"; \
+	  $(LAYOUT_ENV) VIEW_PROCESS=$${corner%%:*} VIEW_ROLE=$${corner##*:} VIEW_DIR=$(HANDOFF_DIR) \
+	    VIEW_SDC=$(HANDOFF_DIR)/work/views.sdc \
+	    $(PNR_RUN) flow/views.tcl > $(HANDOFF_DIR)/work/views_$${corner%%:*}.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_DIR)/work/views_$${corner%%:*}.log; exit 1; }; done
+	@cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	@cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
+	@cp $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_SDC) $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
+
+# Draw a stage's layout
+$(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/$$(STAGE_DEF_$$*) flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture_$*.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/picture_$*.log; exit 1; }
+
+STAGE_DEF_groute := 4_groute.def
+STAGE_DEF_final := final.def
 
 # Route one bank's pins among the placed cells
 pin-access: $(LAYOUT_DIR)/2_place.odb

@@ -44,12 +44,12 @@ set_dont_use $dont_use_cells
 
 # Repair hold in each mode in turn, with scan_en held as sign-off holds it
 # Left free, scan_en's own paths miss setup by far, and hold repair then no longer guards setup.
-proc repair_hold_in_modes {margin buffer_percent} {
+proc repair_hold_in_modes {margin buffer_percent args} {
   set added 0
   foreach level {0 1} {
     set_case_analysis $level [get_ports $::scan_enable_port]
     set before [llength [[ord::get_db_block] getInsts]]
-    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent {*}$args
     incr added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
   }
   set_case_analysis 0 [get_ports $::scan_enable_port]

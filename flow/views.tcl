@@ -1,0 +1,34 @@
+# Hand-off views of schedar_hje at one corner
+
+source [file join [file dirname [info script]] settings.tcl]
+set process $::env(VIEW_PROCESS)
+set role $::env(VIEW_ROLE)
+set view_dir $::env(VIEW_DIR)
+set_thread_count $thread_count
+
+# Load one corner alone
+# With several corners loaded, a fast view would take the slow corner's clock-to-output and hide hold.
+foreach liberty [kit_liberty $process] {
+  read_liberty $liberty
+}
+read_db $layout_dir/final.odb
+
+# Read the functional constraints without driving cells
+# A driving cell on the clock port would be counted into every arc of the model.
+set ::env(GRADE_ROLE) $role
+set ::clock_tree_built 1
+source $rc_script
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# Write the parasitics and the timing model
+write_spef $view_dir/${design_name}_$process.spef
+write_timing_model -library_name ${design_name}_$process $view_dir/${design_name}_$process.lib
+
+# Write the abstract once
+if {$process eq "SS"} {
+  write_abstract_lef $view_dir/$design_name.lef
+}
