@@ -1,6 +1,6 @@
 # Layout stages
 
-.PHONY: floorplan place cts groute route eco final gds clock-report handoff ci-place pin-access ir-estimate check-floorplan check-floorplan-bad
+.PHONY: floorplan place cts groute route eco final gds clock-report clock-report-bad handoff ci-place pin-access ir-estimate check-floorplan check-floorplan-bad
 
 LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= 8
@@ -109,6 +109,17 @@ clock-report: $(LAYOUT_DIR)/final.odb
 	$(call LAYOUT_STAGE,clock_timing)
 	@python3 scripts/clock_report.py --latency $(LAYOUT_DIR)/reports/clock_latency.tsv --def $(LAYOUT_DIR)/final.def \
 	  --max-skew-ps $(CLOCK_MAX_SKEW_PS) --max-latency-ps $(CLOCK_MAX_LATENCY_PS) --out $(LAYOUT_DIR)/reports/clock_report.rpt
+
+# Show that the clock report fails a table with too much skew and a trunk with a wire on M3
+clock-report-bad:
+	@if python3 scripts/clock_report.py --latency tests/cases/bad_clock/clock_latency.tsv \
+	    --def tests/cases/bad_clock/clock.def --max-skew-ps $(CLOCK_MAX_SKEW_PS) --max-latency-ps $(CLOCK_MAX_LATENCY_PS) \
+	    > $(LAYOUT_DIR)/clock_report_bad.log 2>&1; then \
+	  cat $(LAYOUT_DIR)/clock_report_bad.log; echo "clock-report-bad: the bad case passed"; exit 1; fi
+	@for miss in "skew" "insertion delay" "trunk wire below M6"; do \
+	  grep -q "^FAIL.*$$miss" $(LAYOUT_DIR)/clock_report_bad.log \
+	    || { echo "clock-report-bad: missed $$miss"; exit 1; }; done
+	@echo "clock-report-bad: skew, insertion delay and the low trunk wire caught"
 
 # Write the hand-off views: GDS, abstract, Liberty and SPEF at each corner, netlist and constraints
 HANDOFF_DIR := build/handoff

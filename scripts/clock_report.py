@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+"""Clock skew, insertion delay and clock wire by layer"""
+import argparse
+import csv
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+CLOCKS = ("core_clk", "hclk")
+SINK_PINS = {"CLK", "clk"}
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+
+
+class ReportError(Exception):
+    pass
+
+
+def read_latency(path):
+    if not path.is_file():
+        raise ReportError(f"{path} is missing")
+    sinks = defaultdict(list)
+    with path.open() as handle:
+        rows = csv.DictReader(handle, delimiter="\t")
+        if rows.fieldnames != ["clock", "pin", "cell", "late_ps", "early_ps"]:
+            raise ReportError(f"{path} has no latency table")
+        for row in rows:
+            try:
+                sinks[row["clock"]].append((float(row["late_ps"]), float(row["early_ps"]), row["pin"], row["cell"]))
+            except ValueError as error:
+                raise ReportError(f"{path}: unreadable row for {row['pin']}: {error}") from error
+    for clock in CLOCKS:
+        if not sinks.get(clock):
+            raise ReportError(f"{path} lists no sink of {clock}")
+    return sinks
+
+
+def section(text, name, path):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}\b", text, re.M | re.S)
+    if not match:
+        raise ReportError(f"{path} has no {name} section")
+    return match[1]
+
+
+def wire_lengths(routing, scale):
+    """Length of each layer's wire in one net's routing, patches and vias left out."""
+    lengths = defaultdict(float)
+    routing = re.sub(r"RECT\s*\([^)]*\)|VIRTUAL\s*\([^)]*\)", " ", routing)
+    for piece in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\s+", routing)[1:]:
+        layer = piece.split()[0]
+        previous = None
+        for match in POINT.finditer(piece):
+            x = previous[0] if match[1] == "*" else int(match[1])
+            y = previous[1] if match[2] == "*" else int(match[2])
+            if previous is not None:
+                lengths[layer] += (abs(x - previous[0]) + abs(y - previous[1])) / scale
+            previous = (x, y)
+    return lengths
+
+
+def read_clock_wires(path):
+    if not path.is_file():
+        raise ReportError(f"{path} is missing")
+    text = path.read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)\s*;", text, re.M)
+    if not units:
+        raise ReportError(f"{path} gives no units")
+    scale = float(units[1])
+    masters = dict(re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section(text, "COMPONENTS", path), re.M))
+
+    layers = {"trunk": defaultdict(float), "leaf": defaultdict(float)}
+    counts = {"trunk": 0, "leaf": 0}
+    trunk_below = []
+    for statement in section(text, "NETS", path).split(";"):
+        if "+ USE CLOCK" not in statement:
+            continue
+        name = statement.split()[1]
+        sinks = 0
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0]):
+            master = masters.get(instance, "")
+            if pin in SINK_PINS and not master.startswith("ICG"):
+                sinks += 1
+        kind = "leaf" if sinks else "trunk"
+        counts[kind] += 1
+        lengths = wire_lengths(statement, scale)
+        for layer, length in lengths.items():
+            layers[kind][layer] += length
+        if kind == "trunk":
+            below = sum(length for layer, length in lengths.items() if layer_number(layer) < 6)
+            if below > 0:
+                trunk_below.append((below, name))
+    if not counts["trunk"] or not counts["leaf"]:
+        raise ReportError(f"{path} has no routed clock tree (trunk nets {counts['trunk']}, leaf nets {counts['leaf']})")
+    return layers, counts, sorted(trunk_below, reverse=True)
+
+
+def layer_number(name):
+    match = re.fullmatch(r"M(\d+)", name)
+    return int(match[1]) if match else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--latency", required=True, type=Path, help="sink table from flow/clock_timing.tcl")
+    parser.add_argument("--def", dest="def_file", required=True, type=Path)
+    parser.add_argument("--max-skew-ps", type=float, default=80.0)
+    parser.add_argument("--max-latency-ps", type=float, default=350.0)
+    parser.add_argument("--out", type=Path)
+    args = parser.parse_args()
+
+    lines = []
+    failures = []
+    try:
+        print(f"clock_report: reading {args.latency}", flush=True)
+        sinks = read_latency(args.latency)
+        print(f"clock_report: reading {args.def_file}", flush=True)
+        layers, counts, trunk_below = read_clock_wires(args.def_file)
+    except ReportError as error:
+        print(f"clock_report: error: {error}", file=sys.stderr)
+        return 1
+
+    # Skew and insertion delay at SS
+    lines.append("Clock arrival at SS, late, derated (ps)")
+    lines.append(f"{'clock':10} {'sinks':>6} {'earliest':>9} {'latest':>9} {'skew':>7} {'limit':>7}  latest sink")
+    for clock in CLOCKS:
+        arrivals = sorted(sinks[clock])
+        earliest, latest = arrivals[0], arrivals[-1]
+        skew = latest[0] - earliest[0]
+        lines.append(f"{clock:10} {len(arrivals):6d} {earliest[0]:9.1f} {latest[0]:9.1f} {skew:7.1f} "
+                     f"{args.max_skew_ps:7.1f}  {latest[2]}")
+        if skew > args.max_skew_ps:
+            failures.append(f"{clock} skew {skew:.1f} ps over {args.max_skew_ps:g} ps")
+        if latest[0] > args.max_latency_ps:
+            failures.append(f"{clock} insertion delay {latest[0]:.1f} ps over {args.max_latency_ps:g} ps at {latest[2]}")
+    macro_arrivals = [entry for clock in CLOCKS for entry in sinks[clock] if entry[3].startswith("fakeram")]
+    if macro_arrivals:
+        lines.append(f"SRAM clock pins: {min(macro_arrivals)[0]:.1f} to {max(macro_arrivals)[0]:.1f} ps")
+
+    # Clock wire by layer
+    lines.append("")
+    lines.append(f"Clock wire by layer (um): {counts['trunk']} trunk nets, {counts['leaf']} leaf nets")
+    every = sorted(set(layers["trunk"]) | set(layers["leaf"]), key=layer_number)
+    lines.append(f"{'layer':6} {'trunk':>10} {'leaf':>10}")
+    for layer in every:
+        lines.append(f"{layer:6} {layers['trunk'][layer]:10.1f} {layers['leaf'][layer]:10.1f}")
+    below = sum(length for layer, length in layers["trunk"].items() if layer_number(layer) < 6)
+    lines.append(f"trunk wire below M6: {below:.1f} um on {len(trunk_below)} nets")
+    for length, name in trunk_below[:10]:
+        lines.append(f"  {name}: {length:.2f} um")
+    if below > 0:
+        failures.append(f"{below:.1f} um of trunk wire below M6")
+
+    report = "\n".join(lines + [""] + [f"FAIL {failure}" for failure in failures]
+                       + ([] if failures else ["PASS skew, insertion delay and trunk layers"]))
+    print(report)
+    if args.out:
+        args.out.write_text(report + "\n")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
