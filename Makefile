@@ -11,6 +11,7 @@ comma := ,
 
 include tools/tools.mk
 -include flow/layout.mk
+-include tb/gates.mk
 
 all: synth
 
@@ -104,6 +105,47 @@ $(EQ_DIR).sha: FORCE | $(EQ_NETLIST)
 	  $(EQ_NETLIST) $(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIBS) tools/tools.mk scripts/drop_ports.py
 
 FORCE:
+
+# Sign off the layout built from this checkout, then run the project's own layout checks
+# Every step runs, so that one report shows all that fails; the target fails if any did.
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_OWN_CHECKS := clock-report check-floorplan slvt-share equivalence-routed scan-sim xcheck-routed
+.PHONY: signoff signoff-timing slvt-share slvt-share-bad equivalence-routed xcheck-routed
+
+signoff:
+	@$(MAKE) --no-print-directory gds handoff
+	@status=0; failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || { status=1; failed="$$failed signoff"; }; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  echo "signoff: make $$check"; \
+	  $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; done; \
+	echo "signoff: failed:$${failed:- none}"; \
+	exit $$status
+
+# Count SLVT cells in the routed netlist against the specification's 25%
+slvt-share: $(LAYOUT_DIR)/final.v
+	@python3 scripts/slvt_share.py --netlist $< --limit-percent $(SLVT_MAX_PERCENT)
+
+# Show that the count fails a netlist with too many SLVT cells
+slvt-share-bad:
+	@if python3 scripts/slvt_share.py --netlist tests/cases/bad_slvt/netlist.v --limit-percent $(SLVT_MAX_PERCENT); then \
+	  echo "slvt-share-bad: the bad netlist passed"; exit 1; fi
+	@echo "slvt-share-bad: the bad netlist failed, as it must"
+
+# Run the reset X check on the RTL and on the routed netlist
+xcheck-routed: $(LAYOUT_DIR)/final.v
+	@$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(LAYOUT_DIR)/final.v
+
+# Prove the routed netlist equal to the RTL with scan held off
+equivalence-routed: $(LAYOUT_DIR)/final.v
+	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LAYOUT_DIR)/final.v EQ_NAME=routed \
+	  EQ_REMOVE_PORTS=scan_out EQ_CONSTANTS=scan_en=0
+
+# Check setup, hold and electrical limits alone, between layouts
+signoff-timing:
+	@$(MAKE) --no-print-directory final
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/timing
 
 # Continuous integration
 .PHONY: ci
