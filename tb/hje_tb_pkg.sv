@@ -20,6 +20,9 @@ package hje_tb_pkg;
   localparam int CORE_RESET_CYCLES = 4;
   localparam int REGISTER_RESET_CYCLES = 8;
 
+  // Inserts a cycle on uniform keys, to two places
+  localparam real BUILD_RATE = 0.93;
+
   // Register map
   localparam logic [7:0] ADDR_CTRL = 8'h00;
   localparam logic [7:0] ADDR_STATUS = 8'h04;

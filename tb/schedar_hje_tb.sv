@@ -1747,6 +1747,62 @@ module schedar_hje_tb;
       check_registers("after the ring case");
     endtask
 
+    // A bank held by its full hit queue takes continuations from the bank before it until its places run out
+    task automatic continuation_fill_case();
+      logic [63:0] keys [$];
+      logic [63:0] spilled [$];
+      logic [63:0] hits [$];
+      logic [63:0] held;
+      int          base;
+      beat_t       beat;
+      step = "continuation places";
+      for (int round = 0; round < 4; round++) begin
+        set_phase(0, 1);
+        base = 4 * below(CHANNEL_TEST, BUCKETS / 4) + round;
+
+        // Buckets base and base+1 full, two entries homed at base spilled into base+2, one key homed there
+        keys.delete();
+        spilled.delete();
+        for (int bucket = 0; bucket < 2; bucket++)
+          for (int index = 0; index < 4; index++)
+            keys.push_back(key_in_bucket((base + bucket) % BUCKETS));
+        for (int index = 0; index < 2; index++)
+          spilled.push_back(key_in_bucket(base));
+        held = key_in_bucket((base + 2) % BUCKETS);
+        keys = {keys, spilled, held};
+        send_keys(keys, 0);
+        set_phase(1, 0);
+        if (!bucket_full(base) || !bucket_full(base + 1) || bucket_full(base + 2))
+          fail("bench: the continuation case did not build two full buckets before a free one");
+
+        // Hits at base+2 with m_axis_tready low fill that bank's hit queue and egress places
+        sink_ready_percent = 0;
+        hits.delete();
+        for (int index = 0; index < 8; index++)
+          hits.push_back(held);
+        send_keys(hits, 0);
+        wait_source_idle();
+        core_cycles(20);
+
+        // Walks from base+1 and from base into the held bank, with the spilled keys matching there
+        beat = empty_beat(0);
+        beat = with_tuple(beat, 0, key_in_bucket((base + 1) % BUCKETS), new_row_id(), KEEP_ALL);
+        beat = with_tuple(beat, 1, key_in_bucket((base + 1) % BUCKETS), new_row_id(), KEEP_ALL);
+        beat = with_tuple(beat, 2, spilled[0], new_row_id(), KEEP_ALL);
+        beat = with_tuple(beat, 3, spilled[1], new_row_id(), KEEP_ALL);
+        send_beat(beat);
+        beat = empty_beat(1);
+        beat = with_tuple(beat, 2, spilled[1], new_row_id(), KEEP_ALL);
+        beat = with_tuple(beat, 3, spilled[0], new_row_id(), KEEP_ALL);
+        send_beat(beat);
+        core_cycles(60);
+        sink_ready_percent = 100;
+        wait_results();
+      end
+      note("continuation case: each bank held with its continuation places used up, then drained");
+      check_registers("after the continuation case");
+    endtask
+
     // Build packets send nothing, and TLAST costs the build no cycles
     task automatic build_packets_case();
       logic [63:0] keys [$];
@@ -2387,6 +2443,8 @@ module schedar_hje_tb;
         give_up("the 512th and the 1,536th build tuple");
       rate = 1024.0 / real'(rate_marks[1] - rate_marks[0]);
       $display("FIGURE build_inserts_per_cycle %0.4f", rate);
+      if (rate < BUILD_RATE - 0.005)
+        fail($sformatf("the build stores %0.4f tuples a cycle on uniform keys, not the stated %0.2f", rate, BUILD_RATE));
       note($sformatf("build: tuples 512 to 1,536 taken from cycle %0d to %0d", rate_marks[0], rate_marks[1]));
       set_phase(1, 0);
       send_keys(keys, 1);
@@ -2742,6 +2800,7 @@ module schedar_hje_tb;
           tlast_case();
           latency_case();
           ring_case();
+          continuation_fill_case();
           build_packets_case();
           clear_case();
           status_in_core_reset_case();
