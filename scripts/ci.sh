@@ -28,7 +28,7 @@ step() {
 
 
 step constraints make constraints
-step signoff-function signoff run signoff/schedar_hje.toml --only lock,design,bench,mutants --out build/signoff/ci
+step signoff-function signoff run signoff/schedar_hje.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 step place make ci-place
 step equivalence make equivalence EQ_NETLIST=build/layout/2_place.v EQ_NAME=layout EQ_REMOVE_PORTS=scan_out EQ_CONSTANTS=scan_en=0
 step signoff-early signoff run signoff/schedar_hje.toml --early build/layout/2_place.def --out build/signoff/ci-early
