@@ -170,6 +170,12 @@ dict for {inst old_net} $macro_clock_nets {
 }
 incr tree_buffers $macro_buffers
 
+# Restitch the scan chains by leaf clock net
+# Hold repair buffers nearly every shift path that changes leaf, because the derates count against the clock
+# path below the last shared buffer, and none that stays on one leaf. A change of leaf is priced as 20 um of
+# scan wire, and a leaf's flops more than 10 um apart are visited as separate clusters.
+lassign [scan_reorder_by_leaf 10 20] scan_changes_stitched scan_changes scan_buffers_removed
+
 # Route the trunk at double width and spacing
 # The trunk runs from the root to the last buffer level, on nets that reach no register or macro.
 create_ndr -name $clock_trunk_rule \
@@ -191,9 +197,12 @@ foreach net [$block getNets] {
 }
 puts "Gave $trunk_nets trunk nets the rule $clock_trunk_rule"
 
-# Buffer long clock wires, then legalize
+# Buffer long clock wires, then the nets that the new scan loads took over the slew limit, and legalize
 estimate_parasitics -placement
 repair_clock_nets
+set insts_before_design_repair [count_insts]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set design_repair_buffers [expr {[count_insts] - $insts_before_design_repair}]
 detailed_placement
 set insts_after_tree [count_insts]
 
@@ -272,5 +281,7 @@ puts $summary [format "worst hold slack, both corners: func %.1f ps, shift %.1f 
 puts $summary "clock tree cells: $tree_buffers, trunk nets with $clock_trunk_rule: $trunk_nets"
 puts $summary "instances: $insts_before_tree before the tree, $insts_after_tree after it, [count_insts] after repair"
 puts $summary "hold buffers: $hold_buffers"
+puts $summary "scan chains: $scan_changes leaf changes ($scan_changes_stitched as stitched),\
+  $scan_buffers_removed placement buffers removed, $design_repair_buffers buffers from slew and load repair"
 puts $summary "scan enable: $enable_cells buffers and inverters, largest fanout $enable_fanout"
 close $summary
