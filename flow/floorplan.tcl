@@ -67,9 +67,11 @@ if {$core_width < 4 * $slice_width + $west_column_min} {
   puts [format "Core width %.1f um is widened to hold the four slices" $core_width]
   set core_width [expr {4 * $slice_width + $west_column_min}]
 }
-if {$core_height < $column_height + $south_channel_min} {
-  puts [format "Core height %.1f um is raised to hold the bank columns" $core_height]
-  set core_height [expr {$column_height + $south_channel_min}]
+set stack_height [expr {2 * $key_height + $key_stack_gap}]
+set columns_height [expr {max($column_height, $stack_height) + $north_channel_min + $south_channel_min}]
+if {$core_height < $columns_height} {
+  puts [format "Core height %.1f um is raised to hold the bank columns and their channels" $core_height]
+  set core_height $columns_height
 }
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
@@ -90,7 +92,7 @@ initialize_floorplan -site $site_name \
   -core_area [list $core_llx $core_lly $core_urx $core_ury]
 source $tracks_script
 
-set column_y [expr {$core_ury - $column_height}]
+set column_y [expr {$core_ury - $north_channel_min - $column_height}]
 
 # Place a tag bank and its two key banks in each slice, in ring order
 set bank_span_start [expr {$core_urx - 4 * $slice_width}]
@@ -147,7 +149,8 @@ set edge [$core xMin]
 foreach column [concat $columns [list [list [$core xMax] [$core xMax]]]] {
   set gap [microns [expr {[lindex $column 0] - $edge}]]
   if {$gap > 0 && $gap < $narrow_gap} {
-    create_blockage -region [list [microns $edge] $column_y [microns [lindex $column 0]] $core_ury]
+    create_blockage -region [list [microns $edge] $column_y [microns [lindex $column 0]] \
+      [expr {$column_y + $column_height}]]
     puts [format "Blocked a gap of %.3f um at x = %.3f um" $gap [microns $edge]]
   }
   set edge [expr {max($edge, [lindex $column 1])}]

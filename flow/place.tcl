@@ -14,6 +14,10 @@ foreach report [glob -nocomplain $report_dir/place_*] {
 source $clock_layers_file
 set_routing_layers -signal $signal_layers -clock $clock_trunk_bottom-$clock_trunk_top
 
+# Buffer every port that switches
+# Sign-off asks for a cell between each port and the logic behind it.
+buffer_ports -inputs -outputs
+
 # Place for timing with ideal clocks
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 

@@ -41,6 +41,18 @@ proc kit_liberty {process} {
 }
 set liberty_files [kit_liberty SS]
 set rc_script $platform_dir/setRC.tcl
+proc set_via_resistance {} {
+  set rc_file [open $::rc_script]
+  set text [read $rc_file]
+  close $rc_file
+  foreach {line via kilohms} [regexp -all -inline -line {set_layer_rc -via (V\d+) -resistance ([0-9.eE+-]+)} $text] {
+    set layer [[ord::get_db_tech] findLayer $via]
+    if {$layer eq "NULL"} {
+      error "$::rc_script names $via, which the technology does not have"
+    }
+    $layer setResistance [expr {1000.0 * $kilohms}]
+  }
+}
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set site_name asap7sc7p5t
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR*}
@@ -55,7 +67,11 @@ set tag_bank_order {0 1 3 2}
 set tag_orientation MY
 set key_orientation R0
 set west_column_min 30.0
-set south_channel_min 11.0
+# Leave a channel above and below the bank columns
+# Flush with the north edge, the columns left the probe stream's east-west wires only M6 over the banks, and
+# the router sent 300 um detours through the south channel (slews up to 330 ps).
+set north_channel_min 5.4
+set south_channel_min 5.4
 set narrow_gap 14.0
 set key_stack_gap 0.48
 set macro_halo 1.08
