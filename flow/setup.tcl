@@ -42,6 +42,11 @@ set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_dont_use $dont_use_cells
 
+# Give the cut layers the kit's via resistance for extraction
+# The technology LEF gives none, so extraction took every via as a short, and on clock and long nets with many
+# stacks it read slews up to 250 ps and clock arrivals up to 150 ps below sign-off's.
+set_via_resistance
+
 # Repair hold in each mode in turn, with scan_en held as sign-off holds it
 # Left free, scan_en's own paths miss setup by far, and hold repair then no longer guards setup.
 proc repair_hold_in_modes {margin buffer_percent args} {

@@ -20,6 +20,7 @@ set ::clock_tree_built 1
 source $rc_script
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
+set_via_resistance
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
