@@ -77,8 +77,8 @@ $(LAYOUT_DIR)/5_eco.odb $(LAYOUT_DIR)/5_eco.def &: $(LAYOUT_DIR)/5_route.odb $(L
 	$(call LAYOUT_STAGE,eco)
 	@cat $(LAYOUT_DIR)/reports/eco_summary.rpt
 
-# Fill the rows and write the final layout and netlist, from the ECO's layout with ECO=1
-ECO ?= 0
+# Fill the rows and write the final layout and netlist, from the ECO's layout unless ECO=0
+ECO ?= 1
 ROUTED_STAGE := $(if $(filter 1,$(ECO)),5_eco,5_route)
 
 final: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.png

@@ -13,11 +13,14 @@ if {[catch {
   set picture [file normalize $::env(PICTURE_FILE)]
   file delete $picture
 
-  # Show cells, macros, blockages and the upper supply straps
-  save_image -resolution 0.25 \
-    -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
-    -display_option {Layers/M3 false} -display_option {Layers/M4 false} \
-    -display_option {{Misc/Scale bar} true} $picture
+  # Show cells, macros, blockages, the upper signal layers and the supply straps
+  # PICTURE_HIDDEN names more layers to leave out, for a small picture of the cells alone.
+  set resolution [setting_from_env PICTURE_RESOLUTION 0.25]
+  set options {}
+  foreach layer [concat {M1 M2 M3 M4} [setting_from_env PICTURE_HIDDEN {}]] {
+    lappend options -display_option [list Layers/$layer false]
+  }
+  save_image -resolution $resolution {*}$options -display_option {{Misc/Scale bar} true} $picture
   if {![file exists $picture]} {
     error "no picture written"
   }
