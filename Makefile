@@ -110,13 +110,15 @@ FORCE:
 # Every step runs, so that one report shows all that fails; the target fails if any did.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT ?= build/signoff/full
+# Give SIGNOFF_ARGS=--record to renew runs/signoff.csv from a run on a new layout
+SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS := clock-report check-floorplan slvt-share equivalence-routed scan-sim xcheck-routed
 .PHONY: signoff signoff-timing slvt-share slvt-share-bad equivalence-routed xcheck-routed
 
 signoff:
 	@$(MAKE) --no-print-directory gds handoff
 	@status=0; failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || { status=1; failed="$$failed signoff"; }; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || { status=1; failed="$$failed signoff"; }; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; done; \
