@@ -106,5 +106,6 @@ PNR_TOOL := laypnr
 PNR_EXE := $(shell command -v $(PNR_TOOL))
 PNR_VERSION := $(shell $(PNR_TOOL) --version 2>/dev/null)
 PNR_THREADS ?= $(THREADS)
-PNR_RUN = $(PNR_TOOL) -no_splash -threads $(PNR_THREADS) -exit
+PNR_HOOKS := tools/pnr_hooks.tcl
+PNR_RUN = LAYOUT_HOOKS=$(PNR_HOOKS) $(PNR_TOOL) -no_splash -threads $(PNR_THREADS) -exit
 PNR_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
