@@ -8,10 +8,7 @@ set latency_file [setting_from_env CLOCK_LATENCY_FILE $report_dir/clock_latency.
 file delete $latency_file
 
 # Time the clocks on extracted wires at SS, with the grade's derates
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach sdc $sdc_files {
-  read_sdc $sdc
-}
+extract_for_timing final_clock
 set_propagated_clock [all_clocks]
 
 # List each register and SRAM clock pin; clock gates are no sinks

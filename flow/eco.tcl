@@ -32,10 +32,7 @@ proc net_pins {} {
 }
 
 # Time the routes on extracted parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach sdc $sdc_files {
-  read_sdc $sdc
-}
+extract_for_timing 5_route_extracted
 set summary [list [format "before: %s" [mode_slacks]]]
 set pins_before [net_pins]
 
@@ -49,10 +46,9 @@ global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
 set_case_analysis 0 [get_ports $scan_enable_port]
 
-# Change only the cells of failing paths, and pad only the ends that miss hold
-repair_timing -setup -setup_margin 0 -few_cells
-set hold_buffers [repair_hold_in_modes 0 $hold_buffer_percent -hold_missed_only]
-repair_timing -setup -setup_margin 0 -few_cells
+repair_timing -setup -setup_margin 0 {*}$repair_setup_options
+set hold_buffers [repair_hold_in_modes 0 $hold_buffer_percent {*}$repair_hold_options]
+repair_timing -setup -setup_margin 0 {*}$repair_setup_options
 
 # Legalize the new and resized cells alone
 set locked {}
@@ -82,6 +78,10 @@ dict for {name entry} $pins_after {
   }
 }
 global_route -end_incremental
+
+# Put the decap cells back before the router sees the changes
+filler_placement $decap_cells
+global_connect
 detailed_route -output_drc $report_dir/eco_drc.rpt -or_seed $route_seed -verbose 1
 lappend summary "hold buffers: $hold_buffers, nets routed again: $rerouted"
 
@@ -89,10 +89,7 @@ write_db $layout_dir/5_eco.odb
 write_def $layout_dir/5_eco.def
 
 # Time the result
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach sdc $sdc_files {
-  read_sdc $sdc
-}
+extract_for_timing 5_eco
 lappend summary [format "after: %s" [mode_slacks]]
 set output [open $report_dir/eco_summary.rpt w]
 puts $output [join $summary \n]

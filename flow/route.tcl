@@ -37,14 +37,9 @@ global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 
-# Change only the cells of failing paths
-# Sizing every cell for area here turned 3,000 cells faster and left 1,700 hold misses behind.
-repair_timing -setup -setup_margin $repair_setup_margin -few_cells
-
-# Pad only the ends that miss the hold margin
-# By default the repair also pads ends that meet the margin narrowly, which took 600 more buffers.
-set hold_buffers [repair_hold_in_modes $hold_margin $hold_buffer_percent -hold_missed_only]
-repair_timing -setup -setup_margin $repair_setup_margin -few_cells
+repair_timing -setup -setup_margin $repair_setup_margin {*}$repair_setup_options
+set hold_buffers [repair_hold_in_modes $hold_margin $hold_buffer_percent {*}$repair_hold_options]
+repair_timing -setup -setup_margin $repair_setup_margin {*}$repair_setup_options
 
 # Repair slew again where setup repair moved cells
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
@@ -98,10 +93,7 @@ if {$violations > 0} {
 }
 
 # Time the routes with extracted parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach sdc $sdc_files {
-  read_sdc $sdc
-}
+extract_for_timing 5_route
 lappend summary [report_slack "detailed route, extracted"]
 report_checks -path_delay max -group_path_count $report_path_count -endpoint_path_count 1 \
   -fields {slew cap input_pins fanout} -digits 1 > $report_dir/route_paths.rpt

@@ -140,13 +140,20 @@ set hold_margin 10
 set hold_buffer_percent 35
 set scan_enable_fanout 24
 
+# Options that the layout tool adds to repair, empty for plain OpenROAD
+set repair_setup_options {}
+set repair_hold_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # Routing
 # An overflow at global route stops the run before detailed routing.
 set groute_allow_congestion 0
 set antenna_diode DECAPx1_ASAP7_75t_L
 set route_seed 1
-# Decap cells go in before detailed routing, since their own M1 can break spacing to wires laid before
-# them. The last gaps, as after an ECO, take plain fillers. Each threshold needs its own cells.
+# Decap cells go in before detailed routing, in the route and ECO stages, since their own M1 can break
+# spacing to wires laid before them. The last gaps take plain fillers. Each threshold needs its own cells.
 set decap_cells {}
 set filler_cells {}
 foreach flavour {L SL} {

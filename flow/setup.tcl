@@ -61,6 +61,18 @@ proc repair_hold_in_modes {margin buffer_percent args} {
   return $added
 }
 
+# Extract the routed wires and time with them
+# Timing keeps its estimates until the parasitics are read back, so they pass through a SPEF file.
+proc extract_for_timing {name} {
+  set spef $::layout_dir/$name.spef
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  foreach sdc $::sdc_files {
+    read_sdc $sdc
+  }
+}
+
 # Report the worst slacks with scan_en low and high
 proc mode_slacks {} {
   set slacks {}
