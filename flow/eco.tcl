@@ -79,8 +79,8 @@ dict for {name entry} $pins_after {
 }
 global_route -end_incremental
 
-# Put the decap cells back before the router sees the changes
-filler_placement $decap_cells
+# Fill the rows again before the router sees the changes
+filler_placement [concat $decap_cells $filler_cells]
 global_connect
 detailed_route -output_drc $report_dir/eco_drc.rpt -or_seed $route_seed -verbose 1
 lappend summary "hold buffers: $hold_buffers, nets routed again: $rerouted"
