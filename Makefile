@@ -5,6 +5,10 @@ SHELL := /bin/bash
 .PHONY: all synth constraints equivalence eqcheck-synth FORCE
 
 THREADS ?= 4
+
+# Find the installed flow's kit platform, also where the environment does not name it
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 empty :=
 space := $(empty) $(empty)
 comma := ,
