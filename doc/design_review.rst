@@ -104,7 +104,9 @@ says otherwise.
        ring always keeps a place.
      - the cycle model's ring case (which hangs with one place for both);
        ``test=review`` (four probes with full home buckets in all four banks
-       in one beat, then a control change that must complete)
+       in one beat, then a control change that must complete, and each
+       bank's continuation places filled with a continuation waiting behind
+       them)
    * - 11
      - The master starts a transfer in the first cycle after ``hresetn``
        rises. The address-phase flip-flops are still held by the registered
