@@ -68,4 +68,4 @@ Not checked
 -----------
 
 Skew and slew here are estimates from placement. The routed figures are in
-run 004.
+run 005.
