@@ -2,11 +2,14 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 set layout_corners {slow SS fast FF}
-set start_db $layout_dir/5_route.odb
+set eco_start [setting_from_env ECO_START 5_route]
+set eco_result [setting_from_env ECO_RESULT 5_eco]
+set start_db $layout_dir/$eco_start.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
-foreach report [glob -nocomplain $report_dir/eco_*] {
+set eco_name [string range $eco_result 2 end]
+foreach report [glob -nocomplain $report_dir/${eco_name}_*] {
   file delete $report
 }
 source $clock_layers_file
@@ -32,7 +35,7 @@ proc net_pins {} {
 }
 
 # Time the routes on extracted parasitics
-extract_for_timing 5_route_extracted
+extract_for_timing ${eco_start}_extracted
 set summary [list [format "before: %s" [mode_slacks]]]
 set pins_before [net_pins]
 
@@ -43,11 +46,36 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 0 -cap_margin 0
+
+# Buffer the ports that timing repair left bare, and keep the new buffers
+# Sign-off asks for a buffer or inverter between each port and its logic, and setup repair had taken out seven.
+set port_buffers 0
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {[lsearch -exact {core_clk hclk} $name] >= 0} {
+    continue
+  }
+  set net [[$block findBTerm $name] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set loads [$net getITerms]
+  set first_cell [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [regexp {^(BUF|INV)} [$first_cell getName]]} {
+    continue
+  }
+  set_dont_touch [insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer \
+    -net_name port_net]
+  incr port_buffers
+}
+
+# Repair slew with scan_en free, since its own tree is held constant otherwise and keeps its loads
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin $eco_slew_margin -cap_margin 0
 set_case_analysis 0 [get_ports $scan_enable_port]
 
 repair_timing -setup -setup_margin 0 {*}$repair_setup_options
-set hold_buffers [repair_hold_in_modes 0 $hold_buffer_percent {*}$repair_hold_options]
+set hold_buffers [repair_hold_in_modes $eco_hold_margin $hold_buffer_percent {*}$repair_hold_options]
 repair_timing -setup -setup_margin 0 {*}$repair_setup_options
 
 # Legalize the new and resized cells alone
@@ -82,15 +110,15 @@ global_route -end_incremental
 # Fill the rows again before the router sees the changes
 filler_placement [concat $decap_cells $filler_cells]
 global_connect
-detailed_route -output_drc $report_dir/eco_drc.rpt -or_seed $route_seed -verbose 1
-lappend summary "hold buffers: $hold_buffers, nets routed again: $rerouted"
+detailed_route -output_drc $report_dir/${eco_name}_drc.rpt -or_seed $route_seed -verbose 1
+lappend summary "port buffers added: $port_buffers, hold buffers: $hold_buffers, nets routed again: $rerouted"
 
-write_db $layout_dir/5_eco.odb
-write_def $layout_dir/5_eco.def
+write_db $layout_dir/$eco_result.odb
+write_def $layout_dir/$eco_result.def
 
 # Time the result
-extract_for_timing 5_eco
+extract_for_timing $eco_result
 lappend summary [format "after: %s" [mode_slacks]]
-set output [open $report_dir/eco_summary.rpt w]
+set output [open $report_dir/${eco_name}_summary.rpt w]
 puts $output [join $summary \n]
 close $output

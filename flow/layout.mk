@@ -70,16 +70,21 @@ $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def &: $(LAYOUT_DIR)/3_cts.odb $
 	$(call LAYOUT_STAGE,route)
 	@cat $(LAYOUT_DIR)/reports/route_summary.rpt
 
-# Repair the last timing and limit misses on the routed layout, when sign-off shows some
-eco: $(LAYOUT_DIR)/5_eco.odb
+# Repair the last timing and limit misses on the routed layout, in two rounds
+# Nets that the first round routes again come out longer than their estimate, and the second round mends those.
+eco: $(LAYOUT_DIR)/5_eco2.odb
 
 $(LAYOUT_DIR)/5_eco.odb $(LAYOUT_DIR)/5_eco.def &: $(LAYOUT_DIR)/5_route.odb $(LAYOUT_COMMON) flow/eco.tcl
-	$(call LAYOUT_STAGE,eco)
+	$(call LAYOUT_STAGE,eco,ECO_START=5_route ECO_RESULT=5_eco)
 	@cat $(LAYOUT_DIR)/reports/eco_summary.rpt
+
+$(LAYOUT_DIR)/5_eco2.odb $(LAYOUT_DIR)/5_eco2.def &: $(LAYOUT_DIR)/5_eco.odb $(LAYOUT_COMMON) flow/eco.tcl
+	$(call LAYOUT_STAGE,eco,ECO_START=5_eco ECO_RESULT=5_eco2,eco2)
+	@cat $(LAYOUT_DIR)/reports/eco2_summary.rpt
 
 # Fill the rows and write the final layout and netlist, from the ECO's layout unless ECO=0
 ECO ?= 1
-ROUTED_STAGE := $(if $(filter 1,$(ECO)),5_eco,5_route)
+ROUTED_STAGE := $(if $(filter 1,$(ECO)),5_eco2,5_route)
 
 final: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.png
 

@@ -147,6 +147,12 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
 
+# ECO on the routed layout
+# Sign-off read hold 4 ps below the flow's extraction at FF, and slews a little above it.
+set eco_hold_margin 5
+set eco_slew_margin 5
+set port_buffer_cell BUFx4f_ASAP7_75t_L
+
 # Routing
 # An overflow at global route stops the run before detailed routing.
 set groute_allow_congestion 0

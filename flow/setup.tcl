@@ -73,7 +73,7 @@ proc extract_for_timing {name} {
   }
 }
 
-# Report the worst slacks with scan_en low and high
+# Report the worst slacks with scan_en low and high, and leave it free
 proc mode_slacks {} {
   set slacks {}
   foreach {mode level} {func 0 shift 1} {
@@ -82,6 +82,6 @@ proc mode_slacks {} {
     dict set slacks $mode tns [expr {1e12 * [sta::total_negative_slack_cmd max]}]
     dict set slacks $mode hold [expr {1e12 * [sta::worst_slack_cmd min]}]
   }
-  set_case_analysis 0 [get_ports $::scan_enable_port]
+  unset_case_analysis [get_ports $::scan_enable_port]
   return $slacks
 }
