@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] settings.tcl]
 set layout_corners {slow SS fast FF}
 set eco_start [setting_from_env ECO_START 5_route]
 set eco_result [setting_from_env ECO_RESULT 5_eco]
+set eco_round [setting_from_env ECO_ROUND 1]
+set eco_slew_margin [lindex $eco_slew_margins [expr {$eco_round - 1}]]
 set start_db $layout_dir/$eco_start.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]

@@ -71,16 +71,18 @@ $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def &: $(LAYOUT_DIR)/3_cts.odb $
 	@cat $(LAYOUT_DIR)/reports/route_summary.rpt
 
 # Repair the last timing and limit misses on the routed layout, in two rounds
-# Nets that the first round routes again come out longer than their estimate, and the second round mends those.
+# Nets that a round routes again can come out longer than their estimate, and the next round mends those.
 eco: $(LAYOUT_DIR)/5_eco2.odb
 
 $(LAYOUT_DIR)/5_eco.odb $(LAYOUT_DIR)/5_eco.def &: $(LAYOUT_DIR)/5_route.odb $(LAYOUT_COMMON) flow/eco.tcl
-	$(call LAYOUT_STAGE,eco,ECO_START=5_route ECO_RESULT=5_eco)
+	$(call LAYOUT_STAGE,eco,ECO_START=5_route ECO_RESULT=5_eco ECO_ROUND=1)
 	@cat $(LAYOUT_DIR)/reports/eco_summary.rpt
 
-$(LAYOUT_DIR)/5_eco2.odb $(LAYOUT_DIR)/5_eco2.def &: $(LAYOUT_DIR)/5_eco.odb $(LAYOUT_COMMON) flow/eco.tcl
-	$(call LAYOUT_STAGE,eco,ECO_START=5_eco ECO_RESULT=5_eco2,eco2)
-	@cat $(LAYOUT_DIR)/reports/eco2_summary.rpt
+$(LAYOUT_DIR)/5_eco%.odb $(LAYOUT_DIR)/5_eco%.def &: $(LAYOUT_DIR)/$$(ECO_BEFORE_$$*).odb $(LAYOUT_COMMON) flow/eco.tcl
+	$(call LAYOUT_STAGE,eco,ECO_START=$(ECO_BEFORE_$*) ECO_RESULT=5_eco$* ECO_ROUND=$*,eco$*)
+	@cat $(LAYOUT_DIR)/reports/eco$*_summary.rpt
+
+ECO_BEFORE_2 := 5_eco
 
 # Fill the rows and write the final layout and netlist, from the ECO's layout unless ECO=0
 ECO ?= 1

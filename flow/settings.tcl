@@ -147,10 +147,10 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
 
-# ECO on the routed layout
+# ECO on the routed layout, by round
 # Sign-off read hold 4 ps below the flow's extraction at FF, and slews a little above it.
 set eco_hold_margin 5
-set eco_slew_margin 5
+set eco_slew_margins {5 5}
 set port_buffer_cell BUFx4f_ASAP7_75t_L
 
 # Routing
