@@ -1,0 +1,125 @@
+Runs
+====
+
+Each row is a run that decided something, with its record beside this
+table. Slacks are sign-off's where the stage is ``sign-off``, and the layout
+tool's own estimates otherwise. Setup is at SS in the ``func`` mode, hold the
+worst of both modes at any corner. Area is the standard-cell area; the 12
+macros add 11,236 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - instances
+   * - 001 cycle model
+     - ``c8a7fd6``
+     - model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 002 pin access
+     - ``cecdde3``
+     - one bank routed
+     - 
+     - 
+     - 
+     - 
+     - 615 turned, 0 upright
+     - 
+     - 43,030
+   * - 003 clock tree
+     - ``54698ea``
+     - clock tree
+     - +32.6
+     - 0
+     - -5.2
+     - 
+     - 
+     - 
+     - 60,097
+   * - 004 scan reorder
+     - ``b053de8``
+     - clock tree
+     - +39.9
+     - 0
+     - +10.0
+     - 
+     - 
+     - 
+     - 53,713
+   * - 005 first full pass
+     - ``a00d140``
+     - sign-off
+     - -35.6
+     - -61.3
+     - -62.8
+     - 0
+     - 0
+     - 8,960
+     - 62,133
+   * - 006 channels, chains, extraction
+     - ``71f9b32``
+     - sign-off
+     - +45.4
+     - 0
+     - -2.8
+     - 0
+     - 0
+     - 8,356
+     - 56,477
+   * - 007 ECO
+     - ``4661f68``
+     - sign-off
+     - +24.5
+     - 0
+     - -0.3
+     - 0
+     - 0
+     - 8,358
+     - 56,492
+   * - 008 second ECO round
+     - ``4334c6b``
+     - sign-off
+     - +19.0
+     - 0
+     - 0.0
+     - 0
+     - 0
+     - 8,358
+     - 56,501
+
+Instance counts leave out filler and decap cells. The count that set
+``LANES`` is the first synthesis at each value (32,221 instances at
+``LANES = 2``, 35,393 at 3 and 38,368 at 4, in the tools notes), and
+``LANES = 2`` was taken because only two lanes meet the throughput target in
+the cycle model (run 001).
+
+The layout of run 008 came from the synthesized netlist's 32,700 cells. It
+held 54,778 instances after the clock tree and its repair, with 4,044 hold
+buffers, and 56,501 at the end, with 5,408 hold buffers in all. Hold into
+the SRAMs' 1,144 inputs is +3.3 ps at FF and +71.8 ps at SS, on their
+typical-only views.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``4fab407``, whose RTL runs 005 to 008 were
+built from. Its last change came from a failing reset run of the bench: a
+control change that an overlapping ``hresetn`` withdraws was still taken.
+The runs since then called for no RTL change. The constant match bits and
+unread AHB inputs are listed in the sign-off configuration, and the misses
+that remain are layout ones. Every later RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit.
