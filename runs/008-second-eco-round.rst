@@ -89,7 +89,14 @@ ECO round and then routed again.
 
 A third round at a 20% slew margin found 34 nets, added 31 buffers, took the
 router 30 passes to clear, and left the flow's setup at -28.8 ps and hold at
--9.3 ps. It was not taken.
+-9.3 ps. It was not taken. A third round that sized up the drivers of data
+nets within 20% of the limit, and added no buffer, sized up 29 drivers and
+brought the flow's setup to +29.0 ps, but routed 208 nets again and left hold
+at -12.5 ps at FF, from ``s_axis_tdata[277]`` into
+``u_ingress.g_rest.rest_tuple[85]``. Those registers hang on a clock gate
+whose subtree clocks them 85 ps after the port budget's reference pin at FF,
+so a faster input path misses hold. It was not taken either, and the flow
+keeps two rounds.
 
 Not checked
 -----------
