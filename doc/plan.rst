@@ -261,13 +261,16 @@ conflicts leaves its first match 8 cycles after its beat is accepted.
 Floorplan
 ---------
 
-The core is a 4:1 strip between the partitioner (north) and the result
-writer (south), 368.8 um by 92.3 um. The cells of the first synthesis with
-their scan flip-flops take 6,438 um2 and the macros 11,236 um2, and at the
-starting utilization of 52% these need 33,988 um2, which at 4:1 is
-92.2 um by 368.8 um after snapping to rows and sites. The core is smaller
-than the 380 um by 95 um first planned because two lanes need fewer queues
-than four.
+The core is a strip between the partitioner (north) and the result writer
+(south), 368.8 um by 95.3 um. The cells of the first synthesis with their
+scan flip-flops take 6,446 um2 and the macros 11,236 um2, and at the starting
+utilization of 52% these need 34,003 um2, which at 4:1 is 92.2 um by
+368.8 um. The strip is then raised to 95.3 um, so that a 5.4 um channel runs
+above and below the bank columns, and the utilization at the floorplan is
+50.3%. Without the north channel the probe stream's east-west wires had only
+M6 across the banks, and the router sent them on detours of up to 300 um
+through the south channel (run 005). The core is smaller than the 380 um by
+95 um first planned because two lanes need fewer queues than four.
 
 The banks stand upright. The strip is cut into four slices as wide as a tag
 bank is tall (84 um), one for each tag bank, in the order 0, 1, 3, 2 from
@@ -293,7 +296,7 @@ placement blockage, because rows there get no tap.
 Signals use M1 to M7. The supply has rails on M1 and M2 and straps on M9,
 1.6 um wide at a 9.6 um pitch (six times the width, against a limit of
 twelve), which reach the rails and the macros' M4 supply stripes through via
-stacks.
+stacks. M8 carries only those stacks and no signal.
 
 Clocking and modes
 ------------------
