@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth constraints equivalence eqcheck-synth FORCE
+.PHONY: all synth constraints equivalence FORCE
 
 THREADS ?= 4
 
@@ -99,7 +99,7 @@ EQ_HINTS ?= $(SYNTH_DIR)/stages
 EQ_REMOVE_PORTS ?=
 EQ_CONSTANTS ?=
 
-equivalence eqcheck-synth: $(EQ_DIR)/passed
+equivalence: $(EQ_DIR)/passed
 
 $(EQ_DIR)/passed: $(EQ_DIR).sha
 	$(EQ_RECIPE)

@@ -12,10 +12,8 @@ and each key bank (R270) so that its pins face north.
 Result
 ------
 
-.. code-block:: text
-
-   [WARNING DRT-9910] 615 violations are left after 8 rounds; this layout does not close.
-   [INFO DRT-9984] Why: violations at obstructions, pins or supply wires do not move.
+The router left 615 violations after 8 rounds, all at obstructions, pins or
+supply wires, which its later rounds could not move.
 
 ===================  =====  ======================================
 violation            count  where
@@ -37,7 +35,7 @@ is M4's own direction, so a wire can only enter a pin along the edge, inside
 the obstruction. The macro's own M4 supply stripes end 24 nm from the pin
 edge, so even a via on the pin breaks spacing to them. No track placement
 helps: the first try, with the pins off the M4 tracks, found no access point
-at all (DRT-0073 on 278 pins).
+at all on 278 pins.
 
 Fix
 ---
@@ -64,4 +62,4 @@ Not checked
 
 The trial routes one bank's nets alone. Routing all nets together, and the
 four uncounted M4 spacing marks among cells that the router listed for the
-upright bank (DRT-9916), are left to the first full route.
+upright bank, are left to the first full route.

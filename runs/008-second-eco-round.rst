@@ -74,7 +74,7 @@ The project's own checks:
    FAIL 1516.0 um of trunk wire below M6
    check_floorplan: passed
    PASS SLVT share 11.0% (limit 25%)
-   eqcheck: EQUIVALENT (exit 0), scan_en held at 0
+   equivalence of the routed netlist with the RTL: proved, scan_en held at 0
    scan-sim: 16 chains, 11,380 stages, walk and random patterns, passed
    XCHECK PASS on the RTL and on the routed netlist
 
