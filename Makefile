@@ -123,6 +123,9 @@ signoff:
 	@$(MAKE) --no-print-directory gds handoff
 	@status=0; failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || { status=1; failed="$$failed signoff"; }; \
+	for report in $(SIGNOFF_OUT)/timing/*/*/{setup,hold,max_slew}.rpt; do \
+	  [ -f "$$report" ] || continue; \
+	  target=$(HANDOFF_DIR)/timing/$${report#$(SIGNOFF_OUT)/timing/}; mkdir -p $$(dirname $$target); cp $$report $$target; done; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; done; \

@@ -25,14 +25,17 @@ Views
      - ``schedar_hje.lef``
      - pins on M4 to M7, supply pins on M9
    * - timing
-     - ``schedar_hje_ss.lib``, ``schedar_hje_tt.lib``, ``schedar_hje_ff.lib``
+     - ``schedar_hje_SS.lib``, ``schedar_hje_TT.lib``, ``schedar_hje_FF.lib``
      - each written in a session with one corner, from constraints without a driving cell
    * - netlist
      - ``schedar_hje.v``
      - the routed netlist with the scan chains
    * - parasitics
-     - ``schedar_hje_ss.spef``, ``schedar_hje_ff.spef``
+     - ``schedar_hje_SS.spef``, ``schedar_hje_TT.spef``, ``schedar_hje_FF.spef``
      - extracted from the routed layout
+   * - timing reports
+     - ``timing/MODE/CORNER/*.rpt``
+     - sign-off's setup, hold and slew reports with the grade's aging derates, copied by ``make signoff``
    * - constraints
      - ``schedar_hje_func.sdc``, ``schedar_hje_shift.sdc``
      - by mode, with the grade's derates and limits
@@ -75,4 +78,5 @@ Power
 
 The static IR-drop limit of the requirements (3% per rail) is the
 block's and the chip's grid's together, since their drops add. The block's
-own share is given in the run record of its last sign-off run.
+own share is 0.90% of 0.63 V in run 008, with the SRAMs at the power that
+the requirements assume and the logic at the bench workload's activity.
