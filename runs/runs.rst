@@ -100,6 +100,16 @@ macros add 11,236 um2.
      - 0
      - 8,358
      - 56,501
+   * - 009 clean rebuild
+     - ``893ef0d``
+     - sign-off
+     - +23.1
+     - 0
+     - -2.4
+     - 0
+     - 0
+     - 8,362
+     - 56,519
 
 Instance counts leave out filler and decap cells. The count that set
 ``LANES`` is the first synthesis at each value (32,221 instances at
