@@ -104,3 +104,11 @@ load_ff = 5
 [[goal]]
 figure = "bench_probes_per_lane_cycle"
 min = 0.6
+
+# Outline at the starting utilization of 52%, set at RTL freeze: 6,446 um2 of
+# synthesized cells with scan flops and 11,236 um2 of macros need a core of
+# 34,004 um2, 368.8 um by 92.2 um at 4:1, about 35,060 um2 of die with a
+# 1.08 um core margin
+[[goal]]
+figure = "die_area_um2"
+max = 35100
