@@ -108,25 +108,34 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/merge_gds.py
 	  --out $@ > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(LAYOUT_DIR)/gds.log
 
-# Measure skew, insertion delay and clock wire by layer on the extracted layout
+# Measure skew, insertion delay and clock wire by layer on the extracted layout, and clock transitions at SS and FF
 CLOCK_MAX_SKEW_PS ?= 80
 CLOCK_MAX_LATENCY_PS ?= 350
+CLOCK_MAX_SLEW_PS ?= 60
+CLOCK_LIMITS = --max-skew-ps $(CLOCK_MAX_SKEW_PS) --max-latency-ps $(CLOCK_MAX_LATENCY_PS) --max-slew-ps $(CLOCK_MAX_SLEW_PS)
 
 clock-report: $(LAYOUT_DIR)/final.odb
 	$(call LAYOUT_STAGE,clock_timing)
+	$(call LAYOUT_STAGE,clock_timing,CLOCK_CORNER=FF,clock_timing_FF)
 	@python3 scripts/clock_report.py --latency $(LAYOUT_DIR)/reports/clock_latency.tsv --def $(LAYOUT_DIR)/final.def \
-	  --max-skew-ps $(CLOCK_MAX_SKEW_PS) --max-latency-ps $(CLOCK_MAX_LATENCY_PS) --out $(LAYOUT_DIR)/reports/clock_report.rpt
+	  --slew SS=$(LAYOUT_DIR)/reports/clock_slew_SS.tsv --slew FF=$(LAYOUT_DIR)/reports/clock_slew_FF.tsv \
+	  $(CLOCK_LIMITS) --out $(LAYOUT_DIR)/reports/clock_report.rpt
 
-# Show that the clock report fails a table with too much skew and a trunk with a wire on M3
+# Show that the clock report fails a table with too much skew, a trunk with a wire on M3, a clock pin over 60 ps
+# at SS and an FF table that lists no hclk pin
+BAD_CLOCK = tests/cases/bad_clock
+
 clock-report-bad:
-	@if python3 scripts/clock_report.py --latency tests/cases/bad_clock/clock_latency.tsv \
-	    --def tests/cases/bad_clock/clock.def --max-skew-ps $(CLOCK_MAX_SKEW_PS) --max-latency-ps $(CLOCK_MAX_LATENCY_PS) \
+	@mkdir -p $(LAYOUT_DIR)
+	@if python3 scripts/clock_report.py --latency $(BAD_CLOCK)/clock_latency.tsv --def $(BAD_CLOCK)/clock.def \
+	    --slew SS=$(BAD_CLOCK)/clock_slew_SS.tsv --slew FF=$(BAD_CLOCK)/clock_slew_FF.tsv $(CLOCK_LIMITS) \
 	    > $(LAYOUT_DIR)/clock_report_bad.log 2>&1; then \
 	  cat $(LAYOUT_DIR)/clock_report_bad.log; echo "clock-report-bad: the bad case passed"; exit 1; fi
-	@for miss in "skew" "insertion delay" "trunk wire below M6"; do \
+	@for miss in "skew" "insertion delay" "trunk wire below M6" "transition [0-9.]* ps over .* at SS" \
+	    "transitions at FF unchecked"; do \
 	  grep -q "^FAIL.*$$miss" $(LAYOUT_DIR)/clock_report_bad.log \
 	    || { echo "clock-report-bad: missed $$miss"; exit 1; }; done
-	@echo "clock-report-bad: skew, insertion delay and the low trunk wire caught"
+	@echo "clock-report-bad: skew, insertion delay, the low trunk wire, the slow clock pin and the short FF table caught"
 
 # Write the hand-off views: GDS, abstract, Liberty and SPEF at each corner, netlist and constraints
 HANDOFF_DIR := build/handoff

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock skew, insertion delay and clock wire by layer"""
+"""Clock skew, insertion delay, clock wire by layer and clock transitions"""
 import argparse
 import csv
 import re
@@ -8,6 +8,7 @@ from collections import defaultdict
 from pathlib import Path
 
 CLOCKS = ("core_clk", "hclk")
+CORNERS = ("SS", "FF")
 SINK_PINS = {"CLK", "clk"}
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 
@@ -33,6 +34,38 @@ def read_latency(path):
         if not sinks.get(clock):
             raise ReportError(f"{path} lists no sink of {clock}")
     return sinks
+
+
+def read_slews(path):
+    if not path.is_file():
+        raise ReportError(f"{path} is missing")
+    pins = defaultdict(list)
+    with path.open() as handle:
+        rows = csv.DictReader(handle, delimiter="\t")
+        if rows.fieldnames != ["clock", "pin", "cell", "slew_ps"]:
+            raise ReportError(f"{path} has no transition table")
+        for row in rows:
+            if None in row or None in row.values():
+                raise ReportError(f"{path}: line {rows.line_num} does not have four fields")
+            try:
+                slew = float(row["slew_ps"])
+            except (TypeError, ValueError) as error:
+                raise ReportError(f"{path}: unreadable row for {row['pin']}: {error}") from error
+            # Reject a pin the timer gave no transition, since it reads as a huge negative number
+            if not 0.0 <= slew < 1e6:
+                raise ReportError(f"{path}: no transition for {row['pin']} ({row['slew_ps']})")
+            pins[row["clock"]].append((slew, row["pin"], row["cell"]))
+    for clock in CLOCKS:
+        if not pins.get(clock):
+            raise ReportError(f"{path} lists no pin of {clock}")
+    return pins
+
+
+def corner_table(text):
+    corner, _, path = text.partition("=")
+    if corner not in CORNERS or not path:
+        raise argparse.ArgumentTypeError(f"give CORNER=FILE with CORNER one of {', '.join(CORNERS)}")
+    return corner, Path(path)
 
 
 def section(text, name, path):
@@ -103,8 +136,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--latency", required=True, type=Path, help="sink table from flow/clock_timing.tcl")
     parser.add_argument("--def", dest="def_file", required=True, type=Path)
+    parser.add_argument("--slew", action="append", required=True, type=corner_table,
+                        help="CORNER=FILE, a transition table from flow/clock_timing.tcl, once per corner")
     parser.add_argument("--max-skew-ps", type=float, default=80.0)
     parser.add_argument("--max-latency-ps", type=float, default=350.0)
+    parser.add_argument("--max-slew-ps", type=float, default=60.0)
+    parser.add_argument("--worst-count", type=int, default=10)
     parser.add_argument("--out", type=Path)
     args = parser.parse_args()
 
@@ -150,8 +187,44 @@ def main():
     if below > 0:
         failures.append(f"{below:.1f} um of trunk wire below M6")
 
+    # Clock transitions at each corner
+    # A corner whose table is missing or unreadable fails, so that an unmeasured corner never passes.
+    tables = dict(args.slew)
+    lines.append("")
+    lines.append(f"Clock transitions, worst of rise and fall (ps), limit {args.max_slew_ps:g}")
+    lines.append(f"{'corner':6} {'clock':10} {'pins':>6} {'worst':>7} {'over':>5}  worst pin")
+    worst_pins = {}
+    for corner in CORNERS:
+        if corner not in tables:
+            failures.append(f"clock transitions at {corner} unchecked: no table given")
+            lines.append(f"{corner:6} no table")
+            continue
+        print(f"clock_report: reading {tables[corner]}", flush=True)
+        try:
+            pins = read_slews(tables[corner])
+        except ReportError as error:
+            failures.append(f"clock transitions at {corner} unchecked: {error}")
+            lines.append(f"{corner:6} unreadable")
+            continue
+        every = []
+        for clock in CLOCKS:
+            ranked = sorted(pins[clock], reverse=True)
+            over = [entry for entry in ranked if entry[0] > args.max_slew_ps]
+            worst = ranked[0]
+            lines.append(f"{corner:6} {clock:10} {len(ranked):6d} {worst[0]:7.1f} {len(over):5d}  {worst[1]} ({worst[2]})")
+            if over:
+                failures.append(f"{clock} transition {worst[0]:.1f} ps over {args.max_slew_ps:g} ps at {corner} "
+                                f"on {len(over)} pins, worst {worst[1]}")
+            every.extend((slew, clock, pin, cell) for slew, pin, cell in ranked)
+        worst_pins[corner] = sorted(every, reverse=True)[:args.worst_count]
+    for corner, entries in worst_pins.items():
+        lines.append(f"Worst clock pins at {corner}:")
+        for slew, clock, pin, cell in entries:
+            mark = "  over" if slew > args.max_slew_ps else ""
+            lines.append(f"  {slew:7.1f}  {clock:10} {pin} ({cell}){mark}")
+
     report = "\n".join(lines + [""] + [f"FAIL {failure}" for failure in failures]
-                       + ([] if failures else ["PASS skew, insertion delay and trunk layers"]))
+                       + ([] if failures else ["PASS skew, insertion delay, trunk layers and clock transitions"]))
     print(report)
     if args.out:
         args.out.write_text(report + "\n")
