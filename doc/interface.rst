@@ -210,25 +210,38 @@ Latency
 ~~~~~~~
 
 A probe meets a conflict when another request is served ahead of it at its
-tag bank, or its key read loses the key bank to another probe. A probe that
-meets no conflict and finds its key in its home bucket leaves its first
-match on ``m_axis`` at most 8 cycles after the edge that accepted its beat,
-provided ``m_axis_tready`` is high: 7 cycles for a tuple in the first half
-of its beat and 8 for one in the second half (with ``LANES = 4`` every tuple
-takes 7). The limit is 10 cycles.
+tag bank, when its key read loses the key bank to another probe, or when
+matches found earlier in its tag bank still wait to leave and hold that
+bank's places in the egress. A probe that meets no conflict and finds its
+key in its home bucket leaves its first match on ``m_axis`` at most 8 cycles
+after the edge that accepted its beat, provided ``m_axis_tready`` is high:
+7 cycles for a tuple in the first half of its beat and 8 for one in the
+second half (with ``LANES = 4`` every tuple takes 7). The limit is 10 cycles.
 
-The bench checks the limit on every probe ``P`` for which the following can
-be shown from the ports and the table contents, because each of them rules
-out every conflict: ``P`` is accepted at edge ``t`` with home bucket ``h``
-in tag bank ``h mod 4``, the bucket ``h`` is not full,
-``m_axis_tready`` is high from ``t + 1`` to ``t + 10``, no other probe
-accepted at edges ``t - 8`` to ``t`` reads a bucket of the same tag bank
-(its home bucket and every full bucket it continues through, plus the
-first bucket that is not full), and no other probe accepted at edges
-``t - 8`` to ``t`` can read a key from a key bank that holds a row of
-``P``'s key. The key bank of row index ``I`` is ``I mod 8``. Another
-probe reads a key for every entry in the buckets it reads whose tag equals
-its own tag.
+A probe whose home bucket is full goes on to the following buckets, one
+bucket every 2 cycles, and at each tag bank such a continuation is served
+ahead of new requests. A probe that walks a long run of full buckets can
+therefore hold up a later probe at any tag bank, long after its own beat
+was accepted.
+
+The testbench checks the 7 or 8 cycles on every probe ``P`` for which the
+following can be shown from the ports and the table contents, because
+together they rule out every conflict:
+
+* ``P`` is accepted at edge ``t`` with home bucket ``h`` in tag bank
+  ``h mod 4``, and the bucket ``h`` is not full.
+* ``m_axis_tready`` is high from ``t + 1`` to ``t + 10``.
+* At ``t`` no match of an earlier probe is owed for an entry that can sit in
+  tag bank ``h mod 4``. An entry can sit in any bucket from its home bucket
+  up to the first bucket that is not full.
+* No other probe ``Q`` that reads ``n`` buckets and is accepted at edges
+  ``t - 8 - 2(n - 1)`` to ``t`` reads a bucket of the same tag bank. ``Q``
+  reads its home bucket, every full bucket it continues through and the
+  first bucket that is not full.
+* No such probe ``Q`` can read a key from a key bank that holds a row of
+  ``P``'s key. The key bank of row index ``I`` is ``I mod 8``, and ``Q``
+  reads a key for every entry in the buckets it reads whose tag equals its
+  own tag.
 
 Throughput
 ~~~~~~~~~~

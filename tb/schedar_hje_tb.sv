@@ -130,7 +130,7 @@ module schedar_hje_tb;
   // Probe records for the latency check
 
   typedef struct packed {
-    longint      edge_number;
+    longint      reach_edge;
     longint      serial;
     logic [3:0]  tag_banks;
     logic [7:0]  key_banks;
@@ -139,6 +139,7 @@ module schedar_hje_tb;
   typedef struct packed {
     longint      edge_number;
     logic [31:0] row_id;
+    int          stated;
   } watch_t;
 
 
@@ -489,30 +490,50 @@ module schedar_hje_tb;
       return banks;
     endfunction
 
+    // Buckets a probe reads: its home and the full buckets after it, plus the first one that is not full
+    function automatic int buckets_read(logic [63:0] key);
+      int bucket;
+      int count;
+      bucket = bucket_of(key);
+      count = 1;
+      while (bucket_full(bucket) && count <= BUCKETS) begin
+        bucket = next_bucket(bucket);
+        count++;
+      end
+      return count;
+    endfunction
+
     // Key banks a probe may read: entries of its tag that can sit in a bucket it reads
+    // The homes run from the start of the full run before the probe's home to the first bucket that is not
+    // full. The walks are plain while loops because Verilator 5.046 drops the writes of a function that leaves
+    // its loops by break, which left this function returning 0.
     function automatic logic [7:0] key_banks_read(logic [63:0] key);
       int          rows [$];
       logic [7:0]  banks;
       logic [19:0] tag;
-      int bucket;
-      int home;
+      int          home;
+      int          first;
+      int          last;
+      bit          done;
       tag = tag_of(key);
       banks = '0;
-      bucket = bucket_of(key);
-      for (int step = 0; step < BUCKETS; step++) begin
-        home = bucket;
-        for (int back = 0; back < BUCKETS; back++) begin
-          rows = home_rows[home];
-          foreach (rows[index])
-            if (tag_of(row_key[rows[index]]) == tag)
-              banks[rows[index] % KEY_BANKS] = 1'b1;
-          home = (home + BUCKETS - 1) % BUCKETS;
-          if (!bucket_full(home) || home == bucket)
-            break;
-        end
-        if (!bucket_full(bucket))
-          break;
-        bucket = next_bucket(bucket);
+      home = bucket_of(key);
+      first = home;
+      while (bucket_full((first + BUCKETS - 1) % BUCKETS) && (first + BUCKETS - 1) % BUCKETS != home)
+        first = (first + BUCKETS - 1) % BUCKETS;
+      last = home;
+      while (bucket_full(last) && next_bucket(last) != first)
+        last = next_bucket(last);
+
+      // Collect the rows of the probe's tag from every home in that run
+      done = 0;
+      while (!done) begin
+        rows = home_rows[first];
+        foreach (rows[index])
+          if (tag_of(row_key[rows[index]]) == tag)
+            banks[rows[index] % KEY_BANKS] = 1'b1;
+        done = first == last;
+        first = next_bucket(first);
       end
       return banks;
     endfunction
@@ -605,19 +626,25 @@ module schedar_hje_tb;
       watched.delete();
     endfunction
 
+    // The stated latency is 7 cycles for a tuple hashed in its beat's first cycle and 8 for one in the second
     function automatic void latency_seen(logic [31:0] row_id);
       int latency;
+      int stated;
       for (int index = watched.size() - 1; index >= 0; index--)
         if (watched[index].row_id == row_id) begin
           latency = int'(core_edge - watched[index].edge_number);
+          stated = watched[index].stated;
           watched.delete(index);
           latency_checked++;
           if (latency <= LATENCY_LIMIT)
             latency_histogram[latency]++;
           if (latency > latency_max)
             latency_max = latency;
-          if (latency > (lanes == 4 ? 7 : 8))
+          if (latency > stated) begin
             latency_above_base++;
+            fail($sformatf("probe row id %h accepted at cycle %0d met no conflict and left its first match after %0d cycles, not %0d",
+                           row_id, core_edge - latency, latency, stated));
+          end
         end
     endfunction
 
@@ -662,6 +689,7 @@ module schedar_hje_tb;
       logic [63:0] probe_keys [$];
       logic [31:0] probe_row_ids [$];
       longint      probe_serials [$];
+      int          probe_positions [$];
       int          rows [$];
       int          owed_before [TAG_BANKS];
 
@@ -699,15 +727,18 @@ module schedar_hje_tb;
           probe_keys.push_back(key);
           probe_row_ids.push_back(row_id);
           probe_serials.push_back(probe_serial);
-          recent_probes.push_back('{edge_number: core_edge, serial: probe_serial,
-                                    tag_banks: tag_banks_read(key), key_banks: key_banks_read(key)});
+          probe_positions.push_back(position);
+          recent_probes.push_back('{reach_edge: core_edge + LATENCY_WINDOW + CONTINUATION_CYCLES * (buckets_read(key) - 1),
+                                    serial: probe_serial, tag_banks: tag_banks_read(key), key_banks: key_banks_read(key)});
           probe_serial++;
         end
       end
 
       // Probes of this beat that meet no conflict
-      while (recent_probes.size() != 0 && recent_probes[0].edge_number < core_edge - LATENCY_WINDOW)
-        void'(recent_probes.pop_front());
+      // Forget probes whose reads are over; a probe that walks full buckets reads for two more cycles a bucket
+      for (int index = recent_probes.size() - 1; index >= 0; index--)
+        if (recent_probes[index].reach_edge < core_edge)
+          recent_probes.delete(index);
       foreach (probe_keys[probe]) begin
         key = probe_keys[probe];
         home = bucket_of(key);
@@ -722,7 +753,8 @@ module schedar_hje_tb;
           if (watched[index].row_id == probe_row_ids[probe])
             clean = 0;
         if (clean)
-          watched.push_back('{edge_number: core_edge, row_id: probe_row_ids[probe]});
+          watched.push_back('{edge_number: core_edge, row_id: probe_row_ids[probe],
+                              stated: probe_positions[probe] < lanes ? 7 : 8});
       end
 
       if (beat.last && model_phase == 1)
@@ -2520,7 +2552,7 @@ module schedar_hje_tb;
         fail($sformatf("%0d result packets never got their TLAST", input_packet - output_packet));
       note($sformatf("%0d beats, %0d probes, %0d matches in %0d beats, %0d result packets, %0d core resets",
                      beats_accepted, probes_accepted, matches_taken, match_beats_taken, packets_closed, core_resets));
-      note($sformatf("first-match latency measured on %0d probes, the longest %0d cycles, %0d above the stated 7 (8 below four lanes)",
+      note($sformatf("first-match latency measured on %0d probes, the longest %0d cycles, %0d above the stated 7 or 8",
                      latency_checked, latency_max, latency_above_base));
       for (int latency = 0; latency <= LATENCY_LIMIT; latency++)
         if (latency_histogram[latency] != 0)
