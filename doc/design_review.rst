@@ -133,3 +133,26 @@ says otherwise.
        banks east of the slice, as the plan allowed when pin access failed.
      - run 002 (pin access of one bank, turned and upright); the routed
        layout's router check
+   * - 14
+     - Sign-off mutant 90 moves the round-robin pointer of tag bank 2's lane
+       sub-queues in every cycle, and not only when a lane is granted.
+     - none
+     - None needed. The pointer only chooses between two lane heads that
+       wait at the same tag bank, and both of those probes meet a conflict.
+       The change only reorders their reads and matches. The interface
+       specification leaves that order open and bounds the latency of
+       probes without a conflict alone, and the workload figure stays at
+       0.75.
+     - ``test=workload`` (the rate), since the order is not visible as a
+       fault at the ports
+   * - 15
+     - Sign-off mutant 107 holds the enable of tag bank 2 high, so the bank
+       reads address 0 in every cycle without a read, a write-back or a
+       clear.
+     - minor
+     - None in the RTL. A read never writes, and the compare uses the read
+       word only in the cycle after a granted read, so the ports see no
+       change and the mutant is equivalent there. The cost is the read
+       power of one bank, which the testbench cannot observe because it
+       never looks inside the design.
+     - no test can see it at the ports

@@ -142,6 +142,12 @@ accepted at a rising edge of ``core_clk`` where ``s_axis_tvalid`` and
 ``s_axis_tready`` are both high. ``s_axis_tready`` does not depend on
 ``s_axis_tvalid``.
 
+An idle engine (``STATUS.BUSY`` reads 0) holds ``s_axis_tready`` high in
+either phase. When it takes a beat at edge ``t``, ``s_axis_tready`` is high
+again at edge ``t + 2`` (``t + 1`` with ``LANES = 4``) unless the beat
+carries ``s_axis_tlast`` in the probe phase or a control change arrives, so
+a second beat that is offered at once is taken two cycles after the first.
+
 Match stream
 ~~~~~~~~~~~~
 
@@ -213,10 +219,12 @@ A probe meets a conflict when another request is served ahead of it at its
 tag bank, when its key read loses the key bank to another probe, or when
 matches found earlier in its tag bank still wait to leave and hold that
 bank's places in the egress. A probe that meets no conflict and finds its
-key in its home bucket leaves its first match on ``m_axis`` at most 8 cycles
-after the edge that accepted its beat, provided ``m_axis_tready`` is high:
-7 cycles for a tuple in the first half of its beat and 8 for one in the
-second half (with ``LANES = 4`` every tuple takes 7). The limit is 10 cycles.
+key in its home bucket, where no other key has its tag, leaves its first
+match on ``m_axis`` at most 8 cycles after the edge that accepted its beat,
+provided ``m_axis_tready`` is high: 7 cycles for a tuple in the first half
+of its beat and 8 for one in the second half (with ``LANES = 4`` every tuple
+takes 7). The limit is 10 cycles. When its home bucket holds more rows of
+its key, its second match leaves one cycle after the first.
 
 A probe whose home bucket is full goes on to the following buckets, one
 bucket every 2 cycles, and at each tag bank such a continuation is served
@@ -229,19 +237,27 @@ following can be shown from the ports and the table contents, because
 together they rule out every conflict:
 
 * ``P`` is accepted at edge ``t`` with home bucket ``h`` in tag bank
-  ``h mod 4``, and the bucket ``h`` is not full.
+  ``h mod 4``, the bucket ``h`` is not full, and no other key in it has
+  ``P``'s tag.
 * ``m_axis_tready`` is high from ``t + 1`` to ``t + 10``.
 * At ``t`` no match of an earlier probe is owed for an entry that can sit in
   tag bank ``h mod 4``. An entry can sit in any bucket from its home bucket
   up to the first bucket that is not full.
-* No other probe ``Q`` that reads ``n`` buckets and is accepted at edges
-  ``t - 8 - 2(n - 1)`` to ``t`` reads a bucket of the same tag bank. ``Q``
+* No other probe ``Q`` that reads ``n`` buckets and ``k`` keys and is
+  accepted at edges ``t - 8 - 2(n - 1) - 2(k - 1)`` to ``t`` (``k`` counts
+  as 1 when ``Q`` reads no key) reads a bucket of the same tag bank. ``Q``
   reads its home bucket, every full bucket it continues through and the
   first bucket that is not full.
 * No such probe ``Q`` can read a key from a key bank that holds a row of
   ``P``'s key. The key bank of row index ``I`` is ``I mod 8``, and ``Q``
   reads a key for every entry in the buckets it reads whose tag equals its
   own tag.
+
+It checks the second match of such a probe as well when, in addition, no
+probe accepted at edges ``t + 1`` to ``t + 3`` reads a bucket of tag bank
+``h mod 4`` or can read a key from a key bank that holds a row of ``P``'s
+key, because a probe's first key read goes ahead of the later key reads of
+older probes.
 
 Throughput
 ~~~~~~~~~~

@@ -16,6 +16,7 @@ package hje_tb_pkg;
   localparam int LATENCY_LIMIT = 10;
   localparam int LATENCY_WINDOW = 8;
   localparam int CONTINUATION_CYCLES = 2;
+  localparam int SECOND_MATCH_WINDOW = 3;
   localparam int STATUS_AGE = 12;
   localparam int CLEAR_CYCLES = 256;
   localparam int CORE_RESET_CYCLES = 4;

@@ -138,8 +138,12 @@ module schedar_hje_tb;
 
   typedef struct packed {
     longint      edge_number;
+    longint      first_edge;
     logic [31:0] row_id;
     int          stated;
+    bit          second_due;
+    logic [3:0]  tag_bank;
+    logic [7:0]  key_banks;
   } watch_t;
 
 
@@ -263,6 +267,7 @@ module schedar_hje_tb;
     int            latency_histogram [LATENCY_LIMIT + 1];
     int            latency_max;
     int            latency_above_base;
+    int            second_match_checked;
 
     // ---------------------------------------------------------------------------
     // Core clock domain: monitor, scoreboard, source and sink
@@ -507,7 +512,7 @@ module schedar_hje_tb;
     // The homes run from the start of the full run before the probe's home to the first bucket that is not
     // full. The walks are plain while loops because Verilator 5.046 drops the writes of a function that leaves
     // its loops by break, which left this function returning 0.
-    function automatic logic [7:0] key_banks_read(logic [63:0] key);
+    function automatic logic [7:0] key_banks_read(logic [63:0] key, output int reads);
       int          rows [$];
       logic [7:0]  banks;
       logic [19:0] tag;
@@ -526,12 +531,15 @@ module schedar_hje_tb;
         last = next_bucket(last);
 
       // Collect the rows of the probe's tag from every home in that run
+      reads = 0;
       done = 0;
       while (!done) begin
         rows = home_rows[first];
         foreach (rows[index])
-          if (tag_of(row_key[rows[index]]) == tag)
+          if (tag_of(row_key[rows[index]]) == tag) begin
             banks[rows[index] % KEY_BANKS] = 1'b1;
+            reads++;
+          end
         done = first == last;
         first = next_bucket(first);
       end
@@ -631,10 +639,16 @@ module schedar_hje_tb;
       int latency;
       int stated;
       for (int index = watched.size() - 1; index >= 0; index--)
-        if (watched[index].row_id == row_id) begin
+        if (watched[index].row_id == row_id && watched[index].first_edge >= 0) begin
+          second_match_checked++;
+          if (core_edge > watched[index].first_edge + 1)
+            fail($sformatf("probe row id %h accepted at cycle %0d met no conflict and left its second match %0d cycles after its first",
+                           row_id, watched[index].edge_number, core_edge - watched[index].first_edge));
+          watched.delete(index);
+        end else if (watched[index].row_id == row_id) begin
           latency = int'(core_edge - watched[index].edge_number);
           stated = watched[index].stated;
-          watched.delete(index);
+          watched[index].first_edge = core_edge;
           latency_checked++;
           if (latency <= LATENCY_LIMIT)
             latency_histogram[latency]++;
@@ -650,11 +664,15 @@ module schedar_hje_tb;
 
     function automatic void latency_step();
       for (int index = watched.size() - 1; index >= 0; index--) begin
-        if (m_axis_tready !== 1'b1) begin
+        if (m_axis_tready !== 1'b1 || (watched[index].first_edge >= 0 && !watched[index].second_due)) begin
           watched.delete(index);
-        end else if (core_edge >= watched[index].edge_number + LATENCY_LIMIT) begin
+        end else if (watched[index].first_edge < 0 && core_edge >= watched[index].edge_number + LATENCY_LIMIT) begin
           fail($sformatf("probe row id %h accepted at cycle %0d met no conflict and has no match after %0d cycles",
                          watched[index].row_id, watched[index].edge_number, LATENCY_LIMIT));
+          watched.delete(index);
+        end else if (watched[index].first_edge >= 0 && core_edge > watched[index].first_edge + 1) begin
+          fail($sformatf("probe row id %h accepted at cycle %0d met no conflict and has no second match one cycle after its first",
+                         watched[index].row_id, watched[index].edge_number));
           watched.delete(index);
         end
       end
@@ -690,6 +708,9 @@ module schedar_hje_tb;
       logic [31:0] probe_row_ids [$];
       longint      probe_serials [$];
       int          probe_positions [$];
+      logic [7:0]  banks;
+      int          reads;
+      int          reach;
       int          rows [$];
       int          owed_before [TAG_BANKS];
 
@@ -728,23 +749,34 @@ module schedar_hje_tb;
           probe_row_ids.push_back(row_id);
           probe_serials.push_back(probe_serial);
           probe_positions.push_back(position);
-          recent_probes.push_back('{reach_edge: core_edge + LATENCY_WINDOW + CONTINUATION_CYCLES * (buckets_read(key) - 1),
-                                    serial: probe_serial, tag_banks: tag_banks_read(key), key_banks: key_banks_read(key)});
+          banks = key_banks_read(key, reads);
+          reach = LATENCY_WINDOW + CONTINUATION_CYCLES * (buckets_read(key) - 1 + (reads > 1 ? reads - 1 : 0));
+          recent_probes.push_back('{reach_edge: core_edge + reach, serial: probe_serial, tag_banks: tag_banks_read(key),
+                                    key_banks: banks});
+
+          // A probe just taken can go ahead of the later key reads of one taken up to three edges before
+          for (int index = watched.size() - 1; index >= 0; index--)
+            if (watched[index].edge_number >= core_edge - SECOND_MATCH_WINDOW && watched[index].edge_number < core_edge)
+              if ((tag_banks_read(key) & watched[index].tag_bank) != 0 || (banks & watched[index].key_banks) != 0)
+                watched[index].second_due = 0;
           probe_serial++;
         end
       end
 
       // Probes of this beat that meet no conflict
-      // Forget probes whose reads are over; a probe that walks full buckets reads for two more cycles a bucket
+      // Forget probes whose reads are over; a probe reads for two more cycles for each further bucket or key
       for (int index = recent_probes.size() - 1; index >= 0; index--)
         if (recent_probes[index].reach_edge < core_edge)
           recent_probes.delete(index);
       foreach (probe_keys[probe]) begin
         key = probe_keys[probe];
         home = bucket_of(key);
-        // Matches still owed in the home's tag bank hold that bank's egress places, so such a probe is not measured
-        clean = rows_of_key.exists(key) && !bucket_full(home) && owed_before[home % TAG_BANKS] == 0;
+        // Matches still owed in the home's tag bank hold that bank's egress places, and another key with the
+        // same tag takes a key read of its own, so such probes are not measured
         own_banks = key_banks_of_rows(key);
+        void'(key_banks_read(key, reads));
+        clean = rows_of_key.exists(key) && !bucket_full(home) && owed_before[home % TAG_BANKS] == 0
+                && reads == stored_copies(key);
         foreach (recent_probes[index])
           if (clean && recent_probes[index].serial != probe_serials[probe])
             if (recent_probes[index].tag_banks[home % TAG_BANKS] || (recent_probes[index].key_banks & own_banks) != 0)
@@ -753,8 +785,9 @@ module schedar_hje_tb;
           if (watched[index].row_id == probe_row_ids[probe])
             clean = 0;
         if (clean)
-          watched.push_back('{edge_number: core_edge, row_id: probe_row_ids[probe],
-                              stated: probe_positions[probe] < lanes ? 7 : 8});
+          watched.push_back('{edge_number: core_edge, first_edge: -1, row_id: probe_row_ids[probe],
+                              stated: probe_positions[probe] < lanes ? 7 : 8, second_due: stored_copies(key) > 1,
+                              tag_bank: 4'b1 << (home % TAG_BANKS), key_banks: own_banks});
       end
 
       if (beat.last && model_phase == 1)
@@ -1735,6 +1768,88 @@ module schedar_hje_tb;
                      latency_max));
     endtask
 
+    // Two rows of one key in slots 0 and 2, or 1 and 2, of a bucket in each tag bank
+    task automatic second_match_case();
+      logic [63:0] keys [$];
+      logic [63:0] probes [$];
+      logic [63:0] first_key;
+      logic [63:0] second_key;
+      int          checked_before;
+      step = "second match";
+      set_phase(0, 1);
+      for (int bank = 0; bank < TAG_BANKS; bank++) begin
+        first_key = key_in_bucket(100 + bank);
+        second_key = key_in_bucket(200 + bank);
+        keys = '{first_key, key_in_bucket(100 + bank), first_key, key_in_bucket(200 + bank), second_key, second_key};
+        probes.push_back(first_key);
+        probes.push_back(second_key);
+
+        // Store one tuple a beat, each after the last has landed, so that the slots follow the order
+        foreach (keys[index]) begin
+          send_keys(keys[index:index], 0);
+          wait_source_idle();
+          core_cycles(8);
+        end
+      end
+
+      // Probe each key alone
+      set_phase(1, 0);
+      checked_before = second_match_checked;
+      foreach (probes[index]) begin
+        send_keys(probes[index:index], 0);
+        wait_source_idle();
+        core_cycles(LATENCY_LIMIT + 2);
+      end
+      end_packet();
+      wait_results();
+      if (second_match_checked - checked_before != probes.size())
+        fail($sformatf("the second match was timed on %0d of %0d probes", second_match_checked - checked_before, probes.size()));
+      note($sformatf("second match case: %0d probes left their second match one cycle after the first",
+                     second_match_checked - checked_before));
+    endtask
+
+    // Two beats offered back to back to an idle engine, with the first beat's tuples in one tag bank
+    task automatic idle_burst_case();
+      logic [31:0] value;
+      beat_t       beat;
+      longint      taken [$];
+      longint      count_before;
+      int          spacing;
+      int          waited;
+      step = "beats into an idle engine";
+      spacing = (TUPLES + lanes - 1) / lanes;
+      source_gap_percent = 0;
+      set_phase(0, 1);
+      set_phase(1, 0);
+      for (int bank = 0; bank < TAG_BANKS; bank++) begin
+        wait_status_idle(400, value);
+        count_before = beats_accepted;
+        for (int index = 0; index < 2; index++) begin
+          beat = empty_beat(0);
+          for (int position = 0; position < TUPLES; position++)
+            beat = with_tuple(beat, position, key_in_bucket(4 * (16 * index + 4 * position + 1) + bank), new_row_id(), KEEP_ALL);
+          send_beat(beat);
+        end
+
+        // Note the edge of each beat as it is taken
+        taken.delete();
+        waited = 0;
+        while (beats_accepted < count_before + 2) begin
+          core_cycles(1);
+          if (beats_accepted > count_before + taken.size())
+            taken.push_back(last_accept_edge);
+          if (++waited > 100)
+            give_up("two beats offered to an idle engine");
+        end
+        if (taken.size() != 2 || taken[1] - taken[0] != spacing)
+          fail($sformatf("tag bank %0d: the second beat into an idle engine was taken %0d cycles after the first, not %0d",
+                         bank, taken.size() == 2 ? taken[1] - taken[0] : -1, spacing));
+        end_packet();
+        wait_results();
+      end
+      note($sformatf("idle burst case: back-to-back beats taken %0d cycles apart in all four tag banks", spacing));
+    endtask
+
     // Four probes continue around the ring of tag banks at once
     task automatic ring_case();
       logic [63:0] keys [$];
@@ -2554,6 +2669,7 @@ module schedar_hje_tb;
                      beats_accepted, probes_accepted, matches_taken, match_beats_taken, packets_closed, core_resets));
       note($sformatf("first-match latency measured on %0d probes, the longest %0d cycles, %0d above the stated 7 or 8",
                      latency_checked, latency_max, latency_above_base));
+      note($sformatf("second match one cycle after the first on %0d probes", second_match_checked));
       for (int latency = 0; latency <= LATENCY_LIMIT; latency++)
         if (latency_histogram[latency] != 0)
           note($sformatf("  latency %0d: %0d probes", latency, latency_histogram[latency]));
@@ -2638,6 +2754,7 @@ module schedar_hje_tb;
       latency_checked = 0;
       latency_max = 0;
       latency_above_base = 0;
+      second_match_checked = 0;
       for (int latency = 0; latency <= LATENCY_LIMIT; latency++)
         latency_histogram[latency] = 0;
       next_row_id = 0;
@@ -2831,6 +2948,8 @@ module schedar_hje_tb;
           check_power_up_beat();
           tlast_case();
           latency_case();
+          second_match_case();
+          idle_burst_case();
           ring_case();
           continuation_fill_case();
           build_packets_case();
