@@ -113,6 +113,7 @@ FORCE:
 # Sign off the layout built from this checkout, then run the project's own layout checks
 # Every step runs, so that one report shows all that fails; the target fails if any did.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_LIMITS := signoff/$(TOP).limits.toml
 SIGNOFF_OUT ?= build/signoff/full
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv from a run on a new layout
 SIGNOFF_ARGS ?=

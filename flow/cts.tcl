@@ -38,6 +38,19 @@ foreach inst [$block getInsts] {
 }
 puts "Took [dict size $macro_clock_nets] macro clock pins off the clock"
 
+# Size up the clock gates
+# The RTL's gates are the smallest LVT cell, whose slow output gave 94 to 104 ps at the first buffers of
+# two gated subtrees and left every gated register behind the others (run 009).
+set clock_gates 0
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm GCLK] ne "NULL" && [[$inst getMaster] getName] ne $clock_gate_cell} {
+    $inst swapMaster $gate_master
+    incr clock_gates
+  }
+}
+puts "Sized up $clock_gates clock gates to $clock_gate_cell"
+
 # Build the trees
 set insts_before_tree [count_insts]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -208,9 +221,7 @@ set insts_after_tree [count_insts]
 
 # Count port budgets from the built tree
 set ::clock_tree_built 1
-foreach sdc $sdc_files {
-  read_sdc $sdc
-}
+read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $report_dir/cts_skew_before_repair.rpt
@@ -278,7 +289,7 @@ puts $summary [format "worst setup slack, func, both corners: %.1f ps (%.1f ps b
 puts $summary [format "total negative slack: %.1f ps" [dict get $slacks func tns]]
 puts $summary [format "worst hold slack, both corners: func %.1f ps, shift %.1f ps (%.1f ps before hold repair)" \
   [dict get $slacks func hold] [dict get $slacks shift hold] $hold_before_repair]
-puts $summary "clock tree cells: $tree_buffers, trunk nets with $clock_trunk_rule: $trunk_nets"
+puts $summary "clock tree cells: $tree_buffers, trunk nets with $clock_trunk_rule: $trunk_nets, clock gates sized up: $clock_gates"
 puts $summary "instances: $insts_before_tree before the tree, $insts_after_tree after it, [count_insts] after repair"
 puts $summary "hold buffers: $hold_buffers"
 puts $summary "scan chains: $scan_changes leaf changes ($scan_changes_stitched as stitched),\

@@ -67,18 +67,22 @@ if {$core_width < 4 * $slice_width + $west_column_min} {
   puts [format "Core width %.1f um is widened to hold the four slices" $core_width]
   set core_width [expr {4 * $slice_width + $west_column_min}]
 }
-set stack_height [expr {2 * $key_height + $key_stack_gap}]
-set columns_height [expr {max($column_height, $stack_height) + $north_channel_min + $south_channel_min}]
-if {$core_height < $columns_height} {
-  puts [format "Core height %.1f um is raised to hold the bank columns and their channels" $core_height]
-  set core_height $columns_height
-}
+set stack_height [expr {max($column_height, 2 * $key_height + $key_stack_gap)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+
+# Share the height left over the bank columns between the north and south channels
+set channels_height [expr {$core_height - $stack_height}]
+set north_channel [expr {$north_channel_share * $channels_height}]
+set south_channel [expr {$channels_height - $north_channel}]
+if {min($north_channel, $south_channel) < $channel_min} {
+  error [format "channels of %.2f um and %.2f um are below %.2f um" $north_channel $south_channel $channel_min]
+}
 puts [format "Cell area %.1f um2, macro area %.1f um2, at %.0f%% a core of %.1f um2" \
   $cell_area $macro_area [expr {100 * $core_utilization}] $core_area]
-puts [format "Core %.3f um by %.3f um, utilization %.1f%%" $core_width $core_height \
-  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "Core %.3f um by %.3f um, utilization %.1f%%, channels %.2f um north and %.2f um south" \
+  $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  $north_channel $south_channel]
 
 # Make the die and rows
 set core_llx $core_margin
@@ -92,7 +96,7 @@ initialize_floorplan -site $site_name \
   -core_area [list $core_llx $core_lly $core_urx $core_ury]
 source $tracks_script
 
-set column_y [expr {$core_ury - $north_channel_min - $column_height}]
+set column_y [expr {$core_ury - $north_channel - $column_height}]
 
 # Place a tag bank and its two key banks in each slice, in ring order
 set bank_span_start [expr {$core_urx - 4 * $slice_width}]

@@ -177,20 +177,21 @@ ir-estimate: $(LAYOUT_DIR)/2_place.odb
 # Hold the placement to the floorplan and scan targets
 check-floorplan: $(LAYOUT_DIR)/2_place.def
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/2_place.def \
-	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --settings flow/settings.tcl
+	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --settings flow/settings.tcl --limits $(SIGNOFF_LIMITS)
 
-# Show that the check catches a floorplan with a turned bank and a stray pin
+# Show that the check catches a turned bank, a stray pin, a die over the outline and a low utilization
 check-floorplan-bad:
 	@mkdir -p $(LAYOUT_DIR)
 	@python3 tests/cases/bad_floorplan/make_case.py tests/cases/bad_floorplan
 	@if python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan/placed.def \
-	    --settings flow/settings.tcl > $(LAYOUT_DIR)/check_floorplan_bad.log 2>&1; then \
+	    --floorplan-def tests/cases/bad_floorplan/placed.def --settings flow/settings.tcl --limits $(SIGNOFF_LIMITS) \
+	    > $(LAYOUT_DIR)/check_floorplan_bad.log 2>&1; then \
 	  cat $(LAYOUT_DIR)/check_floorplan_bad.log; echo "check-floorplan-bad: the bad floorplan passed"; exit 1; fi
 	@grep -h "^FAIL" $(LAYOUT_DIR)/check_floorplan_bad.log
-	@for miss in "orientation g_tag_bank\[2\]" "pin side m_axis_tdata\[5\]"; do \
+	@for miss in "orientation g_tag_bank\[2\]" "pin side m_axis_tdata\[5\]" "die area" "floorplan utilization"; do \
 	  grep -q "^FAIL.*$$miss" $(LAYOUT_DIR)/check_floorplan_bad.log \
 	    || { echo "check-floorplan-bad: missed $$miss"; exit 1; }; done
-	@echo "check-floorplan-bad: both planted faults caught"
+	@echo "check-floorplan-bad: the turned bank, the stray pin, the large die and the low utilization caught"
 
 # Flow through placement for CI, failing on what the tool reports
 # A constraint that matches nothing, an unconstrained or unclocked endpoint, an illegal placement or an open

@@ -42,7 +42,9 @@ proc stream_lanes {prefix lanes lane_bytes} {
 
 # Probe stream over the banks
 set north_pins [concat {s_axis_tvalid s_axis_tready s_axis_tlast} [stream_lanes s_axis 4 12]]
-place_edge_pins $north_pins north $north_layers $bank_span_start $core_urx
+set north_middle [expr {($bank_span_start + $core_urx) / 2}]
+set north_half [expr {$north_pin_span * ($core_urx - $bank_span_start) / 2}]
+place_edge_pins $north_pins north $north_layers [expr {$north_middle - $north_half}] [expr {$north_middle + $north_half}]
 
 # Matches over the banks
 set south_pins [concat {m_axis_tvalid m_axis_tready m_axis_tlast} [stream_lanes m_axis 4 8]]

@@ -27,9 +27,7 @@ proc report_slack {stage} {
 set congestion_args [expr {$groute_allow_congestion ? "-allow_congestion" : ""}]
 global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose {*}$congestion_args
 estimate_parasitics -global_routing
-foreach sdc $sdc_files {
-  read_sdc $sdc
-}
+read_constraints
 set summary [list [report_slack "global route"]]
 
 # Repair what the global routes show, then route the touched nets again

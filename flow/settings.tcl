@@ -70,8 +70,10 @@ set west_column_min 30.0
 # Leave a channel above and below the bank columns
 # Flush with the north edge, the columns left the probe stream's east-west wires only M6 over the banks, and
 # the router sent 300 um detours through the south channel (slews up to 330 ps).
-set north_channel_min 5.4
-set south_channel_min 5.4
+# The north channel takes most of the height left over the columns, since the probe stream's pins and the
+# ingress behind them lie along the north edge.
+set north_channel_share 0.69
+set channel_min 2.0
 set narrow_gap 14.0
 set key_stack_gap 0.48
 set macro_halo 1.08
@@ -97,6 +99,10 @@ set supply_strap_layers {M8 M9}
 
 # Pins
 set north_layers {M5 M7}
+# Gather the probe stream's pins over the middle half of the bank span, above the ingress
+# Spread over all four slices, the outer slices' bits crossed two bank columns on M6 on their way to the ingress,
+# and global route detoured them by up to 200 um (setup -70.2 ps after repair, against +3.2 ps, run 010).
+set north_pin_span 0.5
 set south_layers {M5 M7}
 set west_layers {M4 M6}
 set west_split 0.5
@@ -126,8 +132,10 @@ set slvt_limit 25
 set report_path_count 20
 
 # Clock tree
-# Clock wires are estimated as M5, which has 19 ohm/um against the platform's 51.
-set clock_estimate_layer M5
+# Leaf clock wires are estimated as M3 (36 ohm/um). They are routed mostly on M2 to M4 with a via stack at
+# each pin, and estimated as M5 (19 ohm/um) they left the routed skew at twice the estimate (run 009).
+set clock_estimate_layer M3
+set clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
@@ -137,6 +145,7 @@ set clock_max_slew 50
 set clock_trunk_rule clock_trunk
 set macro_clock_pin clk
 set hold_margin 10
+set flow_clock_net_derate 1.092
 set hold_buffer_percent 35
 set scan_enable_fanout 24
 
@@ -148,7 +157,7 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
 }
 
 # ECO on the routed layout, by round
-# Sign-off read hold 4 ps below the flow's extraction at FF, and slews a little above it.
+# Sign-off read slews a little above the flow's extraction.
 set eco_hold_margin 5
 set eco_slew_margins {5 5}
 set port_buffer_cell BUFx4f_ASAP7_75t_L

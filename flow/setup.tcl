@@ -32,9 +32,20 @@ if {[info exists start_db]} {
 # scan_en stays free in layout sessions, so that shift paths are repaired too.
 set ::env(SCAN_EN_FREE) 1
 set ::env(GRADE_ROLE) slow
-foreach sdc $sdc_files {
-  read_sdc $sdc
+proc read_constraints {} {
+  foreach sdc $::sdc_files {
+    read_sdc $sdc
+  }
+
+  # Age the clock wires at both corners
+  # Sign-off's fast grade derates late clock wires by 9.2% for aging, but a session holds one set of derates
+  # and the layout reads the slow grade, so the flow read hold at FF about 4 ps above sign-off (run 009).
+  # Setup at SS then counts the launch clock's wires 4% slower than sign-off does.
+  if {[info exists ::layout_corners] && [llength $::layout_corners] > 1} {
+    set_timing_derate -late -clock -net_delay $::flow_clock_net_derate
+  }
 }
+read_constraints
 
 # Set wire values
 source $rc_script
@@ -68,9 +79,7 @@ proc extract_for_timing {name} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
-  foreach sdc $::sdc_files {
-    read_sdc $sdc
-  }
+  read_constraints
 }
 
 # Report the worst slacks with scan_en low and high, and leave it free

@@ -5,13 +5,15 @@ import fnmatch
 import re
 import subprocess
 import sys
+import tomllib
 from collections import defaultdict
 from pathlib import Path
 
 # floorplan and scan targets
 UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.02
-WIDTH_OVER_HEIGHT = (3.6, 4.4)
+# A row is 0.29% of the core's height, so a core rounded up to whole rows and sites stays within 0.16 points
+UTILIZATION_TOLERANCE = 0.0025
+WIDTH_OVER_HEIGHT = (3.95, 4.05)
 TAG_MACRO = "fakeram_256x128"
 KEY_MACRO = "fakeram_256x64"
 TAG_ORDER = (0, 1, 3, 2)
@@ -509,6 +511,18 @@ def check_layers(design, report, settings):
         report.result(False, "M9 pitch", f"{len(m9)} VDD straps on M9")
 
 
+def die_area_goal(path):
+    try:
+        with open(path, "rb") as handle:
+            limits = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise CheckError(f"can't read {path}: {error}") from error
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == "die_area_um2" and "max" in goal:
+            return float(goal["max"])
+    raise CheckError(f"{path} sets no die_area_um2 goal")
+
+
 def utilization(design, macros, core):
     area = 0.0
     for component in design["components"].values():
@@ -527,6 +541,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--floorplan-def", help="DEF of the floorplan, for its utilization")
     parser.add_argument("--settings", required=True, help="the flow's settings.tcl")
+    parser.add_argument("--limits", required=True, help="the sign-off limits, for the outline goal")
     args = parser.parse_args()
     report = Report()
     try:
@@ -545,14 +560,18 @@ def main():
         width, height = core[2] - core[0], core[3] - core[1]
         report.result(WIDTH_OVER_HEIGHT[0] <= width / height <= WIDTH_OVER_HEIGHT[1], "outline",
                       f"core {width:.1f} um by {height:.1f} um, {width / height:.2f}:1")
+        die = design["die"]
+        die_area = (die[2] - die[0]) * (die[3] - die[1])
+        goal = die_area_goal(args.limits)
+        report.result(die_area <= goal, "die area", f"{die_area:.0f} um2, goal at most {goal:.0f} um2")
         report.result(abs(float(settings["core_utilization"]) - UTILIZATION) < 1e-6, "utilization setting",
                       f"{settings['core_utilization']}, expected {UTILIZATION}")
         if args.floorplan_def:
             floorplan = read_def(args.floorplan_def)
             value = utilization(floorplan, macros, core_box(floorplan, margin))
             report.result(abs(value - UTILIZATION) <= UTILIZATION_TOLERANCE, "floorplan utilization",
-                          f"{100 * value:.1f}%, target {100 * UTILIZATION:.0f}% within "
-                          f"{100 * UTILIZATION_TOLERANCE:.0f} points")
+                          f"{100 * value:.2f}%, target {100 * UTILIZATION:.0f}% within "
+                          f"{100 * UTILIZATION_TOLERANCE:.2f} points")
         print(f"placed utilization {100 * utilization(design, macros, core):.1f}%", flush=True)
 
         check_macros(design, macros, report, core)
