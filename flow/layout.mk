@@ -152,8 +152,100 @@ handoff: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
 	    || { tail -n 20 $(HANDOFF_DIR)/work/views_$${corner%%:*}.log; exit 1; }; done
 	@cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
 	@cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
-	@cp $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_SDC) $(HANDOFF_DIR)/
+	@rm -f $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc $(HANDOFF_DIR)/grade.sdc
+	@$(MAKE) --no-print-directory handoff-lef
+	@$(MAKE) --no-print-directory -j $(STANDALONE_JOBS) standalone-sdc-check
 	@ls $(HANDOFF_DIR)
+
+# Check the abstract's pins, supply pins and obstructions, and list its pins
+# The stream pins stand on the north and south edges and the rest on the west edge.
+.PHONY: handoff-lef handoff-lef-bad
+HANDOFF_PIN_EDGES := --edge s_axis_=north --edge m_axis_=south --edge '*=west'
+
+handoff-lef:
+	@python3 scripts/handoff_lef.py --lef $(HANDOFF_DIR)/$(TOP).lef --settings flow/settings.tcl $(HANDOFF_PIN_EDGES) \
+	  --table $(HANDOFF_DIR)/$(TOP)_pins.tsv
+
+# Sum the timing models' port arcs by bus, at SS and FF
+.PHONY: handoff-ports
+handoff-ports:
+	@python3 scripts/liberty_ports.py $(HANDOFF_DIR)/$(TOP)_SS.lib $(HANDOFF_DIR)/$(TOP)_FF.lib
+
+# Show that the check catches a pin on the wrong edge, a pin on the wrong layer, a missing strap and an open M3
+handoff-lef-bad:
+	@mkdir -p $(HANDOFF_DIR)/work
+	@if python3 scripts/handoff_lef.py --lef tests/cases/bad_lef/block.lef --settings flow/settings.tcl \
+	    $(HANDOFF_PIN_EDGES) > $(HANDOFF_DIR)/work/handoff_lef_bad.log 2>&1; then \
+	  cat $(HANDOFF_DIR)/work/handoff_lef_bad.log; echo "handoff-lef-bad: the bad abstract passed"; exit 1; fi
+	@grep -h "^FAIL" $(HANDOFF_DIR)/work/handoff_lef_bad.log
+	@for miss in "s_axis_tdata\[0\] on south" "m_axis_tdata\[0\] on south M3" "supply pin VSS" "obstruction on M3"; do \
+	  grep -q "^FAIL.*$$miss" $(HANDOFF_DIR)/work/handoff_lef_bad.log \
+	    || { echo "handoff-lef-bad: missed $$miss"; exit 1; }; done
+	@if [ $$(grep -c "^FAIL" $(HANDOFF_DIR)/work/handoff_lef_bad.log) -ne 3 ]; then \
+	  echo "handoff-lef-bad: more failed than was planted"; exit 1; fi
+	@echo "handoff-lef-bad: the stray pins, the strap on M8 and the open M3 caught"
+
+# Write plain constraints of each mode and corner, which need neither the project's folders nor its environment
+# The project's SDCs count port budgets through sign-off's procs and read the grade from the build folder. The grade's
+# derates and the resolved port delays differ by corner, so each corner gets its own file.
+STA ?= sta
+STANDALONE_MODES := func shift
+STANDALONE_JOBS ?= 4
+STANDALONE_SOURCE_func = $(FUNC_SDC)
+STANDALONE_SOURCE_shift = $(SHIFT_SDC)
+STANDALONE_NAMES := $(foreach mode,$(STANDALONE_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(firstword $(subst :, ,$(corner)))))
+standalone_mode = $(word 1,$(subst _, ,$*))
+standalone_corner = $(word 2,$(subst _, ,$*))
+STANDALONE_ENV = STANDALONE_MODE=$(standalone_mode) STANDALONE_CORNER=$(standalone_corner) \
+  STANDALONE_ROLE=$(word 2,$(subst :, ,$(filter $(standalone_corner):%,$(VIEW_CORNERS)))) \
+  STANDALONE_SPEF=$(HANDOFF_DIR)/$(TOP)_$(standalone_corner).spef STANDALONE_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+  STANDALONE_SLACKS=$(HANDOFF_DIR)/work/$*.slacks GRADE_SDC=$(GRADE_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
+
+# Each run also writes the project's slacks, which the check compares with.
+$(HANDOFF_DIR)/work/%.slacks: $$(STANDALONE_SOURCE_$$(word 1,$$(subst _, ,$$*))) \
+    $(HANDOFF_DIR)/$$(TOP)_$$(word 2,$$(subst _, ,$$*)).spef $(HANDOFF_DIR)/$$(TOP).v $$(GRADE_SDC) \
+    scripts/standalone_sdc.tcl scripts/block_timing.tcl
+	@echo "handoff: standalone constraints, $(standalone_mode) at $(standalone_corner)"
+	@$(STANDALONE_ENV) STANDALONE_SOURCE=$< STANDALONE_OUT=$(HANDOFF_DIR)/$(TOP)_$*.sdc \
+	  $(STA) -no_splash -exit scripts/standalone_sdc.tcl > $(HANDOFF_DIR)/work/standalone_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_DIR)/work/standalone_$*.log; exit 1; }
+	@grep -q "^standalone: wrote" $(HANDOFF_DIR)/work/standalone_$*.log \
+	  || { tail -n 20 $(HANDOFF_DIR)/work/standalone_$*.log; echo "handoff: $* not written"; exit 1; }
+
+# Time the block with each standalone file alone, and compare every port's and the block's slacks with the
+# project's within 1 ps
+.PHONY: standalone-sdc-check standalone-sdc-check-bad
+
+standalone-sdc-check: $(STANDALONE_NAMES:%=$(HANDOFF_DIR)/work/%.checked)
+
+$(HANDOFF_DIR)/work/%.checked: $(HANDOFF_DIR)/work/%.slacks scripts/standalone_check.tcl
+	@rm -f $@
+	@$(STANDALONE_ENV) STANDALONE_SDC=$(HANDOFF_DIR)/$(TOP)_$*.sdc $(STA) -no_splash -exit scripts/standalone_check.tcl \
+	  > $(HANDOFF_DIR)/work/check_$*.log 2>&1; status=$$?; \
+	  grep -h "^standalone-check: \(setup\|hold\|FAIL\|PASS\)" $(HANDOFF_DIR)/work/check_$*.log | sed "s/^standalone-check:/standalone-check: $*/"; \
+	  if [ $$status -ne 0 ] || ! grep -q "^standalone-check: PASS" $(HANDOFF_DIR)/work/check_$*.log; then \
+	    tail -n 5 $(HANDOFF_DIR)/work/check_$*.log; echo "standalone-check: $* failed"; exit 1; fi
+	@touch $@
+
+# Show that the check fails a file with one port budget changed
+# The stream input budget of func at SS goes from 400 ps to 450 ps, so the s_axis inputs must be named, and
+# nothing but those inputs, m_axis_tready, core_rst_n and the block's worst setup may differ.
+standalone-sdc-check-bad: $(HANDOFF_DIR)/work/func_SS.slacks
+	@awk '!done && /^set_input_delay -clock core_clk -max / { $$5 += 50; done = 1 } { print }' \
+	  $(HANDOFF_DIR)/$(TOP)_func_SS.sdc > $(HANDOFF_DIR)/work/bad_func_SS.sdc
+	@if diff -q $(HANDOFF_DIR)/$(TOP)_func_SS.sdc $(HANDOFF_DIR)/work/bad_func_SS.sdc > /dev/null; then \
+	  echo "standalone-sdc-check-bad: no budget was changed"; exit 1; fi
+	@if STANDALONE_CORNER=SS STANDALONE_SDC=$(HANDOFF_DIR)/work/bad_func_SS.sdc \
+	    STANDALONE_SLACKS=$(HANDOFF_DIR)/work/func_SS.slacks STANDALONE_SPEF=$(HANDOFF_DIR)/$(TOP)_SS.spef \
+	    STANDALONE_NETLIST=$(HANDOFF_DIR)/$(TOP).v PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(STA) -no_splash -exit scripts/standalone_check.tcl > $(HANDOFF_DIR)/work/check_bad.log 2>&1; then \
+	  tail -n 5 $(HANDOFF_DIR)/work/check_bad.log; echo "standalone-sdc-check-bad: the changed budget passed"; exit 1; fi
+	@grep -h "^standalone-check: FAIL" $(HANDOFF_DIR)/work/check_bad.log | head -n 3
+	@grep -q "^standalone-check: FAIL s_axis_tdata\[[0-9]*\] setup" $(HANDOFF_DIR)/work/check_bad.log \
+	  || { tail -n 5 $(HANDOFF_DIR)/work/check_bad.log; echo "standalone-sdc-check-bad: failed without naming the stream inputs"; exit 1; }
+	@if grep "^standalone-check: FAIL" $(HANDOFF_DIR)/work/check_bad.log | grep -v " s_axis_\| m_axis_tready \| core_rst_n \| block setup \|slacks differ"; then \
+	  echo "standalone-sdc-check-bad: failed on more than the changed ports"; exit 1; fi
+	@echo "standalone-sdc-check-bad: the changed stream input budget was caught"
 
 # Draw a stage's layout
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/$$(STAGE_DEF_$$*) flow/picture.tcl

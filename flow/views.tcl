@@ -32,6 +32,8 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name ${design_name}_$process $view_dir/${design_name}_$process.lib
 
 # Write the abstract once
+# Each layer in use is obstructed over the whole block, since its own shapes alone left gaps on M3 to M7 that
+# the chip's router could take. The pins sit on the block edge and stay reachable from outside.
 if {$process eq "SS"} {
-  write_abstract_lef $view_dir/$design_name.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
 }
