@@ -124,12 +124,16 @@ signoff:
 	@$(MAKE) --no-print-directory gds handoff
 	@status=0; failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || { status=1; failed="$$failed signoff"; }; \
-	for report in $(SIGNOFF_OUT)/timing/*/*/{setup,hold,max_slew}.rpt; do \
-	  [ -f "$$report" ] || continue; \
-	  target=$(HANDOFF_DIR)/timing/$${report#$(SIGNOFF_OUT)/timing/}; mkdir -p $$(dirname $$target); cp $$report $$target; done; \
+	for mode in func shift; do for corner in SS FF; do for name in setup hold max_slew; do \
+	  report=$(SIGNOFF_OUT)/timing/$$mode/$$corner/$$name.rpt; target=$(HANDOFF_DIR)/timing/$$mode/$$corner/$$name.rpt; \
+	  if [ -f "$$report" ]; then mkdir -p $$(dirname $$target); cp $$report $$target; \
+	  else echo "signoff: no $$report"; status=1; failed="$$failed timing-reports"; fi; done; done; done; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; done; \
+	if [ $(LAYOUT_DIR)/reports/clock_report.rpt -nt $(LAYOUT_DIR)/final.odb ]; then \
+	  cp $(LAYOUT_DIR)/reports/clock_report.rpt $(HANDOFF_DIR)/timing/; \
+	else echo "signoff: no clock report of this layout"; status=1; failed="$$failed clock-report-copy"; fi; \
 	echo "signoff: failed:$${failed:- none}"; \
 	exit $$status
 
