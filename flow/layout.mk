@@ -70,9 +70,9 @@ $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def &: $(LAYOUT_DIR)/3_cts.odb $
 	$(call LAYOUT_STAGE,route)
 	@cat $(LAYOUT_DIR)/reports/route_summary.rpt
 
-# Repair the last timing and limit misses on the routed layout, in two rounds
+# Repair the last timing and limit misses on the routed layout, in three rounds
 # Nets that a round routes again can come out longer than their estimate, and the next round mends those.
-eco: $(LAYOUT_DIR)/5_eco2.odb
+eco: $(LAYOUT_DIR)/5_eco3.odb
 
 $(LAYOUT_DIR)/5_eco.odb $(LAYOUT_DIR)/5_eco.def &: $(LAYOUT_DIR)/5_route.odb $(LAYOUT_COMMON) flow/eco.tcl
 	$(call LAYOUT_STAGE,eco,ECO_START=5_route ECO_RESULT=5_eco ECO_ROUND=1)
@@ -83,10 +83,11 @@ $(LAYOUT_DIR)/5_eco%.odb $(LAYOUT_DIR)/5_eco%.def &: $(LAYOUT_DIR)/$$(ECO_BEFORE
 	@cat $(LAYOUT_DIR)/reports/eco$*_summary.rpt
 
 ECO_BEFORE_2 := 5_eco
+ECO_BEFORE_3 := 5_eco2
 
 # Fill the rows and write the final layout and netlist, from the ECO's layout unless ECO=0
 ECO ?= 1
-ROUTED_STAGE := $(if $(filter 1,$(ECO)),5_eco2,5_route)
+ROUTED_STAGE := $(if $(filter 1,$(ECO)),5_eco3,5_route)
 
 final: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.png
 

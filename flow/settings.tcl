@@ -132,9 +132,10 @@ set slvt_limit 25
 set report_path_count 20
 
 # Clock tree
-# Leaf clock wires are estimated as M3 (36 ohm/um). They are routed mostly on M2 to M4 with a via stack at
-# each pin, and estimated as M5 (19 ohm/um) they left the routed skew at twice the estimate (run 009).
-set clock_estimate_layer M3
+# Clock wires are estimated as M5, which has 19 ohm/um against the platform's 51.
+# The layout tool prices the tree's wires by the layers that they will be routed on, so M3 in its place
+# changed nothing (run 011).
+set clock_estimate_layer M5
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
@@ -157,9 +158,10 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
 }
 
 # ECO on the routed layout, by round
-# Sign-off read slews a little above the flow's extraction.
+# Sign-off read slews a little above the flow's extraction. A third round took the worst slew after the second
+# from 137 ps to 116 ps in the flow, with setup unchanged (run 012).
 set eco_hold_margin 5
-set eco_slew_margins {5 5}
+set eco_slew_margins {5 5 5}
 set port_buffer_cell BUFx4f_ASAP7_75t_L
 
 # Routing
