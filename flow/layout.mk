@@ -78,12 +78,15 @@ $(LAYOUT_DIR)/5_eco.odb $(LAYOUT_DIR)/5_eco.def &: $(LAYOUT_DIR)/5_route.odb $(L
 	$(call LAYOUT_STAGE,eco,ECO_START=5_route ECO_RESULT=5_eco ECO_ROUND=1)
 	@cat $(LAYOUT_DIR)/reports/eco_summary.rpt
 
-$(LAYOUT_DIR)/5_eco%.odb $(LAYOUT_DIR)/5_eco%.def &: $(LAYOUT_DIR)/$$(ECO_BEFORE_$$*).odb $(LAYOUT_COMMON) flow/eco.tcl
-	$(call LAYOUT_STAGE,eco,ECO_START=$(ECO_BEFORE_$*) ECO_RESULT=5_eco$* ECO_ROUND=$*,eco$*)
-	@cat $(LAYOUT_DIR)/reports/eco$*_summary.rpt
-
-ECO_BEFORE_2 := 5_eco
-ECO_BEFORE_3 := 5_eco2
+# Each later round starts from the one before
+# The rounds have explicit rules, since make would not chain one pattern rule through itself.
+define ECO_ROUND_RULE
+$(LAYOUT_DIR)/5_eco$(1).odb $(LAYOUT_DIR)/5_eco$(1).def &: $(LAYOUT_DIR)/$(2).odb $(LAYOUT_COMMON) flow/eco.tcl
+	$$(call LAYOUT_STAGE,eco,ECO_START=$(2) ECO_RESULT=5_eco$(1) ECO_ROUND=$(1),eco$(1))
+	@cat $(LAYOUT_DIR)/reports/eco$(1)_summary.rpt
+endef
+$(eval $(call ECO_ROUND_RULE,2,5_eco))
+$(eval $(call ECO_ROUND_RULE,3,5_eco2))
 
 # Fill the rows and write the final layout and netlist, from the ECO's layout unless ECO=0
 ECO ?= 1
