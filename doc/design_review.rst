@@ -156,3 +156,43 @@ says otherwise.
        power of one bank, which the testbench cannot observe because it
        never looks inside the design.
      - no test can see it at the ports
+   * - 16
+     - At the 52% outline the channels above and below the bank columns
+       share 7.9 um, and with the probe stream's pins spread over all four
+       slices their wires to the ingress crossed two bank walls on M6, the
+       only layer across. Global route detoured 181 nets and setup after
+       repair fell to -70.2 ps.
+     - serious
+     - The north channel takes 69% of the spare height, and the stream's
+       pins stand over the middle half of the bank span, above the ingress
+       (design plan, section Floorplan).
+     - run 010 (trials at global route), run 012 (routed and signed off)
+   * - 17
+     - The layout sessions read the slow grade at both corners, so at FF
+       they did not age the clock wires as sign-off's fast grade does, and
+       read hold about 4 ps above sign-off (run 009: +3.6 ps against
+       -2.4 ps).
+     - moderate
+     - The layout sessions that load the fast corner derate the late clock
+       wires by 9.2%, as the fast grade does.
+     - run 012 (flow +3.6 ps, sign-off +1.5 ps)
+   * - 18
+     - The 58 clock gates each clock 124 to 198 registers spread over up to
+       250 um, so each gated subtree starts with a long trunk on M6 and M7.
+       Gated registers arrive up to 50 ps after ungated ones, and the
+       trunks' far ends see clock transitions up to 97 ps.
+     - serious
+     - Open. Moving gated groups up the tree, buffering long clock wires,
+       padding early leaves and holding each bank's cells in its slice
+       were tried and dropped, and a split gate was not proved equivalent.
+       Skew, insertion delay and clock transitions stand in the pending
+       list.
+     - run 011 (trials at global route); the clock report
+   * - 19
+     - Sign-off's electrical check holds clock pins to the 90 ps data
+       limit, since its timer applies ``set_max_transition -clock_path``
+       only to ideal clock pins, which it does not check.
+     - moderate
+     - The clock report checks every clock pin at SS and FF against 60 ps,
+       and its bad case has a clock pin at 74.5 ps that it must fail.
+     - ``make clock-report`` and ``make clock-report-bad``

@@ -262,15 +262,16 @@ Floorplan
 ---------
 
 The core is a strip between the partitioner (north) and the result writer
-(south), 368.8 um by 95.3 um. The cells of the first synthesis with their
-scan flip-flops take 6,446 um2 and the macros 11,236 um2, and at the starting
-utilization of 52% these need 34,003 um2, which at 4:1 is 92.2 um by
-368.8 um. The strip is then raised to 95.3 um, so that a 5.4 um channel runs
-above and below the bank columns, and the utilization at the floorplan is
-50.3%. Without the north channel the probe stream's east-west wires had only
-M6 across the banks, and the router sent them on detours of up to 300 um
-through the south channel (run 005). The core is smaller than the 380 um by
-95 um first planned because two lanes need fewer queues than four.
+(south), 368.8 um by 92.3 um, in a die of 371.0 um by 94.5 um (35,058 um2).
+The cells of the first synthesis with their scan flip-flops take 6,446 um2
+and the macros 11,236 um2, and at the starting utilization of 52% these need
+34,003 um2, which at 4:1 is 368.8 um by 92.2 um, rounded up to 342 rows. The
+bank columns take 84.5 um of the height, and of the 7.9 um left 69% goes to
+the channel above them (5.4 um) and the rest to the channel below (2.4 um),
+because the probe stream's pins and the ingress lie along the north edge.
+Flush with the north edge, the columns had left the stream's east-west wires
+only M6 over the banks, and the router sent them on detours of up to 300 um
+(run 005).
 
 The banks stand upright. The strip is cut into four slices as wide as a tag
 bank is tall (84 um), one for each tag bank, in the order 0, 1, 3, 2 from
@@ -288,15 +289,20 @@ obstruction and 24 nm from its M4 supply stripes, and routing the pins of
 one turned bank left 615 violations. The same bank upright routed clean
 (run 002), so the columns were chosen, as the plan allowed.
 
-The probe stream's pins are on the north edge and the matches on the south
-edge, on M5 and M7. The register interface, clocks, resets and scan are on
-the west edge, on M4 and M6. Gaps between macros narrower than 14 um carry a
+The probe stream's pins are on the north edge, over the middle half of the
+bank span above the ingress, and the matches on the south edge over the whole
+bank span, both on M5 and M7. Spread over all four slices, the stream's bits
+from the outer slices crossed two bank walls on their way to the ingress,
+and global route detoured 181 nets (run 010). The register interface,
+clocks, resets and scan are on the west edge, on M4 and M6. Gaps between macros narrower than 14 um carry a
 placement blockage, because rows there get no tap.
 
 Signals use M1 to M7. The supply has rails on M1 and M2 and straps on M9,
 1.6 um wide at a 9.6 um pitch (six times the width, against a limit of
 twelve), which reach the rails and the macros' M4 supply stripes through via
-stacks. M8 carries only those stacks and no signal.
+stacks. M8 carries only those stacks and no signal. Straps on M8 would lie
+over the M2 rails, and those of the other supply beneath them would lose
+their stacks to M9 (run 010).
 
 Clocking and modes
 ------------------

@@ -37,7 +37,7 @@ Trials
      - latest sink (ps)
      - kept
    * - b
-     - clock gates ICGx1 LVT to ICGx4 SLVT, leaf wires estimated as M3
+     - clock gates ICGx1 LVT to ICGx4 SLVT, clock wires estimated as M3
      - 94.1
      - 379.1
      - yes
@@ -61,6 +61,11 @@ Trials
      - 77.3 (171 buffers)
      - 385.4
      - no
+
+Estimating the tree's wires as M3 in place of M5 changed nothing: trial g
+with M5 gave the same tree, slacks and arrivals to the tenth of a
+picosecond, since the layout tool prices the tree's wires by the layers that
+they will be routed on.
 
 Moving a gated group up the tree misjudged the wire from the higher net to
 the gate, so the groups overshot and the ungated registers whose leaves lost
