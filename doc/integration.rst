@@ -43,8 +43,8 @@ Views
      - ``schedar_hje_MODE_CORNER.sdc`` for ``func`` and ``shift`` at SS, TT and FF
      - plain SDC, described under Constraints
    * - timing reports
-     - ``timing/MODE/CORNER/*.rpt``
-     - sign-off's setup, hold and slew reports with the grade's aging derates, copied by ``make signoff``
+     - ``timing/MODE/CORNER/*.rpt``, ``timing/clock_report.rpt``
+     - sign-off's setup, hold and slew reports at SS and FF with the grade's aging derates, and the clock report, copied by ``make signoff``
 
 Placement and pins
 ------------------
@@ -53,8 +53,10 @@ Place the block with the probe stream edge (north) facing the partitioner
 and the match stream edge (south) facing the result writer. The register
 interface, both clocks, both resets and the scan ports are on the west edge.
 The stream pins alternate between M5 and M7, and the west pins between M4
-and M6. The table gives the pins of run 009. Positions are measured from the
-block's lower left corner, along the edge.
+and M6. The probe stream's pins stand over the middle half of the bank span
+on the north edge, and the match stream's pins over the whole bank span on
+the south edge. The table gives the pins of run 013. Positions are measured
+from the block's lower left corner, along the edge.
 
 .. list-table::
    :header-rows: 1
@@ -70,19 +72,19 @@ block's lower left corner, along the edge.
      - in, out, in
      - north
      - M5, M7, M5
-     - 34.3 to 35.8
+     - 118.1 to 118.9
    * - ``s_axis_tdata``
      - 384
      - in
      - north
      - M5, M7
-     - 36.6 to 368.7
+     - 119.2 to 285.3
    * - ``s_axis_tkeep``
      - 48
      - in
      - north
      - M5, M7
-     - 42.8 to 369.5
+     - 122.3 to 285.7
    * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``
      - 1 each
      - out, in, out
@@ -106,40 +108,41 @@ block's lower left corner, along the edge.
      - in, in, out
      - west
      - M4, M6, M4
-     - 1.8 to 46.0
+     - 1.7 to 44.6
    * - ``core_rst_n``, ``core_clk``
      - 1 each
      - in
      - west
      - M4, M6
-     - 47.7 to 49.7
+     - 46.2 to 48.3
    * - ``hresetn``, ``hclk``
      - 1 each
      - in
      - west
      - M4, M6
-     - 51.0 to 51.5
+     - 49.5 to 50.1
    * - ``hsel``, ``hwrite``, ``hready``, ``htrans``, ``hsize``, ``haddr``, ``hwdata``
      - 1, 1, 1, 2, 3, 8, 32
      - in
      - west
      - M4, M6
-     - 52.1 to 77.7
+     - 50.6 to 75.3
    * - ``hreadyout``, ``hresp``, ``hrdata``
      - 1, 1, 32
      - out
      - west
      - M4, M6
-     - 78.2 to 96.1
+     - 75.8 to 93.1
 
 The tkeep bit of each byte sits next to the byte's eight data bits, in lane
 order. ``make handoff-lef`` lists every pin into ``schedar_hje_pins.tsv``
 and checks the abstract. It fails if a signal pin leaves its edge or layers,
 if ``VDD`` or ``VSS`` is not a set of M9 straps across the block, or if
-the obstruction of any layer from M1 to M7 leaves a gap. The abstract
-obstructs every layer that the block uses, M1 to M9, over the whole block,
-so your router must go around it. The pins touch the block edge and are
-reached from outside.
+the obstruction of any layer from M1 to M7 leaves a gap. In run 013 it
+passed on 845 signal pins, 38 ``VDD`` and 39 ``VSS`` straps and one
+rectangle on each layer. The abstract obstructs every layer that the block
+uses, M1 to M9, over the whole block, so your router must go around it. The
+pins touch the block edge and are reached from outside.
 
 Clocks and resets
 -----------------
@@ -156,12 +159,21 @@ clock at the same time as the partitioner's and the result writer's, which
 means that the block's clock port must be fed earlier than theirs by the
 block's own insertion delay. The mean arrival and the spread of arrivals at
 SS and FF are given under Figures. The SRAM clock pins are not counted in
-the mean, and they take the clock before the earliest register.
+the mean and have a row of their own there.
 
 ``core_rst_n`` must also reset the partitioner and the result writer, since
 a core reset may drop a beat in flight and withdraws ``m_axis_tvalid``.
 Release both resets synchronously to their own clock, and hold them for at
 least 4 ``core_clk`` and 8 ``hclk`` cycles with the clocks running.
+
+The clock tree of run 013 misses the project's own clock limits, so ``make
+clock-report`` fails. The skew of ``core_clk`` is 90.7 ps against 80 ps, its
+latest sink is reached at 369.8 ps against 350 ps, and its transitions
+exceed 60 ps on 58 pins at SS and 42 pins at FF. The worst transitions are
+at the inputs of clock buffers (97.4 ps at SS). In addition, 2,622.5 um of
+clock trunk wire lies below M6. Sign-off's clock check looks at transitions
+only on the registers' clock pins at TT, where the worst is 43.0 ps.
+``hclk`` meets the limits on skew, insertion delay and transition.
 
 Timing models
 -------------
@@ -200,10 +212,10 @@ meets hold if it stays until its hold arc has passed. The table compares the
 worst arc of each group with its budget. The margin is what the arc leaves
 beyond the budget once the budget is moved by the mean arrival, before the
 clock uncertainty of the constraints (30 ps and 75 ps for setup, 8 ps for
-hold). For example, the stream inputs at SS may arrive 747.4 ps (1,000 less
-252.6) after the port's edge, and the budget asks for 662.5 ps (400 plus
-262.5), which leaves 84.9 ps. Arcs are read at the lightest slew and load
-of each table by ``make handoff-ports``, and the figures are from run 009.
+hold). For example, the stream inputs at SS may arrive 799.2 ps (1,000 less
+200.8) after the port's edge, and the budget asks for 683.5 ps (400 plus
+283.5), which leaves 115.7 ps. Arcs are read at the lightest slew and load
+of each table by ``make handoff-ports``, and the figures are from run 013.
 
 .. list-table::
    :header-rows: 1
@@ -214,46 +226,46 @@ of each table by ``make handoff-ports``, and the figures are from run 009.
      - margin (ps)
    * - stream inputs (worst ``s_axis_tdata``)
      - setup at SS
-     - 252.6
-     - 84.9
+     - 200.8
+     - 115.7
    * - stream inputs (worst ``s_axis_tdata``)
      - hold at FF
-     - 150.9
-     - 23.0
+     - 167.8
+     - 26.0
    * - stream outputs (worst ``m_axis_tkeep``)
      - latest output at SS
-     - 542.1
-     - 320.4
+     - 600.1
+     - 283.4
    * - stream outputs (earliest ``m_axis_tdata``)
      - earliest output at FF
-     - 204.4
-     - 30.5
+     - 216.5
+     - 22.7
    * - AHB inputs (worst ``hresetn``)
      - setup at SS
-     - 169.3
-     - 1,021.1
-   * - AHB inputs (worst ``haddr``, ``hwrite``)
+     - 147.0
+     - 1,047.2
+   * - AHB inputs (worst ``haddr``)
      - hold at FF
-     - 11.5
-     - 26.4
+     - 9.7
+     - 26.3
    * - AHB outputs (worst ``hrdata``)
      - latest output at SS
-     - 337.2
-     - 972.4
-   * - AHB outputs (earliest ``hrdata``)
+     - 342.6
+     - 963.3
+   * - AHB outputs (earliest ``hreadyout``)
      - earliest output at FF
-     - 89.5
-     - 51.6
+     - 88.3
+     - 52.3
 
 The model writer leaves out path exceptions that name an end point, so the
 models keep hold arcs between ``hresetn`` and ``core_clk`` (and setup arcs
 without the bound of 2.25 ns) that the constraints exclude, since the path
 ends at a two-stage synchronizer. Do not time that pin against ``core_clk``.
 
-Note that the SS model gives ``core_clk`` a minimum period of 1,002.0 ps,
-although the flat timing of the same parasitics with the project's SDC
-leaves 4.1 ps of setup slack at SS and sign-off leaves 23.1 ps. The cause
-was not traced. Sign-off's figure is the one that the block is held to.
+The SS model gives ``core_clk`` a minimum period of 964.6 ps. The flat
+timing of the same parasitics with the project's SDC leaves 35.9 ps of setup
+slack at SS, and sign-off leaves 46.9 ps. The cause of the 11 ps between the
+two was not traced. Sign-off's figure is the one that the block is held to.
 
 Constraints
 -----------
@@ -291,7 +303,8 @@ chains 0 to 14 on ``core_clk`` and chain 15 on ``hclk``. Their lengths are
 given under Figures. The chains run through ASAP7's scan flip-flop, which
 has only an inverted output, so a chain may invert the pattern. ``make
 scan-sim`` shifts a pattern through every chain and checks it at
-``scan_out``.
+``scan_out``. In run 013 it passed on all 16 chains, and chains 14 and 15
+invert the pattern.
 
 Power
 -----
@@ -309,9 +322,11 @@ requirements assume and the logic at the bench workload's activity.
 Figures
 -------
 
-These figures are from run 009, the clean rebuild of commit ``893ef0d``
-recorded in the table of runs, unless the row names another. The release run
-will replace them.
+These figures are from run 013, the release run, which built commit
+``1151d3c`` in a clean clone and signed it off with ``make signoff``, unless
+the row names another. Sign-off passed 26 checks, found 7 not applicable
+and left the electrical check open for the slew pins in the table. The
+project's clock report failed, as described under Clocks and resets.
 
 .. list-table::
    :header-rows: 1
@@ -321,59 +336,67 @@ will replace them.
      - FF
      - source
    * - block size
-     - 370.98 um by 97.47 um
+     - 370.98 um by 94.50 um
      -
      - the abstract
    * - ``core_clk`` mean arrival at the registers
-     - 262.5 ps
-     - 173.9 ps
+     - 283.5 ps
+     - 193.8 ps
      - sign-off
    * - ``hclk`` mean arrival at the registers
-     - 59.6 ps
-     - 37.9 ps
+     - 55.9 ps
+     - 36.0 ps
      - sign-off
    * - ``core_clk`` insertion delay, earliest to latest sink
-     - 203.0 to 311.6 ps
-     - 142.5 to 216.9 ps
+     - 240.6 to 362.3 ps
+     - 162.9 to 265.4 ps
      - the models' clock tree arcs
    * - ``hclk`` insertion delay, earliest to latest sink
-     - 44.2 to 51.5 ps
-     - 29.8 to 32.7 ps
+     - 40.2 to 46.6 ps
+     - 27.9 to 31.0 ps
      - the models' clock tree arcs
    * - ``core_clk`` at every sink, late and derated, and skew
-     - 236.3 to 331.8 ps, 95.5 ps
+     - 279.1 to 369.8 ps, 90.7 ps (limit 80 ps)
      -
      - the project's clock report
    * - ``core_clk`` SRAM clock pins, late and derated
-     - 236.3 to 286.7 ps
+     - 279.1 to 322.8 ps
      -
      - the project's clock report
+   * - ``core_clk`` worst clock transition, pins over 60 ps
+     - 97.4 ps, 58 pins
+     - 89.9 ps, 42 pins
+     - the project's clock report
+   * - ``hclk`` worst clock transition, pins over 60 ps
+     - 24.0 ps, none
+     - 15.2 ps, none
+     - the project's clock report
    * - worst setup slack, ``func``
-     - +23.1 ps
-     - +260.2 ps
+     - +46.9 ps
+     - +276.2 ps
      - sign-off
    * - worst setup slack, ``func``, on the hand-off parasitics
-     - +4.1 ps
-     - +261.0 ps
+     - +35.9 ps
+     - +274.8 ps
      - ``make standalone-sdc-check``
    * - worst hold slack, ``func``, on the hand-off parasitics
-     - +21.3 ps
-     - +1.4 ps
+     - +28.7 ps
+     - +4.6 ps
      - ``make standalone-sdc-check``
    * - worst hold slack, both modes
-     - +21.3 ps
-     - -2.4 ps (one endpoint, listed as open)
+     - +27.4 ps
+     - +2.2 ps
      - sign-off
    * - pins over the 90 ps slew limit, worst slew
-     - 10, 197 ps (listed as open)
-     - 7, 169 ps
+     - 7, 111.8 ps, three of them clock buffer inputs (listed as open)
+     - 1, 90.9 ps (listed as open)
      - sign-off's slew reports
    * - static IR drop, block share
-     - 0.92% (6.4 mV)
+     - 0.98% (6.8 mV)
      -
      - sign-off
    * - power at the bench workload
-     - 97.8 mW
+     - 97.5 mW
      -
      - sign-off
    * - scan chain lengths
@@ -381,8 +404,8 @@ will replace them.
      -
      - the scan stitch report
    * - standalone SDCs against the project's, largest slack gap of 1,693
-     - 0.0002 ps (``func``), 0.0010 ps (``shift``)
-     - 0.0001 ps (``func``), 0.0009 ps (``shift``)
+     - 0.0002 ps (``func``), 0.0005 ps (``shift``)
+     - 0.0003 ps (``func``), 0.0005 ps (``shift``)
      - ``make standalone-sdc-check``
 
 Not checked
@@ -390,12 +413,18 @@ Not checked
 
 * The abstract and the standalone SDCs have not been read by the chip's own
   tools. Only OpenSTA has read the SDCs.
-* Run 009's abstract was written before its obstructions covered the whole
-  block. The closed abstract has so far been written and checked only from
-  run 008's layout.
 * Whether the models' arcs include the clock uncertainty of the constraints.
 * The ``shift`` mode has no Liberty model, and no model was compared with
   the flat timing of the block.
+* The spread of the wires between corners. The kit has one set of
+  extraction rules, so run 013's SPEF files of the three corners differ in
+  only a few dozen values, and sign-off's corners share one set of rules
+  too.
 * Crosstalk, electromigration, dynamic IR drop and the drop of the chip's
   grid.
+* Antennas, for which the kit has no rules, and the devices of the layout,
+  since the kit has no LVS deck and sign-off traced only the metal and vias
+  to the cells' pins.
+* Design rules outside the 76 of the die's 380 windows that sign-off's deck
+  ran on, and inside the SRAMs, which are black boxes.
 * The SRAM figures at any corner but typical, for want of views.
