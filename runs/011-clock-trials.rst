@@ -56,6 +56,11 @@ Trials
      - 85.9
      - 385.6
      - yes
+   * - g, wires buffered
+     - as g, with clock wires over 100 um buffered
+     - 87.3, clock pins over 60 ps 79 (g: 67), worst 133 ps (g: 102 ps)
+     - 379.3
+     - no
    * - g, padded
      - early leaf buffers given one to four BUFx4 ahead of them, toward the median
      - 77.3 (171 buffers)

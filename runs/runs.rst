@@ -110,6 +110,46 @@ macros add 11,236 um2.
      - 0
      - 8,362
      - 56,519
+   * - 010 outline
+     - ``2aa442a``
+     - global route
+     - +3.2
+     - 0
+     - +10.0
+     - 0
+     - 
+     - 
+     - 
+   * - 011 clock trials
+     - ``2aa442a``
+     - global route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 012 outline layout
+     - ``2aa442a``
+     - sign-off
+     - +46.9
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 8,412
+     - 56,651
+   * - 013 release 1.0
+     - ``1151d3c``
+     - sign-off
+     - +46.9
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 8,412
+     - 56,655
 
 Instance counts leave out filler and decap cells. The count that set
 ``LANES`` is the first synthesis at each value (32,221 instances at
