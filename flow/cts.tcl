@@ -51,10 +51,101 @@ foreach inst [$block getInsts] {
 }
 puts "Sized up $clock_gates clock gates to $clock_gate_cell"
 
+# Split each clock gate by location
+# A gate's registers follow their data across up to four slices, so one gate fed a subtree 250 um wide whose
+# trunk put its registers up to 50 ps behind the ungated ones (run 011). Each group of registers within
+# clock_gate_group_span along the strip gets a copy of the gate, with the same clock, enable and test enable.
+proc median_of {values} {
+  set values [lsort -integer $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set group_span [expr {round($clock_gate_group_span * $dbu)}]
+set gates_split 0
+set gate_copies 0
+foreach gate [$block getInsts] {
+  set output [$gate findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set sinks [lsort -integer -index 1 $sinks]
+
+  # Group the registers along the strip
+  set groups {}
+  set group {}
+  foreach sink $sinks {
+    if {[llength $group] > 0 && [lindex $sink 1] - [lindex $group 0 1] > $group_span} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+
+  # Fold groups too small for a gate of their own into their neighbour
+  set kept {}
+  foreach group $groups {
+    if {[llength $group] < $clock_gate_group_min && [llength $kept] > 0} {
+      lset kept end [concat [lindex $kept end] $group]
+    } elseif {[llength $kept] > 0 && [llength [lindex $kept end]] < $clock_gate_group_min} {
+      lset kept end [concat [lindex $kept end] $group]
+    } else {
+      lappend kept $group
+    }
+  }
+  if {[llength $kept] < 2} {
+    continue
+  }
+
+  # Give every group after the first its own copy of the gate, placed at the group's median
+  set copy 0
+  foreach group $kept {
+    set xs {}
+    set ys {}
+    foreach sink $group {
+      lappend xs [lindex $sink 1]
+      lappend ys [lindex $sink 2]
+    }
+    if {$copy == 0} {
+      set target $gate
+    } else {
+      set name "[$gate getName]_copy$copy"
+      set target [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[[$output getNet] getName]_copy$copy"]
+      $net setSigType CLOCK
+      [$target findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr gate_copies
+    }
+    $target setLocation [median_of $xs] [median_of $ys]
+    $target setPlacementStatus PLACED
+    incr copy
+  }
+  incr gates_split
+}
+global_connect
+detailed_placement
+puts "Split $gates_split clock gates, adding $gate_copies copies"
+
 # Build the trees
 set insts_before_tree [count_insts]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none -max_sink_slew $clock_max_sink_slew 
 set tree_buffers [expr {[count_insts] - $insts_before_tree}]
 
 # Give a clock without a tree its own root buffer
@@ -289,7 +380,7 @@ puts $summary [format "worst setup slack, func, both corners: %.1f ps (%.1f ps b
 puts $summary [format "total negative slack: %.1f ps" [dict get $slacks func tns]]
 puts $summary [format "worst hold slack, both corners: func %.1f ps, shift %.1f ps (%.1f ps before hold repair)" \
   [dict get $slacks func hold] [dict get $slacks shift hold] $hold_before_repair]
-puts $summary "clock tree cells: $tree_buffers, trunk nets with $clock_trunk_rule: $trunk_nets, clock gates sized up: $clock_gates"
+puts $summary "clock tree cells: $tree_buffers, trunk nets with $clock_trunk_rule: $trunk_nets, clock gates sized up: $clock_gates, split: $gates_split with $gate_copies copies"
 puts $summary "instances: $insts_before_tree before the tree, $insts_after_tree after it, [count_insts] after repair"
 puts $summary "hold buffers: $hold_buffers"
 puts $summary "scan chains: $scan_changes leaf changes ($scan_changes_stitched as stitched),\

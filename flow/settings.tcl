@@ -137,12 +137,22 @@ set report_path_count 20
 # changed nothing (run 011).
 set clock_estimate_layer M5
 set clock_gate_cell ICGx4_ASAP7_75t_SL
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+# Clock gates are copied for each group of their registers within 35 um along the strip; groups of fewer
+# than 8 registers join their neighbour. Spans of 35, 50 and 70 um gave 47, 44 and 47 ps of skew at global
+# route, and 35 um the fewest clock pins over 60 ps (run 014).
+set clock_gate_group_span 35
+set clock_gate_group_min 8
+
+# The tree is built of BUFx8 and BUFx12f, aiming at 40 ps on register clock pins. BUFx4 left buffer inputs
+# within a few ps of the 60 ps limit at global route (run 014).
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set macro_clock_stretch 50
 set clock_max_skew 50
 set clock_max_slew 50
+set clock_max_sink_slew 50
 set clock_trunk_rule clock_trunk
 set macro_clock_pin clk
 set hold_margin 10
