@@ -118,7 +118,7 @@ SIGNOFF_OUT ?= build/signoff/full
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv from a run on a new layout
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS := clock-report check-floorplan slvt-share equivalence-routed scan-sim xcheck-routed
-.PHONY: signoff signoff-timing slvt-share slvt-share-bad equivalence-routed xcheck-routed
+.PHONY: signoff signoff-timing slvt-share slvt-share-bad equivalence-routed gate-copies-bad xcheck-routed
 
 signoff:
 	@$(MAKE) --no-print-directory gds handoff
@@ -152,9 +152,28 @@ xcheck-routed: $(LAYOUT_DIR)/final.v
 	@$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(LAYOUT_DIR)/final.v
 
 # Prove the routed netlist equal to the RTL with scan held off
+# The clock tree stage copies clock gates by location, and the proof cannot pair a copy's latch with the RTL.
+# Each copy is first checked to take the clock, enable and test enable of its gate through buffers and
+# inverters alone, and then merged into it.
+ROUTED_MERGED := build/eq/routed_merged.v
+
 equivalence-routed: $(LAYOUT_DIR)/final.v
-	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LAYOUT_DIR)/final.v EQ_NAME=routed \
+	@mkdir -p $(dir $(ROUTED_MERGED))
+	@python3 scripts/merge_gate_copies.py $(LAYOUT_DIR)/final.v $(ROUTED_MERGED) --top $(TOP)
+	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(ROUTED_MERGED) EQ_NAME=routed \
 	  EQ_REMOVE_PORTS=scan_out EQ_CONSTANTS=scan_en=0
+
+# Show that the merge refuses a copy whose enable comes from another net
+gate-copies-bad:
+	@mkdir -p build/eq
+	@if python3 scripts/merge_gate_copies.py tests/cases/bad_gate_copy/netlist.v build/eq/bad_gate_copy.v \
+	    --top bad_gate_copy > build/eq/bad_gate_copy.log 2>&1; then \
+	  cat build/eq/bad_gate_copy.log; echo "gate-copies-bad: the bad netlist passed"; exit 1; fi
+	@grep -q "^FAIL u_gate_copy1 ENA comes from enable_b, its gate's from enable_a" build/eq/bad_gate_copy.log \
+	  || { cat build/eq/bad_gate_copy.log; echo "gate-copies-bad: missed the copy on another enable"; exit 1; }
+	@grep -q "^FAIL u_gate_copy2 CLK comes from clk inverted" build/eq/bad_gate_copy.log \
+	  || { cat build/eq/bad_gate_copy.log; echo "gate-copies-bad: missed the copy on an inverted clock"; exit 1; }
+	@echo "gate-copies-bad: the copies on another enable and on an inverted clock were refused"
 
 # Check setup, hold and electrical limits alone, between layouts
 signoff-timing:
