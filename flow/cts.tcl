@@ -285,7 +285,7 @@ lassign [scan_reorder_by_leaf 10 20] scan_changes_stitched scan_changes scan_buf
 create_ndr -name $clock_trunk_rule \
   -width [list $clock_trunk_bottom:$clock_trunk_top *2] \
   -spacing [list $clock_trunk_bottom:$clock_trunk_top *2]
-set trunk_nets 0
+set trunk_names {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -296,10 +296,16 @@ foreach net [$block getNets] {
   }
   if {$sinks == 0} {
     assign_ndr -ndr $clock_trunk_rule -net [$net getName]
-    incr trunk_nets
+    lappend trunk_names [$net getName]
   }
 }
+set trunk_nets [llength $trunk_names]
 puts "Gave $trunk_nets trunk nets the rule $clock_trunk_rule"
+
+# Hold the trunk to its layers
+# The routers' clock layer range leaves out nets that reach a clock gate, and short trunk nets left their guides
+# for M2 to M5: 790 um of trunk wire below M6 with the gates copied (run 014).
+hold_net_layers $trunk_names $clock_trunk_bottom-$clock_trunk_top
 
 # Buffer long clock wires, then the nets that the new scan loads took over the slew limit, and legalize
 estimate_parasitics -placement

@@ -163,6 +163,11 @@ set scan_enable_fanout 24
 # Options that the layout tool adds to repair, empty for plain OpenROAD
 set repair_setup_options {}
 set repair_hold_options {}
+
+# Hold nets to a range of layers, which plain OpenROAD does only for its clock range
+proc hold_net_layers {nets layers} {
+  puts "hold_net_layers: [llength $nets] nets left to the routers' layer ranges"
+}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
