@@ -9,3 +9,11 @@ set repair_setup_options {-few_cells}
 # laypnr's hold repair otherwise also pads ends that meet the margin narrowly (RSZ-9495), which took 600 more
 # buffers at global route.
 set repair_hold_options {-hold_missed_only}
+
+# Hold nets to a range of layers
+# laypnr keeps clock nets that reach a clock gate's clock pin out of set_routing_layers -clock, so the trunk
+# nets are given their layers one by one.
+proc hold_net_layers {nets layers} {
+  set_net_routing -layers $layers [get_nets $nets]
+  puts "hold_net_layers: [llength $nets] nets held to $layers"
+}
