@@ -182,12 +182,15 @@ says otherwise.
        Gated registers arrive up to 50 ps after ungated ones, and the
        trunks' far ends see clock transitions up to 97 ps.
      - serious
-     - Open. Moving gated groups up the tree, buffering long clock wires,
-       padding early leaves and holding each bank's cells in its slice
-       were tried and dropped, and a split gate was not proved equivalent.
-       Skew, insertion delay and clock transitions stand in the pending
-       list.
-     - run 011 (trials at global route); the clock report
+     - The clock tree stage copies each gate for every group of its
+       registers within 35 um along the strip (design plan, section
+       Clocking and modes). The routed equivalence proof merges each copy
+       into its gate after checking that it takes the gate's clock, enable
+       and test enable through buffers and inverters alone. Skew fell to
+       about 37 ps, the latest sink to about 284 ps and the worst clock
+       transition to about 55 ps.
+     - run 011 (trials that failed), run 014; the clock report and
+       ``make gate-copies-bad``
    * - 19
      - Sign-off's electrical check holds clock pins to the 90 ps data
        limit, since its timer applies ``set_max_transition -clock_path``
@@ -196,3 +199,12 @@ says otherwise.
      - The clock report checks every clock pin at SS and FF against 60 ps,
        and its bad case has a clock pin at 74.5 ps that it must fail.
      - ``make clock-report`` and ``make clock-report-bad``
+   * - 20
+     - The routers' clock layer range leaves out every clock net that
+       reaches a clock pin, so the nets into clock gates, and short trunk
+       nets whose guides were on M6 and M7, were routed on M2 to M5
+       (790 um of trunk wire below M6 once the gates were copied).
+     - moderate
+     - The trunk nets are held to M6 and M7 net by net at the clock tree
+       stage. What is left below M6 is pin access, under 1 um a net.
+     - run 014; the clock report

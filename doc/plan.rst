@@ -332,6 +332,17 @@ the strip, and only the nets below the last buffer level use lower layers.
 The limits are 80 ps of skew and 350 ps of insertion delay, since the aging
 derate grows with the insertion delay.
 
+Each clock gate of the RTL clocks one queue or FIFO entry of 124 to 198
+registers, and placement spreads an entry over up to 250 um, because each of
+its fields lies near the slice that reads it. The clock tree stage therefore
+copies every gate once for each group of its registers within 35 um along
+the strip, with the gate's clock, enable and test enable, and places the copy
+at the group's median. The 58 gates of the RTL become 215, and the gated
+registers arrive with the ungated ones (run 014). The trunk nets, from the
+root to the last buffer level, have double width and spacing and are held to
+M6 and M7 net by net, because the routers' clock layer range leaves out the
+nets that reach a clock gate.
+
 Control and status cross between ``hclk`` and ``core_clk`` by four-phase
 request and acknowledge handshakes over two-flop synchronizers, with the
 data held stable while the request is up. Each crossing path is bounded by
@@ -380,6 +391,6 @@ Known risks
   the 1,144 macro inputs may take several hold buffers (2,300 to 5,700
   instances at two to five buffers an input).
 * The clock insertion delay along a 380 um strip comes close to the 350 ps
-  limit.
+  limit, unless the gated registers are clocked close to their gates.
 * The aging derate, the SLVT cap (25% of instances) and the transition
   limits leave little margin.
