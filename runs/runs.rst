@@ -150,6 +150,16 @@ macros add 11,236 um2.
      - 0
      - 8,412
      - 56,655
+   * - 014 clock gate copies
+     - ``1f006c6``
+     - sign-off
+     - +49.4
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 8,209
+     - 53,966
 
 Instance counts leave out filler and decap cells. The count that set
 ``LANES`` is the first synthesis at each value (32,221 instances at
