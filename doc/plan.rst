@@ -300,9 +300,12 @@ placement blockage, because rows there get no tap.
 Signals use M1 to M7. The supply has rails on M1 and M2 and straps on M9,
 1.6 um wide at a 9.6 um pitch (six times the width, against a limit of
 twelve), which reach the rails and the macros' M4 supply stripes through via
-stacks. M8 carries only those stacks and no signal. Straps on M8 would lie
-over the M2 rails, and those of the other supply beneath them would lose
-their stacks to M9 (run 010).
+stacks. M8 carries only those stacks and no signal. The grid builder drops
+every stack that meets a strap of either net, so an M8 strap over a rail cuts
+that rail off from M9 (run 010). Between two rails 0.27 um apart there is
+room for a strap of at most 0.15 um. Such straps, 0.12 um wide at a 9.72 um
+pitch, left the drop unchanged and broke the deck's M8 spacing to the
+stacks of the rails beside them, so they were not taken (run 016).
 
 Clocking and modes
 ------------------

@@ -160,6 +160,26 @@ macros add 11,236 um2.
      - 0
      - 8,209
      - 53,966
+   * - 015 release 1.1
+     - ``1f006c6``
+     - sign-off
+     - +49.4
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 8,209
+     - 53,966
+   * - 016 M8 straps
+     - ``237868a`` with straps
+     - routed, grid sign-off
+     - +33.7 (flow)
+     - 0
+     - +5.1 (flow)
+     - 0
+     - 0
+     - 
+     - 
 
 Instance counts leave out filler and decap cells. The count that set
 ``LANES`` is the first synthesis at each value (32,221 instances at
