@@ -55,7 +55,7 @@ interface, both clocks, both resets and the scan ports are on the west edge.
 The stream pins alternate between M5 and M7, and the west pins between M4
 and M6. The probe stream's pins stand over the middle half of the bank span
 on the north edge, and the match stream's pins over the whole bank span on
-the south edge. The table gives the pins of run 013. Positions are measured
+the south edge. The table gives the pins of run 015. Positions are measured
 from the block's lower left corner, along the edge.
 
 .. list-table::
@@ -138,7 +138,7 @@ The tkeep bit of each byte sits next to the byte's eight data bits, in lane
 order. ``make handoff-lef`` lists every pin into ``schedar_hje_pins.tsv``
 and checks the abstract. It fails if a signal pin leaves its edge or layers,
 if ``VDD`` or ``VSS`` is not a set of M9 straps across the block, or if
-the obstruction of any layer from M1 to M7 leaves a gap. In run 013 it
+the obstruction of any layer from M1 to M7 leaves a gap. In run 015 it
 passed on 845 signal pins, 38 ``VDD`` and 39 ``VSS`` straps and one
 rectangle on each layer. The abstract obstructs every layer that the block
 uses, M1 to M9, over the whole block, so your router must go around it. The
@@ -166,14 +166,27 @@ a core reset may drop a beat in flight and withdraws ``m_axis_tvalid``.
 Release both resets synchronously to their own clock, and hold them for at
 least 4 ``core_clk`` and 8 ``hclk`` cycles with the clocks running.
 
-The clock tree of run 013 misses the project's own clock limits, so ``make
-clock-report`` fails. The skew of ``core_clk`` is 90.7 ps against 80 ps, its
-latest sink is reached at 369.8 ps against 350 ps, and its transitions
-exceed 60 ps on 58 pins at SS and 42 pins at FF. The worst transitions are
-at the inputs of clock buffers (97.4 ps at SS). In addition, 2,622.5 um of
-clock trunk wire lies below M6. Sign-off's clock check looks at transitions
-only on the registers' clock pins at TT, where the worst is 43.0 ps.
-``hclk`` meets the limits on skew, insertion delay and transition.
+The clock tree of run 015 meets the project's own limits on skew, insertion
+delay and transition. The skew of ``core_clk`` is 33.0 ps against 80 ps, its
+latest sink is reached at 282.3 ps against 350 ps, and no clock pin exceeds
+60 ps at SS or FF. The worst transitions are at the inputs of clock buffers
+in the trunk. The trunk nets are held to M6 and M7, but 48.8 um of trunk
+wire on 287 nets still lies below M6. All of it is the way into or out of a
+cell pin, under 1 um a net. The item is still open, and ``make
+clock-report`` fails on it alone. Sign-off's clock check looks at
+transitions only on the registers' clock pins at TT, where the worst is
+29.9 ps. ``hclk`` meets the limits on skew, insertion delay and transition.
+
+The routed netlist holds 215 clock gates where the RTL has 58, because the
+clock tree stage copies a gate once for each group of its registers within
+35 um along the strip and places the copy at the group's median. A copy is
+named after its gate with ``_copyN`` appended (for example
+``g_tag_bank[3].u_bank_sequencer.g_lane[0].u_sub_queue.g_entry[2].u_clock_gate.u_cell_copy3``).
+Each copy was checked to take its gate's clock, enable and test enable
+through buffers and inverters alone. The routed equivalence proof merges
+the copies into their gates first (157 copies of 54 gates in run 015),
+because the proof cannot pair a copy's latch with the RTL. An equivalence
+check of your own on the netlist will need the same step.
 
 Timing models
 -------------
@@ -212,10 +225,10 @@ meets hold if it stays until its hold arc has passed. The table compares the
 worst arc of each group with its budget. The margin is what the arc leaves
 beyond the budget once the budget is moved by the mean arrival, before the
 clock uncertainty of the constraints (30 ps and 75 ps for setup, 8 ps for
-hold). For example, the stream inputs at SS may arrive 799.2 ps (1,000 less
-200.8) after the port's edge, and the budget asks for 683.5 ps (400 plus
-283.5), which leaves 115.7 ps. Arcs are read at the lightest slew and load
-of each table by ``make handoff-ports``, and the figures are from run 013.
+hold). For example, the stream inputs at SS may arrive 754.9 ps (1,000 less
+245.1) after the port's edge, and the budget asks for 644.8 ps (400 plus
+244.8), which leaves 110.1 ps. Arcs are read at the lightest slew and load
+of each table by ``make handoff-ports``, and the figures are from run 015.
 
 .. list-table::
    :header-rows: 1
@@ -224,37 +237,37 @@ of each table by ``make handoff-ports``, and the figures are from run 013.
      - check
      - worst arc (ps)
      - margin (ps)
-   * - stream inputs (worst ``s_axis_tdata``)
+   * - stream inputs (worst ``s_axis_tkeep``)
      - setup at SS
-     - 200.8
-     - 115.7
+     - 245.1
+     - 110.1
    * - stream inputs (worst ``s_axis_tdata``)
      - hold at FF
-     - 167.8
-     - 26.0
-   * - stream outputs (worst ``m_axis_tkeep``)
+     - 143.7
+     - 25.7
+   * - stream outputs (worst ``m_axis_tdata``)
      - latest output at SS
-     - 600.1
-     - 283.4
+     - 578.3
+     - 266.5
    * - stream outputs (earliest ``m_axis_tdata``)
      - earliest output at FF
-     - 216.5
-     - 22.7
+     - 205.6
+     - 36.3
    * - AHB inputs (worst ``hresetn``)
      - setup at SS
-     - 147.0
-     - 1,047.2
+     - 151.8
+     - 1,041.9
    * - AHB inputs (worst ``haddr``)
      - hold at FF
      - 9.7
-     - 26.3
+     - 26.5
    * - AHB outputs (worst ``hrdata``)
      - latest output at SS
-     - 342.6
-     - 963.3
-   * - AHB outputs (earliest ``hreadyout``)
+     - 379.0
+     - 927.2
+   * - AHB outputs (earliest ``hrdata``)
      - earliest output at FF
-     - 88.3
+     - 88.5
      - 52.3
 
 The model writer leaves out path exceptions that name an end point, so the
@@ -262,10 +275,18 @@ models keep hold arcs between ``hresetn`` and ``core_clk`` (and setup arcs
 without the bound of 2.25 ns) that the constraints exclude, since the path
 ends at a two-stage synchronizer. Do not time that pin against ``core_clk``.
 
-The SS model gives ``core_clk`` a minimum period of 964.6 ps. The flat
-timing of the same parasitics with the project's SDC leaves 35.9 ps of setup
-slack at SS, and sign-off leaves 46.9 ps. The cause of the 11 ps between the
-two was not traced. Sign-off's figure is the one that the block is held to.
+The SS model gives ``core_clk`` a minimum period of 955.1 ps. The flat
+timing of the same parasitics with the project's SDC leaves 44.9 ps of setup
+slack at SS, and sign-off leaves 49.4 ps. The 4.5 ps between the two comes
+from the parasitics alone. With sign-off's own SS extraction in place of the
+hand-off SPEF, the flat timing gives sign-off's setup and hold slack at SS
+exactly, on the same worst path (``u_regs.probe_count[0]`` to
+``u_regs.probe_count[31]``), which then arrives 4.0 ps earlier. Which
+difference between the two extractions causes this was not traced. At FF
+the hand-off parasitics leave 2.2 ps more hold slack than sign-off (see
+Figures). The flat timing on sign-off's FF extraction gives +3.4 ps against
+sign-off's +3.9 ps, so that gap is not the parasitics alone, and it was not
+traced. Sign-off's figures are the ones that the block is held to.
 
 Constraints
 -----------
@@ -303,7 +324,7 @@ chains 0 to 14 on ``core_clk`` and chain 15 on ``hclk``. Their lengths are
 given under Figures. The chains run through ASAP7's scan flip-flop, which
 has only an inverted output, so a chain may invert the pattern. ``make
 scan-sim`` shifts a pattern through every chain and checks it at
-``scan_out``. In run 013 it passed on all 16 chains, and chains 14 and 15
+``scan_out``. In run 015 it passed on all 16 chains, and chains 14 and 15
 invert the pattern.
 
 Power
@@ -322,11 +343,11 @@ requirements assume and the logic at the bench workload's activity.
 Figures
 -------
 
-These figures are from run 013, the release run, which built commit
-``1151d3c`` in a clean clone and signed it off with ``make signoff``, unless
-the row names another. Sign-off passed 26 checks, found 7 not applicable
-and left the electrical check open for the slew pins in the table. The
-project's clock report failed, as described under Clocks and resets.
+These figures are from run 015, the release run, which built commit
+``1f006c6`` in a clean clone and signed it off with ``make signoff``.
+Sign-off passed 27 checks and found 7 not applicable. The project's clock
+report failed on the trunk wire below M6 alone, as described under Clocks
+and resets.
 
 .. list-table::
    :header-rows: 1
@@ -340,63 +361,63 @@ project's clock report failed, as described under Clocks and resets.
      -
      - the abstract
    * - ``core_clk`` mean arrival at the registers
-     - 283.5 ps
-     - 193.8 ps
+     - 244.8 ps
+     - 169.4 ps
      - sign-off
    * - ``hclk`` mean arrival at the registers
-     - 55.9 ps
-     - 36.0 ps
+     - 56.2 ps
+     - 36.2 ps
      - sign-off
    * - ``core_clk`` insertion delay, earliest to latest sink
-     - 240.6 to 362.3 ps
-     - 162.9 to 265.4 ps
+     - 213.7 to 267.2 ps
+     - 147.6 to 185.4 ps
      - the models' clock tree arcs
    * - ``hclk`` insertion delay, earliest to latest sink
      - 40.2 to 46.6 ps
-     - 27.9 to 31.0 ps
+     - 27.9 to 31.1 ps
      - the models' clock tree arcs
    * - ``core_clk`` at every sink, late and derated, and skew
-     - 279.1 to 369.8 ps, 90.7 ps (limit 80 ps)
+     - 249.2 to 282.3 ps, 33.0 ps (limit 80 ps)
      -
      - the project's clock report
    * - ``core_clk`` SRAM clock pins, late and derated
-     - 279.1 to 322.8 ps
+     - 259.3 to 282.1 ps
      -
      - the project's clock report
    * - ``core_clk`` worst clock transition, pins over 60 ps
-     - 97.4 ps, 58 pins
-     - 89.9 ps, 42 pins
+     - 55.9 ps, none
+     - 49.7 ps, none
      - the project's clock report
    * - ``hclk`` worst clock transition, pins over 60 ps
-     - 24.0 ps, none
+     - 24.4 ps, none
      - 15.2 ps, none
      - the project's clock report
    * - worst setup slack, ``func``
-     - +46.9 ps
-     - +276.2 ps
+     - +49.4 ps
+     - +288.2 ps
      - sign-off
    * - worst setup slack, ``func``, on the hand-off parasitics
-     - +35.9 ps
-     - +274.8 ps
+     - +44.9 ps
+     - +288.7 ps
      - ``make standalone-sdc-check``
    * - worst hold slack, ``func``, on the hand-off parasitics
-     - +28.7 ps
-     - +4.6 ps
+     - +28.1 ps
+     - +6.1 ps
      - ``make standalone-sdc-check``
    * - worst hold slack, both modes
-     - +27.4 ps
-     - +2.2 ps
+     - +27.7 ps
+     - +3.9 ps
      - sign-off
    * - pins over the 90 ps slew limit, worst slew
-     - 7, 111.8 ps, three of them clock buffer inputs (listed as open)
-     - 1, 90.9 ps (listed as open)
+     - none, 79.4 ps
+     - none, 60.0 ps
      - sign-off's slew reports
    * - static IR drop, block share
-     - 0.98% (6.8 mV)
+     - 1.29% (9.0 mV) on ``VSS``, 1.04% (7.3 mV) on ``VDD``
      -
      - sign-off
    * - power at the bench workload
-     - 97.5 mW
+     - 97.9 mW
      -
      - sign-off
    * - scan chain lengths
@@ -404,8 +425,8 @@ project's clock report failed, as described under Clocks and resets.
      -
      - the scan stitch report
    * - standalone SDCs against the project's, largest slack gap of 1,693
-     - 0.0002 ps (``func``), 0.0005 ps (``shift``)
-     - 0.0003 ps (``func``), 0.0005 ps (``shift``)
+     - 0.0002 ps (``func``), 0.0010 ps (``shift``)
+     - 0.0001 ps (``func``), 0.0010 ps (``shift``)
      - ``make standalone-sdc-check``
 
 Not checked
@@ -417,9 +438,8 @@ Not checked
 * The ``shift`` mode has no Liberty model, and no model was compared with
   the flat timing of the block.
 * The spread of the wires between corners. The kit has one set of
-  extraction rules, so run 013's SPEF files of the three corners differ in
-  only a few dozen values, and sign-off's corners share one set of rules
-  too.
+  extraction rules, so run 015's SPEF files of the three corners differ in
+  only 16 values, and sign-off's corners share one set of rules too.
 * Crosstalk, electromigration, dynamic IR drop and the drop of the chip's
   grid.
 * Antennas, for which the kit has no rules, and the devices of the layout,
