@@ -4,6 +4,7 @@
     "rtl/hje_pkg.sv",
     "rtl/hje_sync.sv",
     "rtl/hje_clock_gate.sv",
+    "rtl/hje_revision.sv",
     "rtl/hje_tag_ram.sv",
     "rtl/hje_key_ram.sv",
     "rtl/hje_fifo.sv",
@@ -50,6 +51,8 @@
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeram_256x64.sv",
       "tb/models/ICGx1_ASAP7_75t_L.sv",
+      "tb/models/TIEHIx1_ASAP7_75t_L.sv",
+      "tb/models/TIELOx1_ASAP7_75t_L.sv",
       "tb/hje_tb_pkg.sv",
       "tb/schedar_hje_tb.sv"
     ],

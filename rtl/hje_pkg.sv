@@ -20,6 +20,10 @@ package hje_pkg;
   localparam int KEY_BANKS = 8;
   localparam int WRITE_BACK_DEPTH = 4;
 
+  // Revision number that CONFIG reads; each release that changes the design moves it, in the metal layers alone
+  // once the base layers are fixed
+  localparam logic [3:0] REVISION = 4'd2;
+
   // A tag bank request; a build request carries its row index in row
   typedef struct packed {
     logic [TAG_WIDTH-1:0]     tag;

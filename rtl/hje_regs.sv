@@ -58,6 +58,7 @@ module hje_regs #(
 
   logic        ctrl_phase;
   logic        ctrl_pending;
+  logic [3:0]  revision;
   logic        request_phase;
   logic        request_clear;
   logic        control_req;
@@ -141,6 +142,13 @@ module hje_regs #(
   assign hreadyout = !(data_phase && access_error);
   assign hresp = (data_phase && access_error) || error_second;
 
+  // Revision number, from tie cells that stay in the layout
+  hje_revision #(
+    .VALUE(hje_pkg::REVISION)
+  ) u_revision (
+    .revision(revision)
+  );
+
   // Read data
   always_comb begin
     case (word)
@@ -150,7 +158,7 @@ module hje_regs #(
       WORD_PROBE_COUNT: hrdata = mirror_probe_count;
       WORD_MATCH_COUNT: hrdata = mirror_match_count;
       WORD_ERROR:       hrdata = {30'b0, error_keep, error_overflow};
-      WORD_CONFIG:      hrdata = {28'b0, 4'(LANES)};
+      WORD_CONFIG:      hrdata = {20'b0, revision, 4'b0, 4'(LANES)};
       default:          hrdata = '0;
     endcase
   end

@@ -9,6 +9,7 @@ BENCH_TOP := schedar_hje_tb
 BENCH_DUT := schedar_hje
 BENCH_THREADS := 2
 BENCH_FILES := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv \
+  tb/models/TIEHIx1_ASAP7_75t_L.sv tb/models/TIELOx1_ASAP7_75t_L.sv \
   tb/hje_tb_pkg.sv tb/schedar_hje_tb.sv
 BENCH_DATA := tests/cases/join_vectors.hex
 

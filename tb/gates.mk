@@ -75,7 +75,8 @@ XCHECK_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(ope
 XCHECK_NETLIST ?= build/synth/schedar_hje.v
 XCHECK_DIR := $(GATES_DIR)/xcheck
 XCHECK_BAD_DIR := $(GATES_DIR)/bad_xcheck
-XCHECK_RTL_MODELS := $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_L.sv
+XCHECK_RTL_MODELS := $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_L.sv tb/models/TIEHIx1_ASAP7_75t_L.sv \
+  tb/models/TIELOx1_ASAP7_75t_L.sv
 
 # Run the reset check on a list of sources: $(call xcheck_run,name,sources,folder,options,design)
 define xcheck_run
