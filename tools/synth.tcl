@@ -50,6 +50,12 @@ set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 puts "synth: keeping [llength $gates] clock gates"
 if {[llength $gates]} { set_dont_touch $gates }
 
+# Keep the revision number's tie cells, both cells of each bit's pair, so that a metal change can move a bit
+set revision_ties [get_cells -hierarchical -filter "ref_name =~ TIE*" *u_revision*]
+puts "synth: keeping [llength $revision_ties] revision tie cells"
+if {[llength $revision_ties] != 8} { error "synth: expected 8 revision tie cells, found [llength $revision_ties]" }
+set_dont_touch $revision_ties
+
 # Synthesize
 puts "synth: building the netlist"
 synthesize -effort [setting SYNTH_EFFORT medium] -stages $out/stages
