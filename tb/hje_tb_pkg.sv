@@ -42,6 +42,11 @@ package hje_tb_pkg;
   localparam int ERROR_OVERFLOW = 0;
   localparam int ERROR_KEEP = 1;
 
+  // CONFIG fields
+  localparam logic [31:0] CONFIG_LANES = 32'h0000_000f;
+  localparam logic [31:0] CONFIG_REVISION = 32'h0000_0f00;
+  localparam logic [3:0] REVISION = 4'd2;
+
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
   localparam logic [1:0] HTRANS_BUSY = 2'b01;
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
@@ -98,6 +103,10 @@ package hje_tb_pkg;
 
   function automatic logic [31:0] row_id_of(beat_t beat, int position);
     return beat.data[96*position+64 +: 32];
+  endfunction
+
+  function automatic logic [31:0] config_value(int lanes);
+    return {20'b0, REVISION, 4'b0, 4'(lanes)};
   endfunction
 
   function automatic bit legal_match_keep(logic [31:0] keep);

@@ -1134,7 +1134,7 @@ module schedar_hje_tb;
         ADDR_CTRL:   used = 32'h1;
         ADDR_STATUS: used = 32'hf;
         ADDR_ERROR:  used = 32'h3;
-        ADDR_CONFIG: used = 32'hf;
+        ADDR_CONFIG: used = CONFIG_LANES | CONFIG_REVISION;
         default:     used = 32'hffff_ffff;
       endcase
       if ($isunknown(value))
@@ -1277,8 +1277,9 @@ module schedar_hje_tb;
           fail($sformatf("ERROR bit %0d reads %b %s, expected %0d", error_bit, value[error_bit], where, expected_bit));
       end
       reg_read(ADDR_CONFIG, value);
-      if (value !== 32'(lanes))
-        fail($sformatf("CONFIG reads %h %s, expected %0d", value, where, lanes));
+      if (value !== config_value(lanes))
+        fail($sformatf("CONFIG reads %h %s, expected %h (REVISION %0d, LANES %0d)", value, where, config_value(lanes),
+                       REVISION, lanes));
       note($sformatf("registers agree %s: %0d entries, %0d probes, %0d matches", where, row_count, model_probe_count,
                      model_match_count));
     endtask
@@ -1361,7 +1362,9 @@ module schedar_hje_tb;
       lanes = int'(value[3:0]);
       if (lanes < 2 || lanes > 4)
         fail($sformatf("CONFIG.LANES reads %0d, outside 2 to 4", lanes));
-      note($sformatf("CONFIG: LANES = %0d", lanes));
+      if (value[11:8] !== REVISION)
+        fail($sformatf("CONFIG.REVISION reads %0d, expected %0d", value[11:8], REVISION));
+      note($sformatf("CONFIG: LANES = %0d, REVISION = %0d", lanes, value[11:8]));
       check_registers("after power-up");
     endtask
 
@@ -2243,7 +2246,7 @@ module schedar_hje_tb;
 
       // Back to back reads
       ahb_pair(0, ADDR_CONFIG, '0, 0, ADDR_CTRL, '0, first_read, first_error, second_read, second_error);
-      if (first_read !== 32'(lanes) || second_read !== 32'(ctrl_register))
+      if (first_read !== config_value(lanes) || second_read !== 32'(ctrl_register))
         fail($sformatf("back-to-back reads of CONFIG and CTRL gave %h and %h", first_read, second_read));
 
       step = "ERROR write 1 to clear";
