@@ -39,6 +39,9 @@ MAPPED = (CTRL, STATUS, BUILD_COUNT, PROBE_COUNT, MATCH_COUNT, ERROR, CONFIG)
 ERROR_OVERFLOW = 1
 ERROR_KEEP = 2
 
+REVISION = 2
+REVISION_SHIFT = 8
+
 OKAY = "OKAY"
 ERROR_RESPONSE = "ERROR"
 
@@ -242,7 +245,7 @@ class Engine:
             PROBE_COUNT: self.probe_count,
             MATCH_COUNT: self.match_count,
             ERROR: self.error,
-            CONFIG: self.lanes,
+            CONFIG: self.lanes | REVISION << REVISION_SHIFT,
         }
         return values[address]
 
@@ -375,7 +378,9 @@ def self_check():
 
     # register file rules
     engine = Engine()
-    check("CONFIG reads LANES", engine.read(CONFIG) == (OKAY, 4))
+    check("CONFIG reads LANES in bits 3:0 and REVISION 2 in bits 11:8", engine.read(CONFIG) == (OKAY, 0x204))
+    engine.write(CONFIG, WORD)
+    check("a write to CONFIG is ignored", engine.read(CONFIG) == (OKAY, 0x204))
     check("unmapped and unaligned addresses give ERROR",
           all(engine.read(address)[0] == ERROR_RESPONSE for address in list(range(0x1C, 0x100, 4)) + [0x01, 0x02, 0x03, 0x05]))
     check("a write other than a word gives ERROR and changes nothing",
