@@ -322,8 +322,8 @@ word addresses.
    * - ``0x18``
      - ``CONFIG``
      - read
-     - ``LANES``
-     - bits 3:0 ``LANES``
+     - ``0x200 + LANES``
+     - bits 3:0 ``LANES``, bits 11:8 ``REVISION``
 
 Unused bits read 0. The counters are 32 bits wide and wrap.
 
@@ -338,6 +338,14 @@ The status registers and counters are copies that the register file takes
 from the core continuously. A read returns the core's state as it was at
 most 12 ``hclk`` cycles before the read. An event that sets an error bit
 is never lost.
+
+``CONFIG`` holds no state and never changes, so neither reset affects it,
+and a write to it is ignored. ``LANES`` is the parameter of that name.
+``REVISION`` is the revision number of the design and reads 2 in this
+release. A later revision of the design gives it a new value, which can be
+set by a change to the metal layers alone. You can read it to tell which
+revision of the engine your software runs on. In the delivered design
+(``LANES = 2``) ``CONFIG`` reads ``0x00000202``.
 
 Transfers
 ~~~~~~~~~
