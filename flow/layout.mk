@@ -142,7 +142,10 @@ clock-report-bad:
 	@echo "clock-report-bad: skew, insertion delay, the low trunk wire, the slow clock pin and the short FF table caught"
 
 # Write the hand-off views: GDS, abstract, Liberty and SPEF at each corner, netlist and constraints
+# Every committed view names HANDOFF_RUN in its header. Set it to the release run's number before that run, so
+# that a rebuild from the release commit gives the committed views exactly.
 HANDOFF_DIR := build/handoff
+HANDOFF_RUN := 021
 VIEW_CORNERS := SS:slow TT:typical FF:fast
 
 handoff: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
@@ -151,7 +154,7 @@ handoff: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "handoff: views at $${corner%%:*}"; \
 	  $(LAYOUT_ENV) VIEW_PROCESS=$${corner%%:*} VIEW_ROLE=$${corner##*:} VIEW_DIR=$(HANDOFF_DIR) \
-	    VIEW_SDC=$(HANDOFF_DIR)/work/views.sdc \
+	    VIEW_SDC=$(HANDOFF_DIR)/work/views.sdc VIEW_RUN=$(HANDOFF_RUN) \
 	    $(PNR_RUN) flow/views.tcl > $(HANDOFF_DIR)/work/views_$${corner%%:*}.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_DIR)/work/views_$${corner%%:*}.log; exit 1; }; done
 	@cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
@@ -168,7 +171,7 @@ HANDOFF_PIN_EDGES := --edge s_axis_=north --edge m_axis_=south --edge '*=west'
 
 handoff-lef:
 	@python3 scripts/handoff_lef.py --lef $(HANDOFF_DIR)/$(TOP).lef --settings flow/settings.tcl $(HANDOFF_PIN_EDGES) \
-	  --table $(HANDOFF_DIR)/$(TOP)_pins.tsv
+	  --table $(HANDOFF_DIR)/$(TOP)_pins.tsv --run $(HANDOFF_RUN)
 
 # Sum the timing models' port arcs by bus, at SS and FF
 .PHONY: handoff-ports
@@ -200,7 +203,7 @@ STANDALONE_SOURCE_shift = $(SHIFT_SDC)
 STANDALONE_NAMES := $(foreach mode,$(STANDALONE_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(firstword $(subst :, ,$(corner)))))
 standalone_mode = $(word 1,$(subst _, ,$*))
 standalone_corner = $(word 2,$(subst _, ,$*))
-STANDALONE_ENV = STANDALONE_MODE=$(standalone_mode) STANDALONE_CORNER=$(standalone_corner) \
+STANDALONE_ENV = STANDALONE_MODE=$(standalone_mode) STANDALONE_CORNER=$(standalone_corner) STANDALONE_RUN=$(HANDOFF_RUN) \
   STANDALONE_ROLE=$(word 2,$(subst :, ,$(filter $(standalone_corner):%,$(VIEW_CORNERS)))) \
   STANDALONE_SPEF=$(HANDOFF_DIR)/$(TOP)_$(standalone_corner).spef STANDALONE_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
   STANDALONE_SLACKS=$(HANDOFF_DIR)/work/$*.slacks GRADE_SDC=$(GRADE_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
@@ -250,6 +253,22 @@ standalone-sdc-check-bad: $(HANDOFF_DIR)/work/func_SS.slacks
 	@if grep "^standalone-check: FAIL" $(HANDOFF_DIR)/work/check_bad.log | grep -v " s_axis_\| m_axis_tready \| core_rst_n \| block setup \|slacks differ"; then \
 	  echo "standalone-sdc-check-bad: failed on more than the changed ports"; exit 1; fi
 	@echo "standalone-sdc-check-bad: the changed stream input budget was caught"
+
+# Copy the released views into handoff/, after the release's working run
+# The GDS, the SPEF and the netlist stay build products. Once make handoff writes the spare cell list, add
+# $(TOP)_spares.tsv here and enable its [[rebuilt]] entry in the sign-off configuration.
+.PHONY: handoff-update
+HANDOFF_COMMITTED_DIR := handoff
+HANDOFF_RELEASED = $(TOP).lef $(TOP)_pins.tsv \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(firstword $(subst :, ,$(corner))).lib) $(STANDALONE_NAMES:%=$(TOP)_%.sdc)
+
+handoff-update:
+	@for view in $(HANDOFF_RELEASED); do \
+	  test -s $(HANDOFF_DIR)/$$view || { echo "handoff-update: no $(HANDOFF_DIR)/$$view, so nothing was copied"; exit 1; }; done
+	@mkdir -p $(HANDOFF_COMMITTED_DIR)
+	@for view in $(HANDOFF_RELEASED); do cp $(HANDOFF_DIR)/$$view $(HANDOFF_COMMITTED_DIR)/$$view; done
+	@echo "handoff-update: copied $(words $(HANDOFF_RELEASED)) views of run $(HANDOFF_RUN) into $(HANDOFF_COMMITTED_DIR)/"
+	@git status --short -- $(HANDOFF_COMMITTED_DIR)
 
 # Draw a stage's layout
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/$$(STAGE_DEF_$$*) flow/picture.tcl
