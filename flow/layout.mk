@@ -268,7 +268,7 @@ handoff-update:
 	@mkdir -p $(HANDOFF_COMMITTED_DIR)
 	@for view in $(HANDOFF_RELEASED); do cp $(HANDOFF_DIR)/$$view $(HANDOFF_COMMITTED_DIR)/$$view; done
 	@echo "handoff-update: copied $(words $(HANDOFF_RELEASED)) views of run $(HANDOFF_RUN) into $(HANDOFF_COMMITTED_DIR)/"
-	@git status --short -- $(HANDOFF_COMMITTED_DIR)
+	@git status --short --untracked-files=all -- $(HANDOFF_COMMITTED_DIR)
 
 # Draw a stage's layout
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/$$(STAGE_DEF_$$*) flow/picture.tcl

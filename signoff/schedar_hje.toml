@@ -86,3 +86,25 @@ reason = "status snapshot, written only at capture and held while the acknowledg
 scheme = "qualified"
 from = ["u_regs.request_phase", "u_regs.request_clear"]
 reason = "control change, written only while the request is low and held while it is up"
+
+# Hand-off views, committed in handoff/ by make handoff-update
+[[rebuilt]]
+committed = "handoff/schedar_hje.lef"
+built = "build/handoff/schedar_hje.lef"
+
+[[rebuilt]]
+committed = "handoff/schedar_hje_pins.tsv"
+built = "build/handoff/schedar_hje_pins.tsv"
+
+[[rebuilt]]
+committed = "handoff/schedar_hje_*.lib"
+built = "build/handoff/schedar_hje_*.lib"
+
+[[rebuilt]]
+committed = "handoff/schedar_hje_*_*.sdc"
+built = "build/handoff/schedar_hje_*_*.sdc"
+
+# Spare cell list, reserved: remove the comment marks once make handoff writes it
+# [[rebuilt]]
+# committed = "handoff/schedar_hje_spares.tsv"
+# built = "build/handoff/schedar_hje_spares.tsv"
