@@ -75,8 +75,11 @@ def main():
         print(f"merge_gds: no layout for {', '.join(sorted(missing))}", file=sys.stderr)
         return 1
 
+    # Write without time stamps, so that a rebuild gives the same file
     args.out.parent.mkdir(parents=True, exist_ok=True)
-    merged.write(str(args.out))
+    options = kdb.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(str(args.out), options)
     print(f"merge_gds: wrote {args.out} with {merged.cells()} cells and {via_cells} vias")
     return 0
 
