@@ -36,8 +36,15 @@ proc net_pins {} {
   return $pins
 }
 
-# Time the routes on extracted parasitics
-extract_for_timing ${eco_start}_extracted
+# Time the routes on the extraction that the stage before wrote beside them
+# A SPEF older than the database belongs to an earlier layout, so the routes are extracted again.
+set start_spef $layout_dir/$eco_start.spef
+if {[file exists $start_spef] && [file mtime $start_spef] >= [file mtime $start_db]} {
+  read_spef $start_spef
+  read_constraints
+} else {
+  extract_for_timing ${eco_start}_extracted
+}
 set summary [list [format "before: %s" [mode_slacks]]]
 set pins_before [net_pins]
 
