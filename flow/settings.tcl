@@ -155,6 +155,9 @@ set clock_max_slew 50
 set clock_max_sink_slew 50
 set clock_trunk_rule clock_trunk
 set macro_clock_pin clk
+# Hold repair before routing carries no sign-off margin. Global route read 7 to 9 ps more hold than the extracted
+# routes on the same endpoints, nearly all of it in the clock arrivals below the last shared buffer, which the
+# estimate of the clock wires does not foresee (run 017).
 set hold_margin 10
 set flow_clock_net_derate 1.092
 set hold_buffer_percent 35
@@ -175,7 +178,10 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
 # ECO on the routed layout, by round
 # Sign-off read slews a little above the flow's extraction. A third round took the worst slew after the second
 # from 137 ps to 116 ps in the flow, with setup unchanged (run 012).
-set eco_hold_margin 5
+# Hold is repaired to 9 ps on the extracted routes, which time as sign-off does. A chip timed flat read hold 4 to
+# 6 ps worse inside its blocks than each block timed alone, so sign-off must read at least 8 ps at FF. The flow
+# reads up to 0.3 ps below sign-off, where the tool's own extraction had read 1.6 ps above it (run 017).
+set eco_hold_margin 9
 set eco_slew_margins {5 5 5}
 set port_buffer_cell BUFx4f_ASAP7_75t_L
 
