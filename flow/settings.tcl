@@ -167,6 +167,45 @@ set scan_enable_fanout 24
 set repair_setup_options {}
 set repair_hold_options {}
 
+# Extract the routed wires with OpenROAD, as sign-off does, into BASE.spef
+# The layout tool's own extractor read 8% more wire capacitance than sign-off's with the same rules (14% on the
+# median net), and hold at FF came out 1.6 ps above sign-off's after the ECO (run 017). OpenROAD extracts in its
+# place, from the layout passed as DEF, with the same rules and via resistances.
+proc extract_with_openroad {base} {
+  set base [file normalize $base]
+  file delete $base.spef
+  write_def $base.def
+
+  # Write the extraction script
+  set cuts {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+      lappend cuts [$layer getName] [$layer getResistance]
+    }
+  }
+  set script [open $base.extract.tcl w]
+  puts $script "# Extraction of [file tail $base], written by flow/settings.tcl"
+  foreach lef [concat [list $::tech_lef] $::cell_lefs $::macro_lefs] {
+    puts $script [list read_lef $lef]
+  }
+  puts $script [list read_def $base.def]
+  puts $script "foreach {via ohms} [list $cuts] {"
+  puts $script "  \[\[ord::get_db_tech\] findLayer \$via\] setResistance \$ohms"
+  puts $script "}"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script [list extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules]
+  puts $script [list write_spef $base.spef]
+  close $script
+
+  # Extract
+  puts "extract_with_openroad: [file tail $base], log in $base.extract.log"
+  exec [setting_from_env OPENROAD openroad] -no_init -no_splash -exit $base.extract.tcl >& $base.extract.log
+  if {![file exists $base.spef]} {
+    error "extract_with_openroad: no $base.spef, see $base.extract.log"
+  }
+  return $base.spef
+}
+
 # Hold nets to a range of layers, which plain OpenROAD does only for its clock range
 proc hold_net_layers {nets layers} {
   puts "hold_net_layers: [llength $nets] nets left to the routers' layer ranges"

@@ -73,47 +73,12 @@ proc repair_hold_in_modes {margin buffer_percent args} {
 }
 
 # Extract the routed wires as sign-off does, and time with them
-# The layout tool's own extractor read 8% more wire capacitance than sign-off's with the same rules (14% on the
-# median net), and hold at FF came out 1.6 ps above sign-off's after the ECO (run 017). OpenROAD extracts in its
-# place, from the layout passed as DEF, with the same rules and via resistances. Timing keeps its estimates until
-# the parasitics are read back, so they pass through a SPEF file.
+# Timing keeps its estimates until the parasitics are read back, so they pass through a SPEF file.
 proc extract_for_timing {name} {
-  set base [file normalize $::layout_dir/$name]
-  file delete $base.spef
-  write_def $base.def
-
-  # Write the extraction script
-  set cuts {}
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
-      lappend cuts [$layer getName] [$layer getResistance]
-    }
-  }
-  set script [open $base.extract.tcl w]
-  puts $script "# Extraction of $name, written by flow/setup.tcl"
-  foreach lef [concat [list $::tech_lef] $::cell_lefs $::macro_lefs] {
-    puts $script [list read_lef $lef]
-  }
-  puts $script [list read_def $base.def]
-  puts $script "foreach {via ohms} [list $cuts] {"
-  puts $script "  \[\[ord::get_db_tech\] findLayer \$via\] setResistance \$ohms"
-  puts $script "}"
-  puts $script "define_process_corner -ext_model_index 0 X"
-  puts $script [list extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules]
-  puts $script [list write_spef $base.spef]
-  close $script
-
-  # Extract, and read the result back
-  puts "extract_for_timing: OpenROAD extracts $name, log in $base.extract.log"
-  exec [setting_from_env OPENROAD openroad] -no_init -no_splash -exit $base.extract.tcl >& $base.extract.log
-  if {![file exists $base.spef]} {
-    error "extract_for_timing: no $base.spef, see $base.extract.log"
-  }
-  read_spef $base.spef
+  read_spef [extract_with_openroad $::layout_dir/$name]
   read_constraints
 }
 
-# Report the worst slacks with scan_en low and high, and leave it free
 proc mode_slacks {} {
   set slacks {}
   foreach {mode level} {func 0 shift 1} {

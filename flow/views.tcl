@@ -25,9 +25,10 @@ source $rc_script
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_via_resistance
-# Extract, and time with the parasitics read back from their SPEF
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/${design_name}_$process.spef
+# Extract as sign-off does, and time with the parasitics read back from their SPEF
+file mkdir $view_dir/work
+set spef [extract_with_openroad $view_dir/work/extract_$process]
+file copy -force $spef $view_dir/${design_name}_$process.spef
 read_spef $view_dir/${design_name}_$process.spef
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
