@@ -2,8 +2,13 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 set block [ord::get_db_block]
+
+# Keep the revision number's tie cells from every later repair
+keep_revision_ties
+
 set dbu [$block getDbUnitsPerMicron]
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]

@@ -6,7 +6,7 @@ LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= 8
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(FUNC_SDC)
-LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl flow/scan.tcl
+LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl flow/scan.tcl flow/spares.tcl
 OPENROAD ?= openroad
 
 # Expand the inputs' names when the rules run, since the root Makefile sets them after including this file
@@ -305,3 +305,6 @@ ci-place: $(LAYOUT_DIR)/2_place.def check-floorplan check-floorplan-bad
 	    || { echo "ci-place: supply net $$net is not shown connected"; exit 1; }; done
 	@test ! -s $(LAYOUT_DIR)/reports/place_legality.rpt || { echo "ci-place: illegal placement"; exit 1; }
 	@echo "ci-place: passed"
+
+# Name the spare cells' prefix from the settings, for the checks that leave the spares out
+SPARE_PREFIX := $(shell printf 'source flow/settings.tcl\nputs $$spare_prefix\n' | FLOW_HOME=$(FLOW_HOME) tclsh 2>/dev/null)

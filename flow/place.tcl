@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set start_db $layout_dir/1_floorplan.odb
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 set block [ord::get_db_block]
 foreach report [glob -nocomplain $report_dir/place_*] {
   file delete $report
@@ -24,6 +25,9 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 # Stitch the chains by location
 scan_stitch_chains
 
+# Make the spare groups
+spare_make_groups
+
 # Drop the partial blockages in front of the macro pins
 # They only steer the global placer, and the legality check counts the taps beneath them as faults.
 foreach blockage [$block getBlockages] {
@@ -36,6 +40,9 @@ foreach blockage [$block getBlockages] {
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
+
+# Fix the spares where they were legalized
+spare_fix_places
 
 # Repair setup in the functional mode with scan_en low, as sign-off times it
 set_case_analysis 0 [get_ports $scan_enable_port]
@@ -133,6 +140,7 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+lassign [spare_area] spare_area spare_count spare_groups
 set summary [open $report_dir/place_summary.rpt w]
 puts $summary [format "worst setup slack, func, slow: %.1f ps (%.1f ps before setup repair)" \
   [expr {1e12 * [sta::worst_slack_cmd max]}] $slack_before_repair]
@@ -140,4 +148,6 @@ puts $summary [format "total negative slack: %.1f ps" [expr {1e12 * [sta::total_
 puts $summary [format "cells: %d, %.1f%% SLVT (limit %g%%)" $cells [expr {100.0 * $slvt / $cells}] $slvt_limit]
 puts $summary [format "utilization: %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
   [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+puts $summary [format "spares: %d cells in %d groups, %.1f um2 of the cells; %.1f%% without them" \
+  $spare_count $spare_groups $spare_area [expr {100 * ($cell_area - $spare_area + $macro_area) / $core_area}]]
 close $summary

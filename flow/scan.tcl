@@ -76,9 +76,10 @@ proc place_of {inst} {
 }
 
 # Remove a net that drives nothing, with the buffers and tie cells that fed only it
+# Kept nets and cells, such as the revision number's ties and the spares, stop the walk.
 proc remove_unloaded {net} {
   set removed 0
-  while {$net ne "" && $net ne "NULL" && [llength [$net getBTerms]] == 0} {
+  while {$net ne "" && $net ne "NULL" && [llength [$net getBTerms]] == 0 && ![$net isDoNotTouch]} {
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         return $removed
@@ -91,7 +92,7 @@ proc remove_unloaded {net} {
       foreach iterm [$inst getITerms] {
         incr inputs [$iterm isInputSignal]
       }
-      if {$inputs > 1 || [is_register $inst] || [[$inst getMaster] isBlock]} {
+      if {$inputs > 1 || [is_register $inst] || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
         return $removed
       }
     }
@@ -188,6 +189,11 @@ proc scan_stitch_chains {} {
   set domains {}
   foreach inst [$block getInsts] {
     if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} {
+      continue
+    }
+
+    # Leave the spare flops out, whose inputs stay tied
+    if {[string match "${::spare_prefix}*" [$inst getName]]} {
       continue
     }
     set clock [clock_port_of [$inst findITerm CLK]]

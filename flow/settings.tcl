@@ -131,6 +131,31 @@ set repair_setup_margin 0
 set slvt_limit 25
 set report_path_count 20
 
+# Spares
+# Groups of spare cells are made after global placement, for fixes in the metal layers alone. Every placed
+# cell must lie within spare_reach of a group's middle. Each group ties its spares' inputs to its own tie
+# cells, by the value given with each cell, and leaves their outputs open. The kit has no MUX2, so AO22 with
+# one of the group's inverters stands in for it.
+set spare_prefix spare_
+set spare_pitch 32
+set spare_reach 25
+set spare_group_width 3.0
+set spare_tie_cells {high TIEHIx1_ASAP7_75t_L low TIELOx1_ASAP7_75t_L}
+set spare_cells {
+  NAND2x1_ASAP7_75t_L 4 high
+  NOR2x1_ASAP7_75t_L  4 low
+  INVx2_ASAP7_75t_L   4 low
+  AOI21x1_ASAP7_75t_L 2 low
+  OAI21x1_ASAP7_75t_L 2 high
+  AO22x1_ASAP7_75t_L  1 low
+  BUFx4f_ASAP7_75t_L  2 low
+  SDFHx1_ASAP7_75t_L  2 low
+}
+
+# The revision number's tie cells, both of each pair, are kept through every stage.
+set revision_tie_pattern u_regs.u_revision.*
+set revision_tie_count 8
+
 # Clock tree
 # Clock wires are estimated as M5, which has 19 ohm/um against the platform's 51.
 # The layout tool prices the tree's wires by the layers that they will be routed on, so M3 in its place

@@ -30,7 +30,7 @@ STRAP_LAYERS = {"M8", "M9"}
 M9_PITCH_OVER_WIDTH = 12.0
 ROW_HEIGHT_UM = 0.27
 SETTINGS = ("core_utilization", "core_margin", "signal_layers", "cell_lefs", "macro_lefs", "tech_lef",
-            "sync_first_stage_pattern", "m9_width", "m9_pitch")
+            "sync_first_stage_pattern", "m9_width", "m9_pitch", "spare_prefix")
 
 
 class CheckError(Exception):
@@ -441,8 +441,10 @@ class Netlist:
 
 def check_scan(design, cells, report, settings):
     netlist = Netlist(design, cells)
+    # The spare flops stay out of the chains, with their inputs tied
     scan_flops = {inst for inst, component in design["components"].items()
-                  if "SI" in cells.get(component["master"], {}).get("pins", {})}
+                  if "SI" in cells.get(component["master"], {}).get("pins", {})
+                  and not inst.startswith(settings["spare_prefix"])}
     chained = set()
     lengths = defaultdict(list)
     chain = 0

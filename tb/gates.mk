@@ -48,8 +48,9 @@ for input in $(2) $(SCAN_REPORT) $(MACRO_MODELS); do \
   [ -f $$input ] || { echo "$(1): $$input is missing"; exit 1; }; done; \
 mkdir -p $(3); \
 printf "%s\n" $(CELL_MODELS) $(MACRO_MODELS) $(2) tb/scan_shift_tb.sv > $(3)/files.f; \
-flops=$$(grep -cE '^\s*SDFH\w+_ASAP7_75t_\w+ ' $(2)); \
-echo "$(1): $(2) with $$flops scan flip-flops, against $(SCAN_REPORT)"; \
+[ -n "$(SPARE_PREFIX)" ] || { echo "$(1): the flow's settings give no spare prefix"; exit 1; }; \
+flops=$$(grep -E '^\s*SDFH\w+_ASAP7_75t_\w+ ' $(2) | grep -cv ' $(SPARE_PREFIX)'); \
+echo "$(1): $(2) with $$flops scan flip-flops besides the spares, against $(SCAN_REPORT)"; \
 $(call run_check,$(1),$(3)/files.f,scan_shift_tb,$(SIM_NETLIST_OPTIONS) +report=$(SCAN_REPORT) +scan_flops=$$flops,$(3)/scan.log,SCAN PASS)
 endef
 
