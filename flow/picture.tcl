@@ -75,6 +75,26 @@ proc draw_picture {} {
     error "no pins on the north or south edge"
   }
 
+  # Mark the spare groups
+  # Their cells are highlighted in red and each group's number stands above its middle.
+  set spare_groups {}
+  foreach instance [$block getInsts] {
+    if {![regexp "^${::spare_prefix}g(\\d+)_" [$instance getName] -> group]} continue
+    gui::highlight_inst [$instance getName] 4
+    set box [$instance getBBox]
+    dict lappend spare_groups [scan $group %d] [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [$box yMax]]
+  }
+  dict for {group places} $spare_groups {
+    set x 0.0
+    set y 0.0
+    foreach place $places {
+      set x [expr {$x + [lindex $place 0]}]
+      set y [expr {max($y, [lindex $place 1])}]
+    }
+    add_label -position [list [expr {$x / [llength $places] / $microns}] [expr {$y / $microns + 0.5}]] \
+      -anchor "bottom center" -color orange -size 8 $group
+  }
+
   set die_width [expr {[$die xMax] / double($microns)}]
   set die_height [expr {[$die yMax] / double($microns)}]
   set middle [expr {$die_width / 2}]
@@ -86,6 +106,10 @@ proc draw_picture {} {
     "west: AHB, clocks, resets, scan"
   add_label -position [list $die_width -2] -anchor "top right" -color white -size 11 \
     "trunks: core_clk green, hclk yellow"
+  if {[dict size $spare_groups] > 0} {
+    add_label -position [list $die_width [expr {$die_height + 2}]] -anchor "bottom right" -color white -size 11 \
+      "spare groups: red, numbered in orange"
+  }
 
   # Draw the die with a margin for the labels
   set margin 14
