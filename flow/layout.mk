@@ -308,3 +308,33 @@ ci-place: $(LAYOUT_DIR)/2_place.def check-floorplan check-floorplan-bad
 
 # Name the spare cells' prefix from the settings, for the checks that leave the spares out
 SPARE_PREFIX := $(shell printf 'source flow/settings.tcl\nputs $$spare_prefix\n' | FLOW_HOME=$(FLOW_HOME) tclsh 2>/dev/null)
+
+# List the spare cells for the hand-off, and check their groups, ties, open outputs and reach
+.PHONY: spares-list spares-list-bad
+SPARES_LIST := $(HANDOFF_DIR)/$(TOP)_spares.tsv
+
+spares-list: $(SPARES_LIST)
+handoff: $(SPARES_LIST)
+
+$(SPARES_LIST): $(LAYOUT_DIR)/final.def scripts/spares_list.py flow/settings.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	@python3 scripts/spares_list.py --def $< --settings flow/settings.tcl --out $@ > $(LAYOUT_DIR)/spares_list.log 2>&1 \
+	  || { grep -h "^FAIL" $(LAYOUT_DIR)/spares_list.log; tail -n 1 $(LAYOUT_DIR)/spares_list.log; exit 1; }
+	@grep -h "^PASS reach" $(LAYOUT_DIR)/spares_list.log
+	@tail -n 1 $(LAYOUT_DIR)/spares_list.log
+
+# Show that the list fails a group without AO22, an untied input, a connected output and a cell out of reach
+spares-list-bad:
+	@mkdir -p $(LAYOUT_DIR)
+	@python3 tests/cases/bad_spares/make_case.py --settings flow/settings.tcl --out $(LAYOUT_DIR)/bad_spares.def
+	@if python3 scripts/spares_list.py --def $(LAYOUT_DIR)/bad_spares.def --settings flow/settings.tcl \
+	    > $(LAYOUT_DIR)/spares_list_bad.log 2>&1; then \
+	  cat $(LAYOUT_DIR)/spares_list_bad.log; echo "spares-list-bad: the bad case passed"; exit 1; fi
+	@grep -h "^FAIL" $(LAYOUT_DIR)/spares_list_bad.log
+	@for miss in "group 1 cells: .*none of AO22x1" "group 1 ties: 1 inputs not tied" "group 1 outputs: 1 outputs connected" \
+	    "reach: .* far_cell"; do \
+	  grep -q "^FAIL $$miss" $(LAYOUT_DIR)/spares_list_bad.log \
+	    || { echo "spares-list-bad: missed $$miss"; exit 1; }; done
+	@if [ $$(grep -c "^FAIL" $(LAYOUT_DIR)/spares_list_bad.log) -ne 4 ]; then \
+	  echo "spares-list-bad: more failed than was planted"; exit 1; fi
+	@echo "spares-list-bad: the missing AO22, the untied input, the connected output and the far cell caught"

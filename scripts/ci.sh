@@ -34,7 +34,8 @@ step equivalence make equivalence EQ_NETLIST=build/layout/2_place.v EQ_NAME=layo
 step signoff-early signoff run signoff/schedar_hje.toml --early build/layout/2_place.def --out build/signoff/ci-early
 step scan-shift make scan-sim SCAN_NETLIST=build/layout/2_place.v
 step reset-x make xcheck
-step bad-cases make check-floorplan-bad clock-report-bad slvt-share-bad xcheck-bad scan-sim-bad handoff-lef-bad gate-copies-bad SCAN_NETLIST=build/layout/2_place.v
+step bad-cases make check-floorplan-bad clock-report-bad slvt-share-bad xcheck-bad scan-sim-bad handoff-lef-bad gate-copies-bad \
+    spares-list-bad SCAN_NETLIST=build/layout/2_place.v
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
