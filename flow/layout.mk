@@ -310,13 +310,12 @@ ci-place: $(LAYOUT_DIR)/2_place.def check-floorplan check-floorplan-bad
 SPARE_PREFIX := $(shell printf 'source flow/settings.tcl\nputs $$spare_prefix\n' | FLOW_HOME=$(FLOW_HOME) tclsh 2>/dev/null)
 
 # List the spare cells for the hand-off, and check their groups, ties, open outputs and reach
+# The list's name follows the top, which the root Makefile sets after including this file.
 .PHONY: spares-list spares-list-bad
-SPARES_LIST := $(HANDOFF_DIR)/$(TOP)_spares.tsv
 
-spares-list: $(SPARES_LIST)
-handoff: $(SPARES_LIST)
+spares-list handoff: $$(HANDOFF_DIR)/$$(TOP)_spares.tsv
 
-$(SPARES_LIST): $(LAYOUT_DIR)/final.def scripts/spares_list.py flow/settings.tcl
+$(HANDOFF_DIR)/%_spares.tsv: $(LAYOUT_DIR)/final.def scripts/spares_list.py flow/settings.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	@python3 scripts/spares_list.py --def $< --settings flow/settings.tcl --out $@ > $(LAYOUT_DIR)/spares_list.log 2>&1 \
 	  || { grep -h "^FAIL" $(LAYOUT_DIR)/spares_list.log; tail -n 1 $(LAYOUT_DIR)/spares_list.log; exit 1; }
