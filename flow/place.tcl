@@ -63,7 +63,41 @@ write_verilog $layout_dir/2_place.v
 
 # Report the functional mode
 estimate_parasitics -placement
-check_setup -verbose > $report_dir/place_check_setup.rpt
+
+# Check the constraints, leaving out pins held at a constant
+# The spare flops' clock pins are tied, and the check lists them as unclocked, which sign-off does not.
+check_setup -verbose > $report_dir/place_check_setup_all.rpt
+set source [open $report_dir/place_check_setup_all.rpt]
+set entries {}
+set held 0
+foreach line [split [read $source] \n] {
+  if {[string match "  *" $line] && [llength $entries] > 0} {
+    lassign [lindex $entries end] header pins listed
+    set pin [get_pins -quiet [string trim $line]]
+    if {$pin ne "" && [sta::pin_sim_logic_value $pin] in {0 1}} {
+      incr held
+    } else {
+      lappend pins $line
+    }
+    lset entries end [list $header $pins [incr listed]]
+  } elseif {$line ne ""} {
+    lappend entries [list $line {} 0]
+  }
+}
+close $source
+set report [open $report_dir/place_check_setup.rpt w]
+foreach entry $entries {
+  lassign $entry header pins listed
+  if {$listed > 0 && [llength $pins] == 0} {
+    continue
+  }
+  puts $report [regsub {There (are|is) \d+} $header "There are [llength $pins]"]
+  foreach line $pins {
+    puts $report $line
+  }
+}
+close $report
+puts "check_setup: left out $held pins held at a constant"
 report_checks -path_delay max -group_path_count $report_path_count -endpoint_path_count 1 \
   -fields {slew cap input_pins fanout} -digits 1 > $report_dir/place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
