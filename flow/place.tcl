@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set start_db $layout_dir/1_floorplan.odb
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 set block [ord::get_db_block]
 foreach report [glob -nocomplain $report_dir/place_*] {
   file delete $report
@@ -24,6 +25,9 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 # Stitch the chains by location
 scan_stitch_chains
 
+# Make the spare groups
+spare_make_groups
+
 # Drop the partial blockages in front of the macro pins
 # They only steer the global placer, and the legality check counts the taps beneath them as faults.
 foreach blockage [$block getBlockages] {
@@ -36,6 +40,9 @@ foreach blockage [$block getBlockages] {
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
+
+# Fix the spares where they were legalized
+spare_fix_places
 
 # Repair setup in the functional mode with scan_en low, as sign-off times it
 set_case_analysis 0 [get_ports $scan_enable_port]
@@ -56,7 +63,41 @@ write_verilog $layout_dir/2_place.v
 
 # Report the functional mode
 estimate_parasitics -placement
-check_setup -verbose > $report_dir/place_check_setup.rpt
+
+# Check the constraints, leaving out pins held at a constant
+# The spare flops' clock pins are tied, and the check lists them as unclocked, which sign-off does not.
+check_setup -verbose > $report_dir/place_check_setup_all.rpt
+set source [open $report_dir/place_check_setup_all.rpt]
+set entries {}
+set held 0
+foreach line [split [read $source] \n] {
+  if {[string match "  *" $line] && [llength $entries] > 0} {
+    lassign [lindex $entries end] header pins listed
+    set pin [get_pins -quiet [string trim $line]]
+    if {$pin ne "" && [sta::pin_sim_logic_value $pin] in {0 1}} {
+      incr held
+    } else {
+      lappend pins $line
+    }
+    lset entries end [list $header $pins [incr listed]]
+  } elseif {$line ne ""} {
+    lappend entries [list $line {} 0]
+  }
+}
+close $source
+set report [open $report_dir/place_check_setup.rpt w]
+foreach entry $entries {
+  lassign $entry header pins listed
+  if {$listed > 0 && [llength $pins] == 0} {
+    continue
+  }
+  puts $report [regsub {There (are|is) \d+} $header "There are [llength $pins]"]
+  foreach line $pins {
+    puts $report $line
+  }
+}
+close $report
+puts "check_setup: left out $held pins held at a constant"
 report_checks -path_delay max -group_path_count $report_path_count -endpoint_path_count 1 \
   -fields {slew cap input_pins fanout} -digits 1 > $report_dir/place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
@@ -133,6 +174,7 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+lassign [spare_area] spare_area spare_count spare_groups
 set summary [open $report_dir/place_summary.rpt w]
 puts $summary [format "worst setup slack, func, slow: %.1f ps (%.1f ps before setup repair)" \
   [expr {1e12 * [sta::worst_slack_cmd max]}] $slack_before_repair]
@@ -140,4 +182,6 @@ puts $summary [format "total negative slack: %.1f ps" [expr {1e12 * [sta::total_
 puts $summary [format "cells: %d, %.1f%% SLVT (limit %g%%)" $cells [expr {100.0 * $slvt / $cells}] $slvt_limit]
 puts $summary [format "utilization: %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
   [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+puts $summary [format "spares: %d cells in %d groups, %.1f um2 of the cells; %.1f%% without them" \
+  $spare_count $spare_groups $spare_area [expr {100 * ($cell_area - $spare_area + $macro_area) / $core_area}]]
 close $summary
