@@ -145,7 +145,7 @@ clock-report-bad:
 # Every committed view names HANDOFF_RUN in its header. Set it to the release run's number before that run, so
 # that a rebuild from the release commit gives the committed views exactly.
 HANDOFF_DIR := build/handoff
-HANDOFF_RUN := 021
+HANDOFF_RUN := 022
 VIEW_CORNERS := SS:slow TT:typical FF:fast
 
 handoff: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
@@ -255,12 +255,12 @@ standalone-sdc-check-bad: $(HANDOFF_DIR)/work/func_SS.slacks
 	@echo "standalone-sdc-check-bad: the changed stream input budget was caught"
 
 # Copy the released views into handoff/, after the release's working run
-# The GDS, the SPEF and the netlist stay build products. Once make handoff writes the spare cell list, add
-# $(TOP)_spares.tsv here and enable its [[rebuilt]] entry in the sign-off configuration.
+# The GDS, the SPEF and the netlist stay build products.
 .PHONY: handoff-update
 HANDOFF_COMMITTED_DIR := handoff
 HANDOFF_RELEASED = $(TOP).lef $(TOP)_pins.tsv \
-  $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(firstword $(subst :, ,$(corner))).lib) $(STANDALONE_NAMES:%=$(TOP)_%.sdc)
+  $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(firstword $(subst :, ,$(corner))).lib) $(STANDALONE_NAMES:%=$(TOP)_%.sdc) \
+  $(TOP)_spares.tsv
 
 handoff-update:
 	@for view in $(HANDOFF_RELEASED); do \

@@ -104,7 +104,6 @@ built = "build/handoff/schedar_hje_*.lib"
 committed = "handoff/schedar_hje_*_*.sdc"
 built = "build/handoff/schedar_hje_*_*.sdc"
 
-# Spare cell list, reserved: remove the comment marks once make handoff writes it
-# [[rebuilt]]
-# committed = "handoff/schedar_hje_spares.tsv"
-# built = "build/handoff/schedar_hje_spares.tsv"
+[[rebuilt]]
+committed = "handoff/schedar_hje_spares.tsv"
+built = "build/handoff/schedar_hje_spares.tsv"
