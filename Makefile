@@ -184,3 +184,4 @@ signoff-timing:
 .PHONY: ci
 ci:
 	@bash scripts/ci.sh
+-include harness/harness.mk
