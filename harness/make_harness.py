@@ -13,7 +13,8 @@ GROUPS = [
     ("m_axis_tdata/tkeep/tvalid/tlast", "core_clk", ["m_axis_tdata", "m_axis_tkeep", "m_axis_tvalid", "m_axis_tlast"]),
     ("m_axis_tready", "core_clk", ["m_axis_tready"]),
     ("core_rst_n", "core_clk", ["core_rst_n"]),
-    ("h* inputs", "hclk", ["hsel", "hwrite", "hready", "haddr", "htrans", "hsize", "hwdata", "hresetn"]),
+    ("h* inputs", "hclk", ["hsel", "hwrite", "hready", "haddr", "htrans", "hsize", "hwdata"]),
+    ("hresetn", "hclk", ["hresetn"]),
     ("hrdata/hreadyout/hresp", "hclk", ["hrdata", "hreadyout", "hresp"]),
     ("scan_in core_clk", "core_clk", ["scan_in[0:14]"]),
     ("scan_out core_clk", "core_clk", ["scan_out[0:14]"]),
@@ -290,6 +291,7 @@ def block_port_nets(path):
                 if keyword == "*D_NET":
                     current = {"port": None, "name": resolve(words[1], names), "caps": [], "resistors": [],
                                "loads": []}
+                    own_nodes = set()
                     section = "net"
                     net_name = words[1]
                 elif keyword in ("*CONN", "*CAP", "*RES"):
@@ -308,8 +310,10 @@ def block_port_nets(path):
                     units[keyword] = float(words[1]) * scales[words[2].upper()]
                 elif keyword == "*P" and section == "*CONN":
                     current["port"] = resolve(words[1], names)
+                    own_nodes.add(words[1])
                 elif keyword == "*I" and section == "*CONN":
                     current["loads"].append(resolve(words[1], names))
+                    own_nodes.add(words[1])
                 elif section not in ("*CONN",):
                     section = None
                 continue
@@ -320,7 +324,7 @@ def block_port_nets(path):
                     current["caps"].append((resolve(words[1], names), float(words[2])))
                 elif len(words) == 4:
                     # Ground a coupling capacitance at this net's node, as the timer does with its default factor
-                    node = words[1] if words[1].split(":")[0] == net_name else words[2]
+                    node = words[1] if words[1].split(":")[0] == net_name or words[1] in own_nodes else words[2]
                     current["caps"].append((resolve(node, names), float(words[3])))
             elif section == "*RES" and current is not None and len(words) == 4:
                 current["resistors"].append((resolve(words[1], names), resolve(words[2], names), float(words[3])))

@@ -95,23 +95,32 @@ gets $stream
 set groups {}
 while {[gets $stream line] >= 0} {
   lassign [split $line \t] engine port direction group clock register
-  dict lappend groups [list $group $direction] $register
+  dict lappend groups [list $group $direction $clock] $register
 }
 close $stream
+
+# An input that also reaches registers of the other clock gets a row of its own for them
 dict for {key names} $groups {
-  lassign $key group direction
+  lassign $key group direction own_clock
   # scan_en is held by case analysis in both modes, so it starts no path
   if {$group eq "scan_en"} {
     continue
   }
   set cells [get_cells $names]
-  set side [expr {$direction eq "input" ? "-from" : "-to"}]
   foreach check {max min} name {setup hold} {
-    set found [worst_path $check [list $side $cells]]
-    if {![llength $found]} {
-      set found {none - -}
+    if {$direction eq "output"} {
+      set found [worst_path $check [list -to $cells]]
+      row group $group $name {*}[expr {[llength $found] ? $found : {none - -}}]
+      continue
     }
-    row group $group $name {*}$found
+    foreach clock {core_clk hclk} {
+      set found [worst_path $check [list -from $cells -to [get_clocks $clock]]]
+      if {$clock eq $own_clock} {
+        row group $group $name {*}[expr {[llength $found] ? $found : {none - -}}]
+      } elseif {[llength $found]} {
+        row group "$group to $clock" $name {*}$found
+      }
+    }
   }
 }
 
