@@ -4,6 +4,7 @@
 
 # These targets need the routed layout's hand-off views, which CI does not build (it stops after placement), so
 # they run under make signoff and by hand.
+SIGNOFF_OWN_CHECKS += flat-harness model-check model-check-bad
 HARNESS_DIR := build/harness
 HARNESS_THREADS ?= 2
 HARNESS_JOBS ?= 2

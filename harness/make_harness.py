@@ -245,10 +245,10 @@ def write_spef(netlist, path, top, header):
             if kind == "root_port":
                 kind = "branch"
 
-            # Leave out the nets that reach an engine's pin
-            # The flat view would not join a top net's parasitics to the engine's own port net across the
-            # hierarchical pin (the top part was dropped), so both views take the engine's port wire alone: the
-            # flat view from the engine's SPEF, the model from its pin capacitance and tables.
+            # Leave out the nets at an engine's pin
+            # The timer gives a net the parasitics of its driver's level. A net into an engine takes the engine's
+            # input wire from the port SPEF, and a net out of it the engine's own parasitics up to the pin, which
+            # is the wire that the model holds in its pin capacitance and tables.
             if kind in ("block_clock", "block_port"):
                 continue
             resistance, capacitance = CLOCK_WIRE if "clk" in net else SIGNAL_WIRE
@@ -275,7 +275,7 @@ def write_spef(netlist, path, top, header):
 
 
 def block_port_nets(path):
-    """Read the block's port nets from its SPEF: {port: (caps, resistors, loads)}, names resolved."""
+    """Read the block's port nets from its SPEF, names resolved, and its capacitance and resistance units."""
     names = {}
     nets = {}
     units = {}
