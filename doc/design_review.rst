@@ -208,3 +208,79 @@ says otherwise.
      - The trunk nets are held to M6 and M7 net by net at the clock tree
        stage. What is left below M6 is pin access, under 1 um a net.
      - run 014; the clock report
+   * - 21
+     - A chip that times its sixteen engines flat may read hold inside a
+       block worse than the block's own sign-off, which read +3.9 ps at FF
+       in release 1.1. Blocks of this kit have read 4 to 6 ps worse.
+     - serious
+     - A flat harness of two routed engines under a small top, with the
+       chip's clock reaching both clock ports through top buffers and a
+       register on every port, is timed at SS and FF in both modes and
+       compared with the block alone. It read the same hold inside the
+       engines within 0.0001 ps, since the common clock credit takes out
+       the top's spread.
+     - run 019; ``make flat-harness`` in ``make signoff``
+   * - 22
+     - The block's Liberty models had never been compared with flat timing,
+       so a wrong arc would be seen only at the chip.
+     - moderate
+     - The same harness is timed with the model in place of each engine,
+       and every port group's setup and hold at SS and FF must lie within
+       8 ps of the flat timing (6.4 ps at most in run 019). The path from
+       ``hresetn`` into ``core_clk`` is compared for hold only, because its
+       bound leaves out the clock latency that the model folds into the
+       setup arc.
+     - run 019; ``make model-check`` and ``make model-check-bad`` (one
+       port's hold arc moved by 20 ps) in ``make signoff``
+   * - 23
+     - Sign-off read hold +3.9 ps at FF where the flow's last repair read
+       +5.5 ps and the hand-off timing +6.1 ps, so the flow repaired to a
+       figure that sign-off did not confirm.
+     - serious
+     - The layout tool's own extractor read 8% more wire capacitance than
+       sign-off's with the same rules. The routed stages and the hand-off
+       views extract with OpenROAD, as sign-off does, and the routed
+       layout's hold repair works to 9 ps, so that sign-off reads at least
+       6 ps at FF in both modes.
+     - run 017; sign-off's slack check at FF
+   * - 24
+     - A fix after the base layers are made needs spare cells near the
+       logic it touches, and the block had none.
+     - moderate
+     - 37 groups of 23 spare cells with their own tie cells, placed after
+       global placement so that every placed cell lies within 25 um of a
+       group, kept by every later stage and listed in the hand-off views.
+     - run 020; ``make spares-list`` and ``make spares-list-bad``
+   * - 25
+     - Software and test cannot tell which revision of the engine they run
+       on, and a number held in ordinary logic could not be moved by a
+       change in the metal layers alone.
+     - moderate
+     - ``CONFIG`` bits 11:8 hold ``REVISION`` (2 in this release), each bit
+       taken from one cell of its own pair of tie cells. Both cells are kept
+       through synthesis and layout, and the placement's tie repair no
+       longer gives the read data gates a tie cell of their own.
+     - every bench run reads ``CONFIG`` (a copy of the RTL with
+       ``REVISION`` 3 failed all ten runs); run 020 for the tie cells in
+       the routed netlist
+   * - 26
+     - The hand-off views stood only in the build folder, so a rebuild that
+       changed them would go unseen.
+     - moderate
+     - The abstract, pin list, spare list, Liberty at SS, TT and FF and the
+       six standalone SDCs are committed in ``handoff/`` with a header that
+       names their generator and run, and sign-off's rebuilt check compares
+       a rebuild with them.
+     - sign-off's rebuilt check in the release run
+   * - 27
+     - M8 carries no supply straps. Straps over rails cut those rails off
+       (run 010), and straps between the rails carried no current and broke
+       the deck's M8 spacing (run 016).
+     - minor
+     - A third form was tried: pieces of M8 over every fifth rail, tied to
+       the M9 straps and dropping stacks of their own. They kept the M8
+       spacing and cut the covered rails' drop by three quarters, but the
+       deck's spacing leaves room on one rail in four at most, and the worst
+       points stay on the others. None was taken, and the drop with M9
+       alone is within the 3% limit.
+     - runs 010, 016 and 018; sign-off's ir check

@@ -305,7 +305,25 @@ every stack that meets a strap of either net, so an M8 strap over a rail cuts
 that rail off from M9 (run 010). Between two rails 0.27 um apart there is
 room for a strap of at most 0.15 um. Such straps, 0.12 um wide at a 9.72 um
 pitch, left the drop unchanged and broke the deck's M8 spacing to the
-stacks of the rails beside them, so they were not taken (run 016).
+stacks of the rails beside them, so they were not taken (run 016). Pieces
+of M8 over every fifth rail, tied to the M9 straps and dropping stacks of
+their own, kept the spacing and cut the drop of the rails they cover by
+three quarters, but the deck's spacing leaves room on one rail in four at
+most, and the worst points stay on the rails left bare (run 018).
+
+The block goes into the chip's base layers with spare cells, so that a later
+fix can be made in the metal layers alone. Right after global placement 37
+groups of 23 spare cells are placed in a grid no more than 32 um apart over
+the free spans, and one group in the channel above and one below each bank
+column, so that every placed cell lies within 25 um of a group's middle
+(21.5 um at most in run 020). A group holds four NAND2, four NOR2, four
+inverters, two AOI21, two OAI21, an AO22 (the kit has no MUX2), two BUFx4f
+and two scan flip-flops, with its own tie cells. The inputs are tied and the
+outputs left open. The spares take 95.5 um2, 0.3 points of utilization. The
+revision number in ``CONFIG`` comes from a pair of tie cells for each bit,
+and each bit takes one cell of its pair. Both cells and their nets are kept
+through every layout stage, so that a metal change can move the bit to the
+other cell.
 
 Clocking and modes
 ------------------
@@ -385,6 +403,19 @@ limited to 90 ps and clock transitions to 60 ps.
    * - AHB input to the address-phase flip-flops
      - ``hclk``
      - 1.25 ns external, 1.25 ns internal
+
+Hold repair on the routed layout works to 9 ps at both corners, and sign-off
+must read at least 6 ps of hold at FF in both modes. A chip that times its
+blocks flat reads the paths inside a block with the common clock credit of
+the chip's own tree, and blocks of this kit have read hold 4 to 6 ps worse
+flat than alone. A harness of two routed engines under a small top read the
+same hold inside the engines as the block alone, within 0.0001 ps
+(run 019), so the margin is set by the 6 ps and the 1 to 2 ps by which the
+flow and sign-off have differed. The repair before routing carries no such
+margin, because its estimate of the clock wires reads 7 to 9 ps more hold
+than the extracted routes on the same endpoints (run 017). The routed
+stages extract the layout as sign-off does, so the flow's hold after the
+last repair is sign-off's within 0.3 ps.
 
 Known risks
 -----------
