@@ -13,38 +13,66 @@ Views
 -----
 
 ``make handoff`` builds the views below from the routed layout into
-``build/handoff/``, and checks the abstract and the constraints on the way.
+``build/handoff/``, and checks the abstract, the spare list and the
+constraints on the way. The abstract, the pin list, the spare list, the
+timing models and the constraints are also committed in ``handoff/``, so
+that you can take them without building the block. The GDS, the netlist,
+the parasitics and sign-off's reports are build products and are never
+committed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - in ``handoff/``
      - note
    * - layout
      - ``schedar_hje.gds``
+     - no
      - cells and macros merged, with the kit's layer map
    * - abstract
      - ``schedar_hje.lef``
+     - yes
      - signal pins on M4 to M7, supply pins on the M9 straps, M1 to M9 obstructed
    * - pin list
      - ``schedar_hje_pins.tsv``
+     - yes
      - every signal pin with its edge, layer and position, from the abstract
+   * - spare list
+     - ``schedar_hje_spares.tsv``
+     - yes
+     - every spare cell with its group and place, described under Spare cells
    * - timing
      - ``schedar_hje_SS.lib``, ``schedar_hje_TT.lib``, ``schedar_hje_FF.lib``
+     - yes
      - one corner each, described under Timing models
+   * - constraints
+     - ``schedar_hje_MODE_CORNER.sdc`` for ``func`` and ``shift`` at SS, TT and FF
+     - yes
+     - plain SDC, described under Constraints
    * - netlist
      - ``schedar_hje.v``
+     - no
      - the routed netlist with the scan chains
    * - parasitics
      - ``schedar_hje_SS.spef``, ``schedar_hje_TT.spef``, ``schedar_hje_FF.spef``
-     - extracted from the routed layout
-   * - constraints
-     - ``schedar_hje_MODE_CORNER.sdc`` for ``func`` and ``shift`` at SS, TT and FF
-     - plain SDC, described under Constraints
+     - no
+     - extracted from the routed layout by OpenROAD, as sign-off extracts it
    * - timing reports
      - ``timing/MODE/CORNER/*.rpt``, ``timing/clock_report.rpt``
+     - no
      - sign-off's setup, hold and slew reports at SS and FF with the grade's aging derates, and the clock report, copied by ``make signoff``
+
+The abstract, the pin list, the timing models and the constraints begin
+with a header that names their generator and the run that made them, run
+022 for this release. The spare list names its generator and the routed
+layout that it was read from. Sign-off's rebuilt check compares a rebuild
+with the files in ``handoff/``. A timing model may differ by 1% or 0.5 ps in
+any figure, and every other file must be equal word for word, header
+included. A change of the flow that moves a view therefore fails sign-off
+until the views are taken again, as the README of ``handoff/`` describes
+under Updating the views at a release.
 
 Placement and pins
 ------------------
@@ -55,7 +83,7 @@ interface, both clocks, both resets and the scan ports are on the west edge.
 The stream pins alternate between M5 and M7, and the west pins between M4
 and M6. The probe stream's pins stand over the middle half of the bank span
 on the north edge, and the match stream's pins over the whole bank span on
-the south edge. The table gives the pins of run 015. Positions are measured
+the south edge. The table gives the pins of run 022. Positions are measured
 from the block's lower left corner, along the edge.
 
 .. list-table::
@@ -78,13 +106,13 @@ from the block's lower left corner, along the edge.
      - in
      - north
      - M5, M7
-     - 119.2 to 285.3
+     - 119.3 to 285.4
    * - ``s_axis_tkeep``
      - 48
      - in
      - north
      - M5, M7
-     - 122.3 to 285.7
+     - 122.4 to 285.8
    * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``
      - 1 each
      - out, in, out
@@ -96,13 +124,13 @@ from the block's lower left corner, along the edge.
      - out
      - south
      - M5, M7
-     - 38.0 to 368.1
+     - 38.0 to 368.2
    * - ``m_axis_tkeep``
      - 32
      - out
      - south
      - M5, M7
-     - 47.2 to 369.3
+     - 47.2 to 369.4
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 1, 16, 16
      - in, in, out
@@ -138,7 +166,7 @@ The tkeep bit of each byte sits next to the byte's eight data bits, in lane
 order. ``make handoff-lef`` lists every pin into ``schedar_hje_pins.tsv``
 and checks the abstract. It fails if a signal pin leaves its edge or layers,
 if ``VDD`` or ``VSS`` is not a set of M9 straps across the block, or if
-the obstruction of any layer from M1 to M7 leaves a gap. In run 015 it
+the obstruction of any layer from M1 to M7 leaves a gap. In run 022 it
 passed on 845 signal pins, 38 ``VDD`` and 39 ``VSS`` straps and one
 rectangle on each layer. The abstract obstructs every layer that the block
 uses, M1 to M9, over the whole block, so your router must go around it. The
@@ -166,25 +194,25 @@ a core reset may drop a beat in flight and withdraws ``m_axis_tvalid``.
 Release both resets synchronously to their own clock, and hold them for at
 least 4 ``core_clk`` and 8 ``hclk`` cycles with the clocks running.
 
-The clock tree of run 015 meets the project's own limits on skew, insertion
-delay and transition. The skew of ``core_clk`` is 33.0 ps against 80 ps, its
-latest sink is reached at 282.3 ps against 350 ps, and no clock pin exceeds
+The clock tree of run 022 meets the project's own limits on skew, insertion
+delay and transition. The skew of ``core_clk`` is 26.2 ps against 80 ps, its
+latest sink is reached at 270.2 ps against 350 ps, and no clock pin exceeds
 60 ps at SS or FF. The worst transitions are at the inputs of clock buffers
-in the trunk. The trunk nets are held to M6 and M7, but 48.8 um of trunk
-wire on 287 nets still lies below M6. All of it is the way into or out of a
+in the trunk. The trunk nets are held to M6 and M7, but 53.4 um of trunk
+wire on 322 nets still lies below M6. All of it is the way into or out of a
 cell pin, under 1 um a net. The item is still open, and ``make
 clock-report`` fails on it alone. Sign-off's clock check looks at
 transitions only on the registers' clock pins at TT, where the worst is
-29.9 ps. ``hclk`` meets the limits on skew, insertion delay and transition.
+31.6 ps. ``hclk`` meets the limits on skew, insertion delay and transition.
 
-The routed netlist holds 215 clock gates where the RTL has 58, because the
+The routed netlist holds 237 clock gates where the RTL has 58, because the
 clock tree stage copies a gate once for each group of its registers within
 35 um along the strip and places the copy at the group's median. A copy is
 named after its gate with ``_copyN`` appended (for example
 ``g_tag_bank[3].u_bank_sequencer.g_lane[0].u_sub_queue.g_entry[2].u_clock_gate.u_cell_copy3``).
 Each copy was checked to take its gate's clock, enable and test enable
 through buffers and inverters alone. The routed equivalence proof merges
-the copies into their gates first (157 copies of 54 gates in run 015),
+the copies into their gates first (179 copies of 54 gates in run 022),
 because the proof cannot pair a copy's latch with the RTL. An equivalence
 check of your own on the netlist will need the same step.
 
@@ -225,10 +253,11 @@ meets hold if it stays until its hold arc has passed. The table compares the
 worst arc of each group with its budget. The margin is what the arc leaves
 beyond the budget once the budget is moved by the mean arrival, before the
 clock uncertainty of the constraints (30 ps and 75 ps for setup, 8 ps for
-hold). For example, the stream inputs at SS may arrive 754.9 ps (1,000 less
-245.1) after the port's edge, and the budget asks for 644.8 ps (400 plus
-244.8), which leaves 110.1 ps. Arcs are read at the lightest slew and load
-of each table by ``make handoff-ports``, and the figures are from run 015.
+hold). For example, ``m_axis_tready`` at SS may arrive 737.3 ps (1,000
+less 262.7) after the port's edge, and the budget asks for 635.0 ps (400
+plus 235.0), which leaves 102.3 ps. Arcs are read at the lightest slew and
+load of each table by ``make handoff-ports``, and the figures are from run
+022. The stream inputs include ``m_axis_tready``.
 
 .. list-table::
    :header-rows: 1
@@ -237,56 +266,62 @@ of each table by ``make handoff-ports``, and the figures are from run 015.
      - check
      - worst arc (ps)
      - margin (ps)
-   * - stream inputs (worst ``s_axis_tkeep``)
+   * - stream inputs (worst ``m_axis_tready``)
      - setup at SS
-     - 245.1
-     - 110.1
+     - 262.7
+     - 102.3
    * - stream inputs (worst ``s_axis_tdata``)
      - hold at FF
-     - 143.7
-     - 25.7
-   * - stream outputs (worst ``m_axis_tdata``)
+     - 129.9
+     - 30.2
+   * - stream outputs (worst ``m_axis_tkeep``)
      - latest output at SS
-     - 578.3
-     - 266.5
+     - 516.1
+     - 318.9
    * - stream outputs (earliest ``m_axis_tdata``)
      - earliest output at FF
-     - 205.6
-     - 36.3
+     - 194.4
+     - 34.3
    * - AHB inputs (worst ``hresetn``)
      - setup at SS
-     - 151.8
-     - 1,041.9
-   * - AHB inputs (worst ``haddr``)
+     - 152.8
+     - 1,038.5
+   * - AHB inputs (worst ``hresetn``)
      - hold at FF
-     - 9.7
-     - 26.5
+     - 11.4
+     - 26.3
    * - AHB outputs (worst ``hrdata``)
      - latest output at SS
-     - 379.0
-     - 927.2
+     - 325.8
+     - 983.0
    * - AHB outputs (earliest ``hrdata``)
      - earliest output at FF
-     - 88.5
-     - 52.3
+     - 87.2
+     - 49.5
 
 The model writer leaves out path exceptions that name an end point, so the
 models keep hold arcs between ``hresetn`` and ``core_clk`` (and setup arcs
 without the bound of 2.25 ns) that the constraints exclude, since the path
 ends at a two-stage synchronizer. Do not time that pin against ``core_clk``.
 
-The SS model gives ``core_clk`` a minimum period of 955.1 ps. The flat
-timing of the same parasitics with the project's SDC leaves 44.9 ps of setup
-slack at SS, and sign-off leaves 49.4 ps. The 4.5 ps between the two comes
-from the parasitics alone. With sign-off's own SS extraction in place of the
-hand-off SPEF, the flat timing gives sign-off's setup and hold slack at SS
-exactly, on the same worst path (``u_regs.probe_count[0]`` to
-``u_regs.probe_count[31]``), which then arrives 4.0 ps earlier. Which
-difference between the two extractions causes this was not traced. At FF
-the hand-off parasitics leave 2.2 ps more hold slack than sign-off (see
-Figures). The flat timing on sign-off's FF extraction gives +3.4 ps against
-sign-off's +3.9 ps, so that gap is not the parasitics alone, and it was not
-traced. Sign-off's figures are the ones that the block is held to.
+The SS model gives ``core_clk`` a minimum period of 946.2 ps in run 022,
+which comes from the paths inside the block. The worst of them at sign-off
+(``u_regs.build_count[0]`` to ``u_regs.build_count[31]``) leaves +54.4 ps
+at SS, 0.6 ps more than the model leaves at 1 GHz. Where the 0.6 ps comes
+from was not traced. The block's worst setup path at SS starts at a port
+(``m_axis_tready`` to ``u_egress.count[5]``, +45.7 ps at sign-off), and the
+model carries it in the setup arc of ``m_axis_tready``.
+
+The hand-off SPEF is OpenROAD's extraction of the routed layout, made as
+sign-off makes its own, and in run 022 the two files are the same but for
+their headers. The standalone check of ``func`` at SS reads +44.9 ps of
+setup slack against sign-off's +45.7 ps. On sign-off's worst path the input
+delay of ``m_axis_tready`` counts from the clock at
+``u_egress.storage[47]``, which the clock reaches 0.8 ps earlier than the
+register that the standalone file counts from, and that accounts for most
+of the gap. At FF the check reads +9.04 ps of hold in ``func``, as sign-off
+does, and +9.08 ps in ``shift`` against sign-off's +9.04 ps. Sign-off's
+figures are the ones that the block is held to.
 
 Constraints
 -----------
@@ -315,6 +350,104 @@ any gap over 1 ps. ``make standalone-sdc-check-bad`` moves the stream input
 budget of ``func`` at SS from 400 ps to 450 ps and shows that the check then
 names the stream inputs.
 
+Flat timing
+-----------
+
+The block is signed off with at least 6 ps of hold at FF in both modes, and
+run 022 reads +9.0 ps in each. The margin is kept because blocks of this kit
+have read hold 4 to 6 ps worse inside the block when a chip times them flat
+than when they are timed alone. Hold repair on the routed layout works to
+9 ps, on the same extraction as sign-off's.
+
+``make flat-harness`` (in ``harness/``) places two routed engines,
+``u_engine0`` and ``u_engine1``, under a small top whose only ports are the
+two clocks. Each engine is the hand-off netlist with its own SPEF. Each
+clock reaches both engines through three levels of top buffers (a root, a
+branch for each engine and a buffer at the engine's clock pin). Every port
+bit of each engine has a register at the top on the port's clock, joined to
+the port through a chain of delay cells that takes about the block's budget
+at SS. The harness is timed in both modes at SS and FF and compared with the
+block alone, timed with the standalone constraints of the same mode and
+corner, on the paths with both ends inside an engine.
+
+.. list-table:: Inside the engines, run 022 (ps)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup alone
+     - setup flat
+     - hold alone
+     - hold flat
+   * - ``func``, SS
+     - +54.3918
+     - +54.3918
+     - +27.4414
+     - +27.4413
+   * - ``func``, FF
+     - +364.6838
+     - +364.6838
+     - +9.0397
+     - +9.0398
+   * - ``shift``, SS
+     - +808.7107
+     - +808.7100
+     - +27.4414
+     - +27.4413
+   * - ``shift``, FF
+     - +897.9030
+     - +897.9023
+     - +9.6136
+     - +9.6136
+
+Both engines read the same figures. Flat timing differs from the block
+alone by 0.0001 ps at most in hold and 0.0007 ps in setup. The top's clock
+reaches each engine's root buffer between 151.6 and 175.5 ps at SS (102.9
+and 120.9 ps at FF), a spread of 24.0 ps where the block alone sees 1.4 ps.
+Both ends of every path inside an engine lie below that buffer, so the
+common clock credit takes the top's spread out again.
+
+``make model-check`` times the harness again in ``func`` at SS and FF with
+the Liberty model of the corner in place of each engine, and compares the
+worst setup and hold slack of each port group at the top registers with the
+flat timing. It fails if any group differs by more than 8 ps. The tolerance
+covers the model's table interpolation (one arc for each port, the worst
+path through it, over the clock pin's slew and the port's slew or load) and
+the derate that the harness puts on the model's whole clock-to-output arc,
+where flat timing derates the engine's clock tree and data path apart. An
+arc that is 20 ps wrong exceeds it, and ``make model-check-bad`` shows this
+with the hold arc of ``m_axis_tready`` moved by 20 ps. In run 022 all 52
+group slacks agreed within 8 ps.
+
+.. list-table:: Model less flat slack, run 022
+   :header-rows: 1
+
+   * - largest difference
+     - port group
+     - check
+   * - -6.02 ps (the model pessimistic)
+     - ``scan_out`` on ``core_clk``
+     - setup at SS
+   * - +5.64 ps (the model optimistic)
+     - ``m_axis_tdata``, ``tkeep``, ``tvalid``, ``tlast``
+     - setup at FF
+   * - +3.12 ps
+     - ``scan_out[15]`` on ``hclk``
+     - hold at SS
+
+The setup of ``hresetn`` into ``core_clk`` is left out. That path ends at a
+synchronizer under a bound that ignores clock latency, while the model
+folds the engine's ``core_clk`` latency into the setup arc. The model
+therefore reads it 204.2 ps better than flat timing at SS and 144.9 ps
+better at FF, with flat slack above 750 ps at both. Its hold and its paths
+to ``hclk`` are compared.
+
+You can time the block flat, from the netlist and the SPEF, or with its
+Liberty model, since the model agreed with flat timing within the 8 ps
+tolerance. Keep the common path pessimism removal on in either case. The
+top's clock spread and its derates fall on the common path. Without the
+credit, the worst hold path inside an engine read -37.6 ps at FF in a trial
+of run 019 on an earlier layout.
+
 Test
 ----
 
@@ -324,8 +457,8 @@ chains 0 to 14 on ``core_clk`` and chain 15 on ``hclk``. Their lengths are
 given under Figures. The chains run through ASAP7's scan flip-flop, which
 has only an inverted output, so a chain may invert the pattern. ``make
 scan-sim`` shifts a pattern through every chain and checks it at
-``scan_out``. In run 015 it passed on all 16 chains, and chains 14 and 15
-invert the pattern.
+``scan_out``. In run 022 it passed on all 16 chains, and chains 14 and 15
+invert the pattern. The spare flip-flops are in no chain.
 
 Power
 -----
@@ -333,21 +466,101 @@ Power
 ``VDD`` and ``VSS`` are pins on the block's M9 straps, which run north to
 south across the whole block, 1.6 um wide, each net at a 9.6 um pitch. Drop
 your grid onto every strap. The block has no M8 straps, only the via stacks
-from M9 down to its rails and SRAMs.
+from M9 down to its rails and SRAMs. Three forms of M8 strap were tried and
+none was taken, since the worst drop lies on rails that M8 cannot reach
+(runs 010, 016 and 018).
 
 The static IR-drop limit of the requirements (3% per rail) is the block's
 and the chip's grid's together, since their drops add. The block's own share
-in the table below was found with the SRAMs at the power that the
+in the table under Figures was found with the SRAMs at the power that the
 requirements assume and the logic at the bench workload's activity.
+
+Spare cells
+-----------
+
+The block carries 37 groups of 23 spare cells for fixes made in the metal
+layers alone. The groups are placed right after global placement, in a grid
+over the free spans and in the channels above and below each bank column,
+so that every placed cell lies within 25 um of a group's middle (21.5 um at
+most in run 022).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count in each group
+     - inputs tied
+   * - ``NAND2x1``
+     - 4
+     - high
+   * - ``NOR2x1``
+     - 4
+     - low
+   * - ``INVx2``
+     - 4
+     - low
+   * - ``AOI21x1``
+     - 2
+     - low
+   * - ``OAI21x1``
+     - 2
+     - high
+   * - ``AO22x1``
+     - 1
+     - low
+   * - ``BUFx4f``
+     - 2
+     - low
+   * - ``SDFHx1``
+     - 2
+     - low
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     -
+
+The kit has no MUX2, so an AO22 with one of the group's inverters stands in
+for one. Every spare input is tied to its own group's tie cells and every
+output is left open. ``handoff/schedar_hje_spares.tsv`` lists each spare
+with its group, instance, cell, place, orientation and the group's middle,
+in um. The instances are named ``spare_gNN_KIND_N`` (for example
+``spare_g07_nand2_3``).
+
+A fix takes a spare by moving the inputs that it needs from the group's tie
+cells to its own nets and by wiring the open output. ``make spares-list``
+writes the list from the routed layout and fails if a group lacks a kind of
+cell, a spare input is not on its group's tie cells, a spare output is
+connected or a placed cell lies more than 25 um from every group. Once a fix
+connects a spare's output, the check fails on that spare until the list
+names it as used.
+
+Revision number
+---------------
+
+``CONFIG`` (``0x18``) bits 11:8 hold ``REVISION``, the revision number of
+the design, which reads 2 in this release. Software and test can read it
+over AHB to tell which revision of the engine they run on. Each bit is taken
+from one cell of its own pair of tie cells,
+``u_regs.u_revision.g_bit[N].u_tie_high`` and
+``u_regs.u_revision.g_bit[N].u_tie_low`` for bit ``N`` from 0 to 3. In this
+release bit 1 takes its high cell and bits 0, 2 and 3 their low cells.
+
+Both cells of every pair and their nets are kept through synthesis and
+every layout stage, and the unused cell's output is left open. A change in
+the metal layers alone can therefore give a new revision by moving a bit
+to the other cell of its pair (for example bit 0 to its high cell for
+revision 3). Move every pin on the bit's net, since bits 1 and 3 each drive
+two inputs of their read data gate.
 
 Figures
 -------
 
-These figures are from run 015, the release run, which built commit
-``1f006c6`` in a clean clone and signed it off with ``make signoff``.
-Sign-off passed 27 checks and found 7 not applicable. The project's clock
-report failed on the trunk wire below M6 alone, as described under Clocks
-and resets.
+These figures are from run 022, the release run, which built commit
+``2a29ff3`` in a clean clone and signed it off with ``make signoff``.
+
+.. release verdict: to be filled from run 022
+
+The project's clock report failed on the trunk wire below M6 alone, as
+described under Clocks and resets.
 
 .. list-table::
    :header-rows: 1
@@ -357,67 +570,67 @@ and resets.
      - FF
      - source
    * - block size
-     - 370.98 um by 94.50 um
+     - 371.03 um by 94.50 um
      -
      - the abstract
    * - ``core_clk`` mean arrival at the registers
-     - 244.8 ps
-     - 169.4 ps
+     - 235.0 ps
+     - 160.2 ps
      - sign-off
    * - ``hclk`` mean arrival at the registers
-     - 56.2 ps
-     - 36.2 ps
+     - 58.8 ps
+     - 37.7 ps
      - sign-off
    * - ``core_clk`` insertion delay, earliest to latest sink
-     - 213.7 to 267.2 ps
-     - 147.6 to 185.4 ps
+     - 207.2 to 254.2 ps
+     - 139.8 to 178.0 ps
      - the models' clock tree arcs
    * - ``hclk`` insertion delay, earliest to latest sink
-     - 40.2 to 46.6 ps
-     - 27.9 to 31.1 ps
+     - 40.7 to 47.5 ps
+     - 28.5 to 32.1 ps
      - the models' clock tree arcs
    * - ``core_clk`` at every sink, late and derated, and skew
-     - 249.2 to 282.3 ps, 33.0 ps (limit 80 ps)
+     - 244.1 to 270.2 ps, 26.2 ps (limit 80 ps)
      -
      - the project's clock report
    * - ``core_clk`` SRAM clock pins, late and derated
-     - 259.3 to 282.1 ps
+     - 252.6 to 269.1 ps
      -
      - the project's clock report
    * - ``core_clk`` worst clock transition, pins over 60 ps
-     - 55.9 ps, none
-     - 49.7 ps, none
+     - 54.6 ps, none
+     - 45.3 ps, none
      - the project's clock report
    * - ``hclk`` worst clock transition, pins over 60 ps
-     - 24.4 ps, none
-     - 15.2 ps, none
+     - 28.4 ps, none
+     - 17.2 ps, none
      - the project's clock report
    * - worst setup slack, ``func``
-     - +49.4 ps
-     - +288.2 ps
+     - +45.7 ps
+     - +275.0 ps
      - sign-off
    * - worst setup slack, ``func``, on the hand-off parasitics
      - +44.9 ps
-     - +288.7 ps
+     - +274.8 ps
      - ``make standalone-sdc-check``
    * - worst hold slack, ``func``, on the hand-off parasitics
-     - +28.1 ps
-     - +6.1 ps
+     - +27.4 ps
+     - +9.0 ps
      - ``make standalone-sdc-check``
    * - worst hold slack, both modes
-     - +27.7 ps
-     - +3.9 ps
+     - +27.4 ps
+     - +9.0 ps
      - sign-off
    * - pins over the 90 ps slew limit, worst slew
-     - none, 79.4 ps
-     - none, 60.0 ps
+     - none, 84.9 ps
+     - none, 63.4 ps
      - sign-off's slew reports
    * - static IR drop, block share
-     - 1.29% (9.0 mV) on ``VSS``, 1.04% (7.3 mV) on ``VDD``
+     - 1.02% (7.1 mV) on ``VDD``, 0.87% (6.1 mV) on ``VSS``
      -
      - sign-off
    * - power at the bench workload
-     - 97.9 mW
+     - 98.3 mW
      -
      - sign-off
    * - scan chain lengths
@@ -426,7 +639,7 @@ and resets.
      - the scan stitch report
    * - standalone SDCs against the project's, largest slack gap of 1,693
      - 0.0002 ps (``func``), 0.0010 ps (``shift``)
-     - 0.0001 ps (``func``), 0.0010 ps (``shift``)
+     - 0.0002 ps (``func``), 0.0005 ps (``shift``)
      - ``make standalone-sdc-check``
 
 Not checked
@@ -435,11 +648,16 @@ Not checked
 * The abstract and the standalone SDCs have not been read by the chip's own
   tools. Only OpenSTA has read the SDCs.
 * Whether the models' arcs include the clock uncertainty of the constraints.
-* The ``shift`` mode has no Liberty model, and no model was compared with
-  the flat timing of the block.
+* The ``shift`` mode has no Liberty model, and the models were compared
+  with flat timing at SS and FF only, not at TT.
+* Flat timing of more than two engines, of engines placed apart or on
+  clock branches that differ, and of top wire at the engines' pins.
 * The spread of the wires between corners. The kit has one set of
-  extraction rules, so run 015's SPEF files of the three corners differ in
-  only 16 values, and sign-off's corners share one set of rules too.
+  extraction rules, so run 022's SPEF files of the three corners are the
+  same but for their headers, and sign-off's corners share one set of rules
+  too.
+* A fix made with a spare cell. Rewiring a spare, routing it and proving
+  the result have not been tried.
 * Crosstalk, electromigration, dynamic IR drop and the drop of the chip's
   grid.
 * Antennas, for which the kit has no rules, and the devices of the layout,
