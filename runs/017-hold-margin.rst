@@ -79,11 +79,13 @@ Hand-off timing against sign-off
 --------------------------------
 
 The standalone SDC check times the hand-off netlist with the hand-off SPEF,
-which the views stage still writes with the layout tool's extractor. On the
+which the views stage then wrote with the layout tool's extractor. On the
 layout built from main the check read +6.11 ps for the block on that SPEF
 and +3.79 ps on sign-off's, against +3.93 ps at sign-off. The 0.15 ps left
 comes from the reference register, which the check picks differently from
-sign-off.
+sign-off. The views stage has since been given the same OpenROAD
+extraction, and on the layout of run 021 the check reads +9.04 ps at FF in
+``func``, equal to sign-off.
 
 Loss between global route and detailed route
 --------------------------------------------

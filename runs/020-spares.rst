@@ -177,6 +177,12 @@ the open outputs and the tie cells without an entry.
 Not checked
 -----------
 
+The placement's constraint check, with the pins held at a constant left
+out, was seen to fail once afterwards: ``make ci-place`` with a copy of the
+functional constraints whose ``hclk`` has no source pin listed the 129
+``hclk`` registers as unclocked (and ``hclk`` as an input without a delay),
+left out the 74 tied spare pins, and failed.
+
 No fix was made with a spare, so the metal-only change itself (rewiring a
 spare, routing it and proving the result) is untried. The spare list fails
 once a fix uses a spare, because that spare's output is then connected.

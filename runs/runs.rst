@@ -180,6 +180,66 @@ macros add 11,236 um2.
      - 0
      - 
      - 
+   * - 017 hold margin
+     - ``70bd9d2``
+     - slack and electrical sign-off
+     - +32.3
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 
+     - 
+   * - 018 M8, third attempt
+     - ``7186cdd`` with M8 pieces
+     - routed, grid sign-off
+     - +38.3 (flow)
+     - 0
+     - +5.2 (flow)
+     - 0
+     - 0
+     - 
+     - 
+   * - 019 flat harness
+     - ``7186cdd``
+     - flat timing
+     - +25.3
+     - 0
+     - +5.1
+     - 
+     - 
+     - 
+     - 
+   * - 020 spare groups
+     - ``155e299``
+     - routed, logic sign-off
+     - +45.7 (flow)
+     - 0
+     - +5.3 (flow)
+     - 0
+     - 0
+     - 8,448
+     - 
+   * - 021 release 1.2, working checkout
+     - ``128d6e8``
+     - sign-off
+     - +45.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 8,334
+     - 54,550
+   * - 022 release 1.2
+     - ``2a29ff3``
+     - sign-off
+     - +45.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 8,334
+     - 54,550
 
 Instance counts leave out filler and decap cells. The count that set
 ``LANES`` is the first synthesis at each value (32,221 instances at
@@ -202,4 +262,7 @@ control change that an overlapping ``hresetn`` withdraws was still taken.
 The runs since then called for no RTL change. The constant match bits and
 unread AHB inputs are listed in the sign-off configuration, and the misses
 that remain are layout ones. Every later RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit.
+report, a review finding or a failing test, named in its commit. Release
+1.2 changed the RTL once, to add the ``REVISION`` field of ``CONFIG`` (bits
+11:8) from pairs of tie cells, so that a fix in the metal layers alone can
+be told apart by software.

@@ -6,16 +6,16 @@ schedar_hje,bench_miss_probes_per_lane_cycle,0.8392
 schedar_hje,bench_probes_per_lane_cycle,0.7508
 schedar_hje,bench_workload_probe_end_ns,13872.5
 schedar_hje,bench_workload_probe_start_ns,2960.1
-schedar_hje,cell_area_um2,8209.36
-schedar_hje,core_area_um2,34056.8
-schedar_hje,die_area_um2,35057.6
+schedar_hje,cell_area_um2,8334.12
+schedar_hje,core_area_um2,34061.8
+schedar_hje,die_area_um2,35062.7
 schedar_hje,excepted_endpoints,438
 schedar_hje,exceptions,12
-schedar_hje,hold_slack_ns,0.003932
+schedar_hje,hold_slack_ns,0.00904
 schedar_hje,max_delays_ns,8.25
 schedar_hje,period_ns,1
-schedar_hje,power_mw,97.9242
-schedar_hje,setup_slack_ns,0.049424
-schedar_hje,synth_cells,32700
-schedar_hje,timed_endpoints,48718
-schedar_hje,wire_length_um,500638
+schedar_hje,power_mw,98.3387
+schedar_hje,setup_slack_ns,0.045733
+schedar_hje,synth_cells,32712
+schedar_hje,timed_endpoints,48762
+schedar_hje,wire_length_um,512989
