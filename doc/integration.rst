@@ -529,9 +529,10 @@ A fix takes a spare by moving the inputs that it needs from the group's tie
 cells to its own nets and by wiring the open output. ``make spares-list``
 writes the list from the routed layout and fails if a group lacks a kind of
 cell, a spare input is not on its group's tie cells, a spare output is
-connected or a placed cell lies more than 25 um from every group. Once a fix
-connects a spare's output, the check fails on that spare until the list
-names it as used.
+connected or a placed cell lies more than 25 um from every group. The
+script has no way yet to mark a spare as used, so once a fix connects a
+spare's output, the check fails on that spare, and the fix must add such a
+mark to the script.
 
 Revision number
 ---------------
@@ -557,10 +558,11 @@ Figures
 These figures are from run 022, the release run, which built commit
 ``2a29ff3`` in a clean clone and signed it off with ``make signoff``.
 
-.. release verdict: to be filled from run 022
-
-The project's clock report failed on the trunk wire below M6 alone, as
-described under Clocks and resets.
+Sign-off ended SIGNOFF PASS with 29 checks passed, the rebuilt check
+among them, and found 5 not applicable. The layout was the same, byte for
+byte, as that of the working run 021. The project's clock report failed on
+the trunk wire below M6 alone, as described under Clocks and resets, and
+its other own checks, the flat harness and the model check passed.
 
 .. list-table::
    :header-rows: 1
