@@ -185,3 +185,4 @@ signoff-timing:
 ci:
 	@bash scripts/ci.sh
 -include harness/harness.mk
+-include eco/eco.mk
