@@ -85,3 +85,57 @@ $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def scripts/merge_gds.py
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --black-box 'fakeram_.*' \
 	  --out $@ > $(ECO_LAYOUT_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_LAYOUT_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(ECO_LAYOUT_DIR)/gds.log
+
+# Build the whole ECO layout
+.PHONY: eco-layout eco-cones
+eco-layout: $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/reports/eco_timing.rpt $(ECO_LAYOUT_DIR)/reports/gds_xor.tsv \
+    $(ECO_LAYOUT_DIR)/eco.png
+
+# Match the revision-3 netlist's cones against the base netlist, and describe the base nets that the patch taps
+# Every enumerated register takes all 65,536 combinations, so that wide decodes are seen, and the rest are random.
+ECO_CONE_REGISTERS := $(foreach bit,0 1 2 3 4 5 6 7,u_regs.address[$(bit)]) $(foreach bit,0 1 2,u_regs.address_size[$(bit)]) \
+  u_regs.address_valid u_regs.error_second u_regs.address_write u_regs.ctrl_pending u_regs.bus_reset
+ECO_TAPPED_NETS := _12483_ _12482_ _33533_ _33531_ net19917 _12500_ _12601_ _18459_ net478
+
+eco-cones: $(ECO_DIR)/cones.txt
+
+$(ECO_DIR)/cones.txt: $(ECO_SYNTH_NETLIST) $(LAYOUT_DIR)/final.v scripts/eco_cone.py
+	@python3 scripts/eco_cone.py --new $(ECO_SYNTH_NETLIST) --base $(LAYOUT_DIR)/final.v --liberty $(SLOW_LIBS) \
+	  --exhaustive $(ECO_CONE_REGISTERS:%=%/QN) --net u_regs.error_rejected/D --net 'hrdata[2]' \
+	  $(addprefix --explain ,$(ECO_TAPPED_NETS)) > $@.tmp && mv $@.tmp $@
+	@grep -A1 "^explain" $@
+
+# Draw the ECO's nets and used spares, and the whole layout
+$(ECO_LAYOUT_DIR)/eco.png: $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/eco_nets.tsv eco/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ECO_NETS=$(ECO_LAYOUT_DIR)/eco_nets.tsv ECO_SPARES=$(ECO_LAYOUT_DIR)/spares_used.tsv \
+	  $(OPENROAD) -no_init -no_splash -exit eco/picture.tcl > $(ECO_LAYOUT_DIR)/picture_eco.log 2>&1 \
+	  || { tail -n 20 $(ECO_LAYOUT_DIR)/picture_eco.log; exit 1; }
+
+$(ECO_LAYOUT_DIR)/final.png: $(ECO_LAYOUT_DIR)/final.def flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(ECO_LAYOUT_DIR)/picture_final.log 2>&1 \
+	  || { tail -n 20 $(ECO_LAYOUT_DIR)/picture_final.log; exit 1; }
+
+# Show that the splice refuses new wiring on M6 or on V5, and a net whose pins differ from the patched layout's
+.PHONY: eco-splice-bad
+eco-splice-bad:
+	@python3 tests/cases/bad_eco_splice/make_case.py $(ECO_DIR)/bad_splice > /dev/null
+	@if python3 scripts/eco_splice.py --base $(ECO_DIR)/bad_splice/base.def --patched $(ECO_DIR)/bad_splice/patched.def \
+	    --routed $(ECO_DIR)/bad_splice/routed.def --nets $(ECO_DIR)/bad_splice/nets.tsv --tech-lef $(TECH_LEF) \
+	    --lowest-held $(ECO_LOWEST_HELD) --out $(ECO_DIR)/bad_splice/out.def --report $(ECO_DIR)/bad_splice/report.tsv \
+	    > $(ECO_DIR)/bad_splice/splice.log 2>&1; then \
+	  cat $(ECO_DIR)/bad_splice/splice.log; echo "eco-splice-bad: the bad case passed"; exit 1; fi
+	@for miss in "net high has new wiring on a held layer: M6" "net cut has new wiring on a held layer: M5 .* VIA56" \
+	    "net moved has other pins"; do \
+	  grep -q "FAIL $$miss" $(ECO_DIR)/bad_splice/splice.log || { echo "eco-splice-bad: missed $$miss"; exit 1; }; done
+	@if [ $$(grep -c "FAIL" $(ECO_DIR)/bad_splice/splice.log) -ne 3 ]; then \
+	  echo "eco-splice-bad: more failed than was planted"; exit 1; fi
+	@echo "eco-splice-bad: the M6 piece, the V5 cut and the changed pins caught"
+
+# Compare the ECO's GDS with the base GDS layer by layer
+$(ECO_LAYOUT_DIR)/reports/gds_xor.tsv: $(LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/final.gds scripts/gds_xor.py
+	@python3 scripts/gds_xor.py $(LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/final.gds --top $(TOP) \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --threads $(LAYOUT_THREADS) --out $@ > $(ECO_LAYOUT_DIR)/gds_xor.log 2>&1 \
+	  || { tail -n 5 $(ECO_LAYOUT_DIR)/gds_xor.log; exit 1; }
+	@tail -n 1 $(ECO_LAYOUT_DIR)/gds_xor.log
