@@ -48,7 +48,8 @@ define ECO_STAGE
 	  || { tail -n 20 $(ECO_LAYOUT_DIR)/$(1).log; exit 1; }
 endef
 
-$(ECO_LAYOUT_DIR)/eco_patched.def $(ECO_LAYOUT_DIR)/eco_nets.tsv $(ECO_LAYOUT_DIR)/spares_used.tsv &: \
+$(ECO_LAYOUT_DIR)/eco_patched.def $(ECO_LAYOUT_DIR)/eco_nets.tsv $(ECO_LAYOUT_DIR)/spares_used.tsv \
+    $(ECO_LAYOUT_DIR)/eco_dont_touch.tsv &: \
     $(LAYOUT_DIR)/final.odb $(LAYOUT_COMMON) eco/lib.tcl eco/patch.tcl
 	$(call ECO_STAGE,patch,PNR_THREADS=$(LAYOUT_THREADS))
 	@grep -h "^eco:" $(ECO_LAYOUT_DIR)/patch.log
@@ -95,7 +96,7 @@ eco-layout: $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/reports/eco_timing.rpt
 # Every enumerated register takes all 65,536 combinations, so that wide decodes are seen, and the rest are random.
 ECO_CONE_REGISTERS := $(foreach bit,0 1 2 3 4 5 6 7,u_regs.address[$(bit)]) $(foreach bit,0 1 2,u_regs.address_size[$(bit)]) \
   u_regs.address_valid u_regs.error_second u_regs.address_write u_regs.ctrl_pending u_regs.bus_reset
-ECO_TAPPED_NETS := _12483_ _12482_ _33533_ _33531_ net19917 _12500_ _12601_ _18459_ net478
+ECO_TAPPED_NETS := _12483_ _12482_ _33533_ _33531_ net19917 net17569 _12500_ _12601_ _18459_ net478
 
 eco-cones: $(ECO_DIR)/cones.txt
 

@@ -99,33 +99,64 @@ proc nearest_spare_groups {point count} {
   return [lrange [lmap place [lsort -integer -index 1 $places] {lindex $place 0}] 0 [expr {$count - 1}]]
 }
 
-# Take the first free spare of a kind from the groups in order, and free all of its pins
-proc take_spare {groups kind label} {
+# Place of a net's driver, a cell's middle or a port's pin
+proc driver_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [inst_center [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  error "eco: net [$net getName] has no driver"
+}
+
+# Take the free spare of a kind nearest a point, from the given groups, and free all of its pins
+proc take_spare {groups kind label point} {
   set block [ord::get_db_block]
+  set best ""
   foreach group $groups {
     for {set index 1} {$index <= 4} {incr index} {
       set inst [$block findInst "${::spare_prefix}g${group}_${kind}_${index}"]
       if {$inst eq "NULL" || [lsearch -exact -index 0 $::eco_used [$inst getName]] >= 0} {
         continue
       }
-      $inst setDoNotTouch 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          $net setDoNotTouch 0
-          note_net $net lost "[$inst getName]/[[$iterm getMTerm] getName]"
-          $iterm disconnect
-        }
+      set cost [distance $point [inst_center $inst]]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $inst]
       }
-      lappend ::eco_used [list [$inst getName] $label]
-      return $inst
     }
   }
-  error "eco: no free $kind spare in groups $groups"
+  if {$best eq ""} {
+    error "eco: no free $kind spare in groups $groups"
+  }
+  set inst [lindex $best 1]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      $net setDoNotTouch 0
+      note_net $net lost "[$inst getName]/[[$iterm getMTerm] getName]"
+      $iterm disconnect
+    }
+  }
+  lappend ::eco_used [list [$inst getName] $label]
+  return $inst
 }
 
+# Take a spare gate near the drivers of its inputs, and connect them
 proc spare_gate_cell {groups kind label inputs} {
-  set inst [take_spare $groups $kind $label]
+  set x 0
+  set y 0
+  dict for {pin net} $inputs {
+    lassign [driver_point $net] px py
+    incr x $px
+    incr y $py
+  }
+  set count [dict size $inputs]
+  set inst [take_spare $groups $kind $label [list [expr {$x / $count}] [expr {$y / $count}]]]
   dict for {pin net} $inputs {
     connect_pin $inst $pin $net
   }
@@ -286,4 +317,38 @@ proc write_eco_lists {nets_file spares_file} {
     puts $out [join $used "\t"]
   }
   close $out
+}
+
+# List the cells and nets that keep dont_touch, which a DEF does not carry
+proc write_dont_touch {file} {
+  set block [ord::get_db_block]
+  set out [open $file w]
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      puts $out "inst\t[$inst getName]"
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      puts $out "net\t[$net getName]"
+    }
+  }
+  close $out
+}
+
+proc read_dont_touch {file} {
+  set block [ord::get_db_block]
+  set count 0
+  set list [open $file]
+  while {[gets $list line] >= 0} {
+    lassign [split $line "\t"] kind name
+    set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+    if {$object eq "NULL"} {
+      error "eco: dont_touch $kind $name is missing"
+    }
+    $object setDoNotTouch 1
+    incr count
+  }
+  close $list
+  return $count
 }

@@ -9,6 +9,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $layout_dir/eco_spliced.def
 set block [ord::get_db_block]
+puts "eco-load: dont_touch on [read_dont_touch $layout_dir/eco_dont_touch.tsv] cells and nets, as the patch left them"
 
 # Check that placement and supplies are as they were
 check_placement -verbose -report_file_name $report_dir/final_legality.rpt

@@ -20,44 +20,48 @@ set pending [eco_net _12500_ "ctrl_pending"]
 set size_bit1 [eco_net _12601_ "address_size\[1\]"]
 set bus_reset [eco_net _18459_ "bus_reset"]
 set read_data2 [eco_net net478 "hrdata\[2\] before its port buffer"]
-set second_low [register_net u_regs.error_second QN]
+set second_low [eco_net net17569 "error_second, low"]
 set address0_low [register_net {u_regs.address[0]} QN]
 set address1_low [register_net {u_regs.address[1]} QN]
 set size0_low [register_net {u_regs.address_size[0]} QN]
 set size2_low [register_net {u_regs.address_size[2]} QN]
 
-# Take the spare groups nearest the register file
+# Take the spare groups nearest the register file and nearest its address registers
+# Each gate takes the free spare of its kind nearest the drivers of its inputs. The address and size registers
+# and the inverters beside them drive only at strength 1, so their terms are taken in the group nearest them,
+# to keep their new wires short enough for the transition limit.
 set anchor [inst_center [$block findInst output478]]
 set groups [nearest_spare_groups $anchor 2]
-puts "eco: spare groups [join $groups { }] near the register file"
+set address_groups [nearest_spare_groups [driver_point $size0_low] 1]
+puts "eco: spare groups [join $groups { }] near the register file, $address_groups near its address registers"
 
 # Record the refused CTRL write in a spare flip-flop
 # The flop's QN is the bit inverted, so the logic below works on rejected_low.
-set flop [take_spare $groups sdfh "u_regs.error_rejected register"]
+set flop [take_spare $groups sdfh "u_regs.error_rejected register" $anchor]
 set rejected_low [new_net eco_rejected_low]
 set rejected_next [new_net eco_rejected_next]
 connect_pin $flop QN $rejected_low
 connect_pin $flop D $rejected_next
 
 # Decode the refused CTRL write: a word write to address 0x00 in the data phase while CTRL_PENDING is 1
+set aligned [spare_gate $address_groups nand2 "refused write: haddr\[1:0\] low" \
+  [list A $address0_low B $address1_low] eco_refused_a]
+set size_low_bits [spare_gate $address_groups nand2 "refused write: hsize\[0\] and hsize\[2\] low" \
+  [list A $size0_low B $size2_low] eco_refused_b]
+set size_write [spare_gate $address_groups nand2 "refused write: hsize\[1\] high, a write" \
+  [list A $size_bit1 B $write_phase] eco_refused_c]
 set valid_second [spare_gate $groups nand2 "refused write: address_valid and not error_second" \
-  [list A $address_valid B $second_low] eco_refused_a]
-set write_ctrl [spare_gate $groups nand2 "refused write: write to word 0" \
-  [list A $write_phase B $word_ctrl] eco_refused_b]
-set pending_aligned [spare_gate $groups nand2 "refused write: pending, haddr\[0\] low" \
-  [list A $pending B $address0_low] eco_refused_c]
-set aligned_size [spare_gate $groups nand2 "refused write: haddr\[1\] and hsize\[0\] low" \
-  [list A $address1_low B $size0_low] eco_refused_d]
-set size_word [spare_gate $groups nand2 "refused write: hsize\[1\] high, hsize\[2\] low" \
-  [list A $size_bit1 B $size2_low] eco_refused_e]
-set first_half [spare_gate $groups nor2 "refused write: first four terms" \
-  [list A $valid_second B $write_ctrl] eco_refused_f]
-set second_half [spare_gate $groups nor2 "refused write: next four terms" \
-  [list A $pending_aligned B $aligned_size] eco_refused_g]
-set eight_terms [spare_gate $groups nand2 "refused write: eight terms" \
-  [list A $first_half B $second_half] eco_refused_h]
+  [list A $address_valid B $second_low] eco_refused_d]
+set ctrl_pending [spare_gate $groups nand2 "refused write: word 0 while pending" \
+  [list A $word_ctrl B $pending] eco_refused_e]
+set address_terms [spare_gate [concat $address_groups $groups] nor2 "refused write: aligned, size bits 0 and 2" \
+  [list A $aligned B $size_low_bits] eco_refused_f]
+set phase_terms [spare_gate [concat $address_groups $groups] nor2 "refused write: size bit 1, write, data phase" \
+  [list A $size_write B $valid_second] eco_refused_g]
+set eight_terms [spare_gate [concat $address_groups $groups] nand2 "refused write: eight terms" \
+  [list A $address_terms B $phase_terms] eco_refused_h]
 set refused [spare_gate $groups nor2 "refused write" \
-  [list A $eight_terms B $size_word] eco_refused]
+  [list A $eight_terms B $ctrl_pending] eco_refused]
 
 # Buffer hwdata[2], which had no load
 set write_data2 [spare_gate $groups buf "hwdata\[2\] input buffer" [list A [port_net {hwdata[2]}]] eco_hwdata2]
@@ -110,5 +114,6 @@ foreach iterm [$revision_low_net getITerms] {
 
 # Write the patched layout, with the wires of every net that lost a pin taken off
 write_eco_lists $layout_dir/eco_nets.tsv $layout_dir/spares_used.tsv
+write_dont_touch $layout_dir/eco_dont_touch.tsv
 write_def $layout_dir/eco_patched.def
 puts "eco: patched [llength $::eco_used] spares, [dict size $::eco_changed] nets changed"

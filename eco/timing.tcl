@@ -15,6 +15,10 @@ while {[gets $used line] >= 0} {
 }
 close $used
 set_case_analysis 0 [get_ports $scan_enable_port]
+report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_limits.rpt
+set over [llength [regexp -all -inline {VIOLATED} [read [set limits [open $report_dir/eco_limits.rpt]]]]]
+close $limits
+lappend summary "eco: $over pins over their slew or capacitance limit at SS, see eco_limits.rpt"
 foreach inst $eco_pins {
   foreach kind {max min} {
     set paths [find_timing_paths -through [get_pins $inst/*] -path_delay $kind -group_path_count 1]
