@@ -183,7 +183,7 @@ diff -ru a/tb/schedar_hje_tb.sv b/tb/schedar_hje_tb.sv
 +      for (int offset = 1; offset < 4; offset++)
 +        checked_write(ADDR_CTRL + 8'(offset), 3'd2, 32'h1, 1, $sformatf("a word write to %h while CTRL_PENDING is 1", 8'(offset)));
 +      for (int word = 7; word < 64; word++)
-+        checked_write(8'(word * 4), 3'd2, 32'h1, 1, $sformatf("a write to unmapped address %h while CTRL_PENDING is 1", word * 4));
++        checked_write(8'(word * 4), 3'd2, 32'h1, 1, $sformatf("a write to unmapped address %h while CTRL_PENDING is 1", 8'(word * 4)));
 +      for (int index = 1; index < 7; index++)
 +        checked_write(mapped[index], 3'd2, mapped[index] == ADDR_ERROR ? 32'h0 : 32'h1, 0,
 +                      $sformatf("a write to %h while CTRL_PENDING is 1", mapped[index]));
@@ -228,7 +228,7 @@ diff -ru a/tb/schedar_hje_tb.sv b/tb/schedar_hje_tb.sv
 +      for (int offset = 1; offset < 4; offset++)
 +        checked_write(ADDR_ERROR + 8'(offset), 3'd2, 32'h4, 1, $sformatf("a write of 4 to %h", ADDR_ERROR + 8'(offset)));
 +      for (int word = 7; word < 64; word++)
-+        checked_write(8'(word * 4), 3'd2, 32'h4, 1, $sformatf("a write of 4 to unmapped address %h", word * 4));
++        checked_write(8'(word * 4), 3'd2, 32'h4, 1, $sformatf("a write of 4 to unmapped address %h", 8'(word * 4)));
 +      for (int index = 1; index < 7; index++)
 +        if (mapped[index] != ADDR_ERROR)
 +          checked_write(mapped[index], 3'd2, 32'h4, 0, $sformatf("a write of 4 to %h", mapped[index]));
