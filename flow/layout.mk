@@ -334,9 +334,13 @@ SPARE_PREFIX := $(shell printf 'source flow/settings.tcl\nputs $$spare_prefix\n'
 
 spares-list handoff: $$(HANDOFF_DIR)/$$(TOP)_spares.tsv
 
-$(HANDOFF_DIR)/%_spares.tsv: $(LAYOUT_DIR)/final.def scripts/spares_list.py flow/settings.tcl
+# SPARES_USED names the list of spares that a metal fix took, which the check then judges as used.
+SPARES_USED ?=
+
+$(HANDOFF_DIR)/%_spares.tsv: $(LAYOUT_DIR)/final.def scripts/spares_list.py flow/settings.tcl $(SPARES_USED)
 	@mkdir -p $(HANDOFF_DIR)
-	@python3 scripts/spares_list.py --def $< --settings flow/settings.tcl --out $@ > $(LAYOUT_DIR)/spares_list.log 2>&1 \
+	@python3 scripts/spares_list.py --def $< --settings flow/settings.tcl --out $@ --run $(HANDOFF_RUN) \
+	  $(if $(SPARES_USED),--used $(SPARES_USED)) > $(LAYOUT_DIR)/spares_list.log 2>&1 \
 	  || { grep -h "^FAIL" $(LAYOUT_DIR)/spares_list.log; tail -n 1 $(LAYOUT_DIR)/spares_list.log; exit 1; }
 	@grep -h "^PASS reach" $(LAYOUT_DIR)/spares_list.log
 	@tail -n 1 $(LAYOUT_DIR)/spares_list.log

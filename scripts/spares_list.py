@@ -73,6 +73,28 @@ def read_lefs(paths):
     return cells
 
 
+# Read the used spares, one a line: instance and what it became, tab-separated
+def read_used(path):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise CheckError(f"can't read {path}: {error}") from error
+    used = {}
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if number == 1 and fields[0].lower() in ("instance", "spare", "name"):
+            continue
+        if len(fields) != 2 or not fields[0] or not fields[1]:
+            raise CheckError(f"{path}:{number}: not an instance and what it became, tab-separated: {line!r}")
+        name = unescape(fields[0])
+        if name in used:
+            raise CheckError(f"{path}:{number}: {name} is listed twice")
+        used[name] = fields[1]
+    return used
+
+
 def unescape(name):
     return name.replace("\\", "")
 
@@ -146,7 +168,11 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--settings", required=True, help="the flow's settings.tcl")
     parser.add_argument("--out", help="spare list to write, as tab-separated values")
+    parser.add_argument("--run", help="the run named in the list's header, needed with --out")
+    parser.add_argument("--used", help="spares taken by a metal fix: instance and what it became, tab-separated")
     args = parser.parse_args()
+    if args.out and not (args.run or "").isdigit():
+        parser.error("give --run with the run number for the list's header")
     failures = 0
 
     def result(ok, name, detail):
@@ -160,6 +186,10 @@ def main():
         cells = read_lefs(settings["cell_lefs"].split() + settings["macro_lefs"].split())
         print(f"spares: reading {args.def_file}", flush=True)
         design, components, nets = read_def(args.def_file, cells)
+        used = {}
+        if args.used:
+            print(f"spares: reading {args.used}", flush=True)
+            used = read_used(args.used)
     except (CheckError, KeyError, ValueError, IndexError) as error:
         print(f"FAIL input: {error}", flush=True)
         return 2
@@ -177,6 +207,13 @@ def main():
             groups[int(match[1])].append(name)
     if not groups:
         result(False, "groups", f"no spare named {prefix}* in {args.def_file}")
+
+    # Take only grouped spares as used
+    strays = sorted(name for name in used if not (name.startswith(prefix) and name in components
+                                                  and pattern.match(name)))
+    if args.used:
+        result(not strays, "used", f"{len(used)} spares listed" if not strays
+               else f"{len(strays)} listed instances are not spares, such as {' '.join(strays[:4])}")
 
     # Find each pin's net
     net_of = {}
@@ -198,8 +235,15 @@ def main():
         ties = {name for name in names if components[name]["master"] in tie_masters}
         untied = []
         driven = []
+        idle = []
         for name in sorted(set(names) - ties):
             cell = cells[components[name]["master"]]
+
+            # A used spare keeps what ties it still needs, and must drive something
+            if name in used:
+                if not any(len(nets.get(net_of.get((name, pin)), [])) > 1 for pin in cell["outputs"]):
+                    idle.append(name)
+                continue
             for pin in sorted(cell["inputs"]):
                 net = net_of.get((name, pin))
                 sources = [inst for inst, _ in nets.get(net, []) if inst in ties]
@@ -209,7 +253,7 @@ def main():
                 net = net_of.get((name, pin))
                 if net is not None and len(nets[net]) > 1:
                     driven.append(f"{name}/{pin}")
-        for tie in sorted(ties):
+        for tie in sorted(ties - set(used)):
             for pin in cells[components[tie]["master"]]["outputs"]:
                 net = net_of.get((tie, pin))
                 strays = [inst for inst, _ in nets.get(net, []) if inst not in names and inst != "PIN"]
@@ -219,6 +263,10 @@ def main():
                else f"{len(untied)} inputs not tied, such as {' '.join(untied[:4])}")
         result(not driven, f"group {group} outputs", "every output open" if not driven
                else f"{len(driven)} outputs connected, such as {' '.join(driven[:4])}")
+        taken = sorted(set(names) & set(used))
+        if taken:
+            result(not idle, f"group {group} used", f"{len(taken)} used, each driving a net" if not idle
+                   else f"{len(idle)} listed as used with every output open, such as {' '.join(idle[:4])}")
         xs = [components[name]["place"][0] for name in names]
         ys = [components[name]["place"][1] for name in names]
         middles[group] = (sum(xs) / len(xs), sum(ys) / len(ys))
@@ -247,18 +295,24 @@ def main():
     # Write the list
     if args.out:
         with open(args.out, "w") as out:
-            out.write(f"# Spare cells of {design}, from {args.def_file}, written by scripts/spares_list.py\n")
+            out.write(f"# Spare cells of {design} of run {args.run} (HANDOFF_RUN in flow/layout.mk), from "
+                      f"{args.def_file}, written by scripts/spares_list.py\n")
             out.write("# Places are cell centres in um; each group's middle is the mean of its cells' centres.\n")
-            out.write("group\tinstance\tmaster\tx_um\ty_um\torientation\tgroup_x_um\tgroup_y_um\n")
+            if args.used:
+                out.write(f"# The use column says what a used spare became, from {args.used}; a spare still free "
+                          "reads free.\n")
+            out.write("group\tinstance\tmaster\tx_um\ty_um\torientation\tgroup_x_um\tgroup_y_um"
+                      + ("\tuse" if args.used else "") + "\n")
             for group, names in sorted(groups.items()):
                 for name in sorted(names):
                     x, y, orient = components[name]["place"]
                     out.write(f"{group}\t{name}\t{components[name]['master']}\t{x:.3f}\t{y:.3f}\t{orient}\t"
-                              f"{middles[group][0]:.3f}\t{middles[group][1]:.3f}\n")
+                              f"{middles[group][0]:.3f}\t{middles[group][1]:.3f}"
+                              + (f"\t{used.get(name, 'free')}" if args.used else "") + "\n")
         print(f"spares: wrote {args.out}", flush=True)
 
     spares = sum(len(names) for names in groups.values())
-    print(f"spares: {spares} cells in {len(groups)} groups; " +
+    print(f"spares: {spares} cells in {len(groups)} groups" + (f", {len(used)} used" if args.used else "") + "; " +
           ("passed" if failures == 0 else f"{failures} misses"), flush=True)
     return 1 if failures else 0
 
