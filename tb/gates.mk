@@ -6,9 +6,11 @@ include tools/sim.mk
 
 .PHONY: scan-sim scan-sim-bad xcheck xcheck-rtl xcheck-netlist xcheck-bad
 
-GATES_DIR := build/gates
+# GATES_TB_DIR names the folder of the benches and models, so that a patched copy can bring its own.
+GATES_DIR ?= build/gates
+GATES_TB_DIR ?= tb
 GATES_TIMEOUT_S := 300
-MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
+MACRO_MODELS := $(GATES_TB_DIR)/models/fakeram_256x128.sv $(GATES_TB_DIR)/models/fakeram_256x64.sv
 
 # Copy the kit's cell models once for each threshold, renamed from the kit's RVT names
 # The netlists use LVT and SLVT names, which the kit's Verilog lacks. The copies stay under build.
@@ -37,9 +39,11 @@ endef
 
 # Scan shift
 # The layout's scan report gives each chain's clock and length; the bench measures both and compares.
+# SCAN_SPARES_USED names the spares that a metal fix took, whose scan flip-flops then count with the others.
 SCAN_NETLIST ?= build/layout/final.v
 SCAN_REPORT ?= build/layout/reports/scan_chains.rpt
-SCAN_DIR := $(GATES_DIR)/scan
+SCAN_SPARES_USED ?=
+SCAN_DIR ?= $(GATES_DIR)/scan
 SCAN_BAD_DIR := $(GATES_DIR)/bad_scan
 
 # Shift through one netlist in a folder: $(call scan_run,name,netlist,folder)
@@ -47,9 +51,14 @@ define scan_run
 for input in $(2) $(SCAN_REPORT) $(MACRO_MODELS); do \
   [ -f $$input ] || { echo "$(1): $$input is missing"; exit 1; }; done; \
 mkdir -p $(3); \
-printf "%s\n" $(CELL_MODELS) $(MACRO_MODELS) $(2) tb/scan_shift_tb.sv > $(3)/files.f; \
+printf "%s\n" $(CELL_MODELS) $(MACRO_MODELS) $(2) $(GATES_TB_DIR)/scan_shift_tb.sv > $(3)/files.f; \
 [ -n "$(SPARE_PREFIX)" ] || { echo "$(1): the flow's settings give no spare prefix"; exit 1; }; \
 flops=$$(grep -E '^\s*SDFH\w+_ASAP7_75t_\w+ ' $(2) | grep -cv ' $(SPARE_PREFIX)'); \
+$(if $(SCAN_SPARES_USED),[ -f $(SCAN_SPARES_USED) ] || { echo "$(1): $(SCAN_SPARES_USED) is missing"; exit 1; }; \
+used=$$(grep -E '^\s*SDFH\w+_ASAP7_75t_\w+ $(SPARE_PREFIX)' $(2) | awk '{ print $$2 }' \
+  | grep -cxFf <(cut -f 1 $(SCAN_SPARES_USED))); \
+echo "$(1): $$used used spare scan flip-flops in $(SCAN_SPARES_USED)"; \
+flops=$$((flops + used));) \
 echo "$(1): $(2) with $$flops scan flip-flops besides the spares, against $(SCAN_REPORT)"; \
 $(call run_check,$(1),$(3)/files.f,scan_shift_tb,$(SIM_NETLIST_OPTIONS) +report=$(SCAN_REPORT) +scan_flops=$$flops,$(3)/scan.log,SCAN PASS)
 endef
@@ -76,14 +85,14 @@ XCHECK_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(ope
 XCHECK_NETLIST ?= build/synth/schedar_hje.v
 XCHECK_DIR := $(GATES_DIR)/xcheck
 XCHECK_BAD_DIR := $(GATES_DIR)/bad_xcheck
-XCHECK_RTL_MODELS := $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_L.sv tb/models/TIEHIx1_ASAP7_75t_L.sv \
-  tb/models/TIELOx1_ASAP7_75t_L.sv
+XCHECK_RTL_MODELS := $(MACRO_MODELS) $(GATES_TB_DIR)/models/ICGx1_ASAP7_75t_L.sv \
+  $(GATES_TB_DIR)/models/TIEHIx1_ASAP7_75t_L.sv $(GATES_TB_DIR)/models/TIELOx1_ASAP7_75t_L.sv
 
 # Run the reset check on a list of sources: $(call xcheck_run,name,sources,folder,options,design)
 define xcheck_run
 for input in $(2); do [ -f $$input ] || { echo "$(1): $$input is missing"; exit 1; }; done; \
 mkdir -p $(3); \
-printf "%s\n" $(2) tb/xcheck_tb.sv > $(3)/files.f; \
+printf "%s\n" $(2) $(GATES_TB_DIR)/xcheck_tb.sv > $(3)/files.f; \
 echo "$(1): $(5) ($(words $(2)) sources)"; \
 $(call run_check,$(1),$(3)/files.f,xcheck_tb,$(4),$(3)/xcheck.log,XCHECK PASS)
 endef
