@@ -36,11 +36,13 @@ def main():
     parser.add_argument("--dir", required=True)
     parser.add_argument("--cases", nargs="+", required=True, help="MODE_CORNER")
     parser.add_argument("--signoff", help="the sign-off record, for its setup and hold figures")
+    parser.add_argument("--name", help="take only this configuration's rows of the record")
+    parser.add_argument("--handoff-dir", default="build/handoff", help="the views' folder, for the report's header")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     lines = ["Paths with both ends inside an engine, flat harness against the block alone (ps)",
-             "Alone: the project's block timing with build/handoff/schedar_hje_MODE_CORNER.sdc.",
+             f"Alone: the project's block timing with {args.handoff_dir}/schedar_hje_MODE_CORNER.sdc.",
              "",
              f"{'mode':5} {'corner':6} {'check':5} {'alone':>9} {'engine0':>9} {'engine1':>9} {'gap':>7} "
              f"{'block':>9}",
@@ -71,11 +73,12 @@ def main():
               f"{'mode':5} {'corner':6} {'view':5} {'pin':40} {'early':>9} {'late':>9} {'slew':>7}"] + arrivals
     if args.signoff:
         try:
-            figures = {row["figure"]: row["value"] for row in csv.DictReader(open(args.signoff))}
+            figures = {row["figure"]: row["value"] for row in csv.DictReader(open(args.signoff))
+                       if args.name is None or row.get("name") == args.name}
         except OSError as error:
             fail(f"cannot read {args.signoff}: {error.strerror}")
         if "hold_slack_ns" not in figures or "setup_slack_ns" not in figures:
-            fail(f"{args.signoff} has no setup or hold figure")
+            fail(f"{args.signoff} has no setup or hold figure" + (f" of {args.name}" if args.name else ""))
         lines += ["", f"Recorded sign-off ({args.signoff}): setup {float(figures['setup_slack_ns']) * 1000:+.1f} ps, "
                   f"hold {float(figures['hold_slack_ns']) * 1000:+.1f} ps"]
     with open(args.out, "w") as stream:

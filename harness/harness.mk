@@ -5,13 +5,17 @@
 # These targets need the routed layout's hand-off views, which CI does not build (it stops after placement), so
 # they run under make signoff and by hand.
 SIGNOFF_OWN_CHECKS += flat-harness model-check model-check-bad
-HARNESS_DIR := build/harness
+HARNESS_DIR ?= build/harness
 HARNESS_THREADS ?= 2
 HARNESS_JOBS ?= 2
 HARNESS_CORNERS := SS FF
 HARNESS_MODES := func shift
 HARNESS_BLOCK_NETLIST = $(HANDOFF_DIR)/$(TOP).v
 HARNESS_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HARNESS_DIR=$(HARNESS_DIR) GRADE_SDC=$(GRADE_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
+
+# Read the sign-off figures of the configuration that judged these views
+HARNESS_RECORD ?= runs/signoff.csv
+HARNESS_RECORD_NAME ?= $(TOP)
 
 # Generate the top netlist, its parasitics and its register list
 $(HARNESS_DIR)/harness.v $(HARNESS_DIR)/harness.spef $(HARNESS_DIR)/registers.tsv &: $$(HARNESS_BLOCK_NETLIST) \
@@ -59,8 +63,8 @@ HARNESS_CASES := $(foreach mode,$(HARNESS_MODES),$(foreach corner,$(HARNESS_CORN
 flat-harness:
 	@$(MAKE) --no-print-directory -j $(HARNESS_JOBS) $(foreach case,$(HARNESS_CASES),$(HARNESS_DIR)/flat_$(case).tsv \
 	  $(HARNESS_DIR)/alone_$(case).tsv)
-	@python3 harness/flat_report.py --dir $(HARNESS_DIR) --cases $(HARNESS_CASES) --signoff runs/signoff.csv \
-	  --out $(HARNESS_DIR)/flat_report.txt
+	@python3 harness/flat_report.py --dir $(HARNESS_DIR) --cases $(HARNESS_CASES) --signoff $(HARNESS_RECORD) \
+	  --name $(HARNESS_RECORD_NAME) --handoff-dir $(HANDOFF_DIR) --out $(HARNESS_DIR)/flat_report.txt
 	@cat $(HARNESS_DIR)/flat_report.txt
 
 # Time the flat hold inside an engine at FF again without the common clock path credit, with a weak driver at
