@@ -144,8 +144,8 @@ clock-report-bad:
 # Write the hand-off views: GDS, abstract, Liberty and SPEF at each corner, netlist and constraints
 # Every committed view names HANDOFF_RUN in its header. Set it to the release run's number before that run, so
 # that a rebuild from the release commit gives the committed views exactly.
-HANDOFF_DIR := build/handoff
-HANDOFF_RUN := 022
+HANDOFF_DIR ?= build/handoff
+HANDOFF_RUN ?= 022
 VIEW_CORNERS := SS:slow TT:typical FF:fast
 
 handoff: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
@@ -257,7 +257,7 @@ standalone-sdc-check-bad: $(HANDOFF_DIR)/work/func_SS.slacks
 # Copy the released views into handoff/, after the release's working run
 # The GDS, the SPEF and the netlist stay build products.
 .PHONY: handoff-update
-HANDOFF_COMMITTED_DIR := handoff
+HANDOFF_COMMITTED_DIR ?= handoff
 HANDOFF_RELEASED = $(TOP).lef $(TOP)_pins.tsv \
   $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(firstword $(subst :, ,$(corner))).lib) $(STANDALONE_NAMES:%=$(TOP)_%.sdc) \
   $(TOP)_spares.tsv
