@@ -94,10 +94,16 @@ ROUTED_STAGE := $(if $(filter 1,$(ECO)),5_eco3,5_route)
 
 final: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.png
 
+# LAYOUT_GIVEN=1 takes the final layout in LAYOUT_DIR as another flow wrote it, such as a metal fix, and leaves out
+# the rules that write it here. The views and checks of that layout then rebuild none of its files.
+LAYOUT_GIVEN ?=
+
+ifneq ($(LAYOUT_GIVEN),1)
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/$(ROUTED_STAGE).odb \
     $(LAYOUT_COMMON) flow/final.tcl
 	$(call LAYOUT_STAGE,final,LAYOUT_ROUTED=$(ROUTED_STAGE))
 	@cat $(LAYOUT_DIR)/reports/final_summary.rpt
+endif
 
 # Stream the layout with the cells' own layouts; the SRAMs have none and stay black boxes
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -105,12 +111,14 @@ CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/
 
 gds: $(LAYOUT_DIR)/final.gds
 
+ifneq ($(LAYOUT_GIVEN),1)
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/merge_gds.py
 	@echo "layout: gds"
 	@python3 scripts/merge_gds.py --def $< --top $(TOP) --tech $(KLAYOUT_TECH) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --black-box 'fakeram_.*' \
 	  --out $@ > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(LAYOUT_DIR)/gds.log
+endif
 
 # Measure skew, insertion delay and clock wire by layer on the extracted layout, and clock transitions at SS and FF
 CLOCK_MAX_SKEW_PS ?= 80
