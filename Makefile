@@ -186,3 +186,4 @@ ci:
 	@bash scripts/ci.sh
 -include harness/harness.mk
 -include eco/eco.mk
+-include eco/checks.mk
