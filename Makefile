@@ -110,30 +110,48 @@ $(EQ_DIR).sha: FORCE | $(EQ_NETLIST)
 
 FORCE:
 
-# Sign off the layout built from this checkout, then run the project's own layout checks
+# Sign off the layout built from this checkout and revision 3's metal fix of it, then run each one's own checks
 # Every step runs, so that one report shows all that fails; the target fails if any did.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_LIMITS := signoff/$(TOP).limits.toml
 SIGNOFF_OUT ?= build/signoff/full
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv from a run on a new layout
+# Each configuration renews only the rows of its own name, so one file holds both records.
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS := clock-report check-floorplan slvt-share equivalence-routed scan-sim xcheck-routed
 .PHONY: signoff signoff-timing slvt-share slvt-share-bad equivalence-routed gate-copies-bad xcheck-routed
 
+# Copy sign-off's timing reports and the clock report beside the views: $(call copy_timing,out,layout,views,name)
+define copy_timing
+for mode in func shift; do for corner in SS FF; do for name in setup hold max_slew; do \
+  report=$(1)/timing/$$mode/$$corner/$$name.rpt; target=$(3)/timing/$$mode/$$corner/$$name.rpt; \
+  if [ -f "$$report" ]; then mkdir -p $$(dirname $$target); cp $$report $$target; \
+  else echo "signoff: no $$report"; status=1; failed="$$failed $(4)timing-reports"; fi; done; done; done; \
+if [ $(2)/reports/clock_report.rpt -nt $(2)/final.odb ]; then \
+  mkdir -p $(3)/timing; cp $(2)/reports/clock_report.rpt $(3)/timing/; \
+else echo "signoff: no clock report of $(2)"; status=1; failed="$$failed $(4)clock-report-copy"; fi
+endef
+
 signoff:
 	@$(MAKE) --no-print-directory gds handoff
-	@status=0; failed=""; \
+	@status=0; failed=""; eco_built=1; \
+	echo "signoff: make eco-synth eco-layout eco-handoff"; \
+	$(MAKE) --no-print-directory eco-synth eco-layout eco-handoff || { eco_built=0; status=1; failed="$$failed eco-build"; }; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || { status=1; failed="$$failed signoff"; }; \
-	for mode in func shift; do for corner in SS FF; do for name in setup hold max_slew; do \
-	  report=$(SIGNOFF_OUT)/timing/$$mode/$$corner/$$name.rpt; target=$(HANDOFF_DIR)/timing/$$mode/$$corner/$$name.rpt; \
-	  if [ -f "$$report" ]; then mkdir -p $$(dirname $$target); cp $$report $$target; \
-	  else echo "signoff: no $$report"; status=1; failed="$$failed timing-reports"; fi; done; done; done; \
+	if [ $$eco_built -eq 1 ]; then \
+	  signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || { status=1; failed="$$failed eco-signoff"; }; \
+	fi; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; done; \
-	if [ $(LAYOUT_DIR)/reports/clock_report.rpt -nt $(LAYOUT_DIR)/final.odb ]; then \
-	  cp $(LAYOUT_DIR)/reports/clock_report.rpt $(HANDOFF_DIR)/timing/; \
-	else echo "signoff: no clock report of this layout"; status=1; failed="$$failed clock-report-copy"; fi; \
+	$(call copy_timing,$(SIGNOFF_OUT),$(LAYOUT_DIR),$(HANDOFF_DIR),); \
+	if [ $$eco_built -eq 1 ]; then \
+	  mkdir -p $(ECO_CHECK_LOG_DIR); \
+	  $(foreach check,$(ECO_OWN_CHECKS),$(call eco_own_check,$(check));) \
+	  $(call copy_timing,$(ECO_SIGNOFF_OUT),$(ECO_LAYOUT_DIR),$(ECO_HANDOFF_DIR),eco-); \
+	else \
+	  echo "signoff: revision 3 was not built, so its sign-off and own checks did not run"; \
+	  failed="$$failed eco-signoff $(ECO_OWN_CHECKS)"; fi; \
 	echo "signoff: failed:$${failed:- none}"; \
 	exit $$status
 
