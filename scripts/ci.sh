@@ -29,13 +29,20 @@ step() {
 
 step constraints make constraints
 step signoff-function signoff run signoff/schedar_hje.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# Judge the revision-3 copy's function; the lock was compared above
+eco_function() {
+    make eco-src && signoff run signoff/schedar_hje_eco.toml --only design,bench,coverage,mutants --out build/signoff/ci-eco
+}
+step eco-function eco_function
+
 step place make ci-place
 step equivalence make equivalence EQ_NETLIST=build/layout/2_place.v EQ_NAME=layout EQ_REMOVE_PORTS=scan_out EQ_CONSTANTS=scan_en=0
 step signoff-early signoff run signoff/schedar_hje.toml --early build/layout/2_place.def --out build/signoff/ci-early
 step scan-shift make scan-sim SCAN_NETLIST=build/layout/2_place.v
 step reset-x make xcheck
 step bad-cases make check-floorplan-bad clock-report-bad slvt-share-bad xcheck-bad scan-sim-bad handoff-lef-bad gate-copies-bad \
-    spares-list-bad SCAN_NETLIST=build/layout/2_place.v
+    spares-list-bad spares-used-bad SCAN_NETLIST=build/layout/2_place.v
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
