@@ -42,6 +42,7 @@ eco-handoff-update:
 # A metal fix moves no pin and no obstruction, so the abstract and the pin list may differ in the run of their
 # header alone. The timing models must gain the arcs of the inputs that revision 3 reads, and keep every other.
 ECO_GAINED_INPUTS := hwdata[2]
+ECO_CORNERS := $(foreach corner,$(VIEW_CORNERS),$(firstword $(subst :, ,$(corner))))
 ECO_CHECKED_DIR ?= $(ECO_HANDOFF_DIR)
 ECO_RUN_HEADER := ^[<>] \# Schedar-HJE .* of run [0-9]* (HANDOFF_RUN in flow/layout.mk)$$
 
@@ -57,35 +58,32 @@ eco-handoff-check:
 	  others=$$(grep "^[<>]" $(ECO_CHECKED_DIR)/work/$$view.diff | grep -cv '$(ECO_RUN_HEADER)'); \
 	  if [ $$others -eq 0 ]; then echo "PASS $$view: equal to release 1.2's but for the run in the header"; \
 	  else echo "FAIL $$view: $$others lines differ from release 1.2's besides the run"; status=1; fi; done; \
-	for corner in $(foreach corner,$(VIEW_CORNERS),$(firstword $(subst :, ,$(corner)))); do \
+	for corner in $(ECO_CORNERS); do \
 	  python3 scripts/liberty_arcs.py --before $(HANDOFF_COMMITTED_DIR)/$(TOP)_$$corner.lib \
 	    --after $(ECO_CHECKED_DIR)/$(TOP)_$$corner.lib $(addprefix --gained ,$(ECO_GAINED_INPUTS)) || status=1; done; \
 	if [ $$status -ne 0 ]; then echo "eco-handoff-check: failed"; exit 1; fi
 	@echo "eco-handoff-check: passed"
 
-# Show that the check fails views with a pin moved by one track and a model without the new arcs
-# The copy moves the first rectangle of hwdata[5] and its position in the pin list by 0.048 um along the edge,
-# and takes release 1.2's own model at FF.
+# Show that the check fails views with a pin moved by one track and models without the new arcs
+# The bad views are release 1.2's own, with the first rectangle of hwdata[5] and its place in the pin list moved
+# by 0.048 um along the edge, so that the case needs no layout of revision 3.
 ECO_BAD_VIEWS_DIR := $(ECO_DIR)/bad_views
-
 eco-handoff-check-bad:
-	@$(call eco_need,$(addprefix $(ECO_HANDOFF_DIR)/,$(TOP).lef $(TOP)_pins.tsv $(TOP)_SS.lib $(TOP)_TT.lib) \
-	  $(HANDOFF_COMMITTED_DIR)/$(TOP)_FF.lib)
+	@$(call eco_need,$(addprefix $(HANDOFF_COMMITTED_DIR)/$(TOP),.lef _pins.tsv $(ECO_CORNERS:%=_%.lib)))
 	@rm -rf $(ECO_BAD_VIEWS_DIR) && mkdir -p $(ECO_BAD_VIEWS_DIR)
-	@cp $(ECO_HANDOFF_DIR)/$(TOP)_SS.lib $(ECO_HANDOFF_DIR)/$(TOP)_TT.lib $(ECO_BAD_VIEWS_DIR)/
-	@cp $(HANDOFF_COMMITTED_DIR)/$(TOP)_FF.lib $(ECO_BAD_VIEWS_DIR)/
+	@cp $(ECO_CORNERS:%=$(HANDOFF_COMMITTED_DIR)/$(TOP)_%.lib) $(ECO_BAD_VIEWS_DIR)/
 	@awk '/^ *PIN hwdata\[5\]$$/ { pin = 1 } pin && !moved && /^ *RECT / { $$3 += 0.048; $$5 += 0.048; moved = 1 } \
-	  { print }' $(ECO_HANDOFF_DIR)/$(TOP).lef > $(ECO_BAD_VIEWS_DIR)/$(TOP).lef
+	  { print }' $(HANDOFF_COMMITTED_DIR)/$(TOP).lef > $(ECO_BAD_VIEWS_DIR)/$(TOP).lef
 	@awk -F '\t' -v OFS='\t' '$$1 == "hwdata[5]" { $$5 = sprintf("%.3f", $$5 + 0.048) } { print }' \
-	  $(ECO_HANDOFF_DIR)/$(TOP)_pins.tsv > $(ECO_BAD_VIEWS_DIR)/$(TOP)_pins.tsv
+	  $(HANDOFF_COMMITTED_DIR)/$(TOP)_pins.tsv > $(ECO_BAD_VIEWS_DIR)/$(TOP)_pins.tsv
 	@if $(MAKE) --no-print-directory eco-handoff-check ECO_CHECKED_DIR=$(ECO_BAD_VIEWS_DIR) \
 	    > $(ECO_BAD_VIEWS_DIR)/check.log 2>&1; then \
 	  cat $(ECO_BAD_VIEWS_DIR)/check.log; echo "eco-handoff-check-bad: the bad views passed"; exit 1; fi
 	@grep -h "^FAIL" $(ECO_BAD_VIEWS_DIR)/check.log
-	@for miss in "$(TOP).lef: [0-9]* lines differ" "$(TOP)_pins.tsv: 2 lines differ" "hwdata\[2\]: no arcs"; do \
+	@for miss in "$(TOP).lef: 2 lines differ" "$(TOP)_pins.tsv: 2 lines differ" "hwdata\[2\]: no arcs"; do \
 	  grep -q "^FAIL $$miss" $(ECO_BAD_VIEWS_DIR)/check.log \
 	    || { echo "eco-handoff-check-bad: missed $$miss"; exit 1; }; done
-	@if [ $$(grep -c "^FAIL" $(ECO_BAD_VIEWS_DIR)/check.log) -ne 3 ]; then \
+	@if [ $$(grep -c "^FAIL" $(ECO_BAD_VIEWS_DIR)/check.log) -ne $$((2 + $(words $(ECO_CORNERS)))) ]; then \
 	  echo "eco-handoff-check-bad: more failed than was planted"; exit 1; fi
 	@echo "eco-handoff-check-bad: the moved pin in the abstract and the pin list, and the missing arcs caught"
 
