@@ -121,15 +121,21 @@ eco-slvt-share:
 	@$(MAKE) --no-print-directory slvt-share $(ECO_LAYOUT_ARGS)
 
 # Prove the changed netlist equal to the revision-3 RTL with scan held off, as equivalence-routed does
+# A spare flip-flop that the fix took keeps its spare name, and the proof cannot pair it with the RTL's register:
+# the proof of the fix's netlist as written was inconclusive. In the proof's copy, each such flip-flop takes the
+# name of the register that resynthesis added.
 ECO_EQ_DIR := $(ECO_DIR)/eq
 ECO_ROUTED_MERGED := $(ECO_EQ_DIR)/routed_merged.v
+ECO_ROUTED_NAMED := $(ECO_EQ_DIR)/routed_named.v
 
 eco-equivalence:
-	@$(call eco_need,$(ECO_LAYOUT_DIR)/final.v $(ECO_DESIGN) $(ECO_SYNTH_DIR)/stages)
+	@$(call eco_need,$(ECO_LAYOUT_DIR)/final.v $(ECO_DESIGN) $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(ECO_SYNTH_DIR)/stages)
 	@mkdir -p $(ECO_EQ_DIR)
 	@python3 scripts/merge_gate_copies.py $(ECO_LAYOUT_DIR)/final.v $(ECO_ROUTED_MERGED) --top $(TOP)
+	@python3 scripts/spare_registers.py $(ECO_ROUTED_MERGED) $(ECO_ROUTED_NAMED) --synth $(ECO_SYNTH_NETLIST) \
+	  --base-synth $(SYNTH_NETLIST) --used $(ECO_SPARES_USED)
 	@$(MAKE) --no-print-directory equivalence DESIGN_JSON=$(ECO_DESIGN) EQ_HINTS=$(ECO_SYNTH_DIR)/stages \
-	  EQ_NETLIST=$(ECO_ROUTED_MERGED) EQ_NAME=eco_routed EQ_DIR=$(ECO_EQ_DIR)/routed \
+	  EQ_NETLIST=$(ECO_ROUTED_NAMED) EQ_NAME=eco_routed EQ_DIR=$(ECO_EQ_DIR)/routed \
 	  EQ_REMOVE_PORTS=scan_out EQ_CONSTANTS=scan_en=0
 
 # Shift through the changed netlist against its own scan report
