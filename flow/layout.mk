@@ -94,10 +94,16 @@ ROUTED_STAGE := $(if $(filter 1,$(ECO)),5_eco3,5_route)
 
 final: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.png
 
+# LAYOUT_GIVEN=1 takes the final layout in LAYOUT_DIR as another flow wrote it, such as a metal fix, and leaves out
+# the rules that write it here. The views and checks of that layout then rebuild none of its files.
+LAYOUT_GIVEN ?=
+
+ifneq ($(LAYOUT_GIVEN),1)
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/$(ROUTED_STAGE).odb \
     $(LAYOUT_COMMON) flow/final.tcl
 	$(call LAYOUT_STAGE,final,LAYOUT_ROUTED=$(ROUTED_STAGE))
 	@cat $(LAYOUT_DIR)/reports/final_summary.rpt
+endif
 
 # Stream the layout with the cells' own layouts; the SRAMs have none and stay black boxes
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -105,12 +111,14 @@ CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/
 
 gds: $(LAYOUT_DIR)/final.gds
 
+ifneq ($(LAYOUT_GIVEN),1)
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/merge_gds.py
 	@echo "layout: gds"
 	@python3 scripts/merge_gds.py --def $< --top $(TOP) --tech $(KLAYOUT_TECH) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --black-box 'fakeram_.*' \
 	  --out $@ > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(LAYOUT_DIR)/gds.log
+endif
 
 # Measure skew, insertion delay and clock wire by layer on the extracted layout, and clock transitions at SS and FF
 CLOCK_MAX_SKEW_PS ?= 80
@@ -144,8 +152,8 @@ clock-report-bad:
 # Write the hand-off views: GDS, abstract, Liberty and SPEF at each corner, netlist and constraints
 # Every committed view names HANDOFF_RUN in its header. Set it to the release run's number before that run, so
 # that a rebuild from the release commit gives the committed views exactly.
-HANDOFF_DIR := build/handoff
-HANDOFF_RUN := 022
+HANDOFF_DIR ?= build/handoff
+HANDOFF_RUN ?= 022
 VIEW_CORNERS := SS:slow TT:typical FF:fast
 
 handoff: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
@@ -257,7 +265,7 @@ standalone-sdc-check-bad: $(HANDOFF_DIR)/work/func_SS.slacks
 # Copy the released views into handoff/, after the release's working run
 # The GDS, the SPEF and the netlist stay build products.
 .PHONY: handoff-update
-HANDOFF_COMMITTED_DIR := handoff
+HANDOFF_COMMITTED_DIR ?= handoff
 HANDOFF_RELEASED = $(TOP).lef $(TOP)_pins.tsv \
   $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(firstword $(subst :, ,$(corner))).lib) $(STANDALONE_NAMES:%=$(TOP)_%.sdc) \
   $(TOP)_spares.tsv
@@ -334,9 +342,13 @@ SPARE_PREFIX := $(shell printf 'source flow/settings.tcl\nputs $$spare_prefix\n'
 
 spares-list handoff: $$(HANDOFF_DIR)/$$(TOP)_spares.tsv
 
-$(HANDOFF_DIR)/%_spares.tsv: $(LAYOUT_DIR)/final.def scripts/spares_list.py flow/settings.tcl
+# SPARES_USED names the list of spares that a metal fix took, which the check then judges as used.
+SPARES_USED ?=
+
+$(HANDOFF_DIR)/%_spares.tsv: $(LAYOUT_DIR)/final.def scripts/spares_list.py flow/settings.tcl $(SPARES_USED)
 	@mkdir -p $(HANDOFF_DIR)
-	@python3 scripts/spares_list.py --def $< --settings flow/settings.tcl --out $@ > $(LAYOUT_DIR)/spares_list.log 2>&1 \
+	@python3 scripts/spares_list.py --def $< --settings flow/settings.tcl --out $@ --run $(HANDOFF_RUN) \
+	  $(if $(SPARES_USED),--used $(SPARES_USED)) > $(LAYOUT_DIR)/spares_list.log 2>&1 \
 	  || { grep -h "^FAIL" $(LAYOUT_DIR)/spares_list.log; tail -n 1 $(LAYOUT_DIR)/spares_list.log; exit 1; }
 	@grep -h "^PASS reach" $(LAYOUT_DIR)/spares_list.log
 	@tail -n 1 $(LAYOUT_DIR)/spares_list.log
