@@ -14,7 +14,7 @@ ECO_SIGNOFF_NAME := $(TOP)_eco
 ECO_SIGNOFF_OUT ?= build/signoff/eco
 
 # Every view of revision 3 names this run in its header, as HANDOFF_RUN does for release 1.2
-ECO_HANDOFF_RUN ?= 023
+ECO_HANDOFF_RUN ?= 024
 
 # Take the metal fix's layout as given
 # With LAYOUT_DIR pointing here, the fix's own rules would take their start, release 1.2's layout, from this

@@ -132,3 +132,28 @@ built = "build/eco/handoff/schedar_hje_*_*.sdc"
 [[rebuilt]]
 committed = "handoff/eco/schedar_hje_spares.tsv"
 built = "build/eco/handoff/schedar_hje_spares.tsv"
+
+# Faults in the revision-3 logic, which sign-off's mutant draws seldom reach, planted in the patched copy
+[[fault]]
+patch = "tests/faults/eco_rejected_never_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_rejected_clear_on_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_rejected_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_rejected_second_cause.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_rejected_not_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_revision_2.patch"
+fails = "bench"
