@@ -284,3 +284,78 @@ says otherwise.
        points stay on the others. None was taken, and the drop with M9
        alone is within the 3% limit.
      - runs 010, 016 and 018; sign-off's ir check
+   * - 28
+     - Revision 3 changes the RTL, the bench, the model and the
+       specification, and a change made in place would leave make unable
+       to rebuild and sign off release 1.2's database, from which the metal
+       change starts.
+     - serious
+     - ``rtl/``, ``tb/``, ``model/``, ``doc/``, ``constraints/``, the layout
+       scripts in ``flow/`` and ``signoff/schedar_hje.toml`` stay at
+       release 1.2. The revision-3 changes are patches in ``eco/`` that
+       ``make eco-src`` applies to a copy in ``build/eco/src``, with its own
+       design list, synthesis and sign-off configuration
+       (``signoff/schedar_hje_eco.toml``).
+     - ``make signoff`` signs off both configurations (runs 023 and 024);
+       the 1.2 database built from the working tree equals a build of
+       ``2a29ff3`` byte for byte
+   * - 29
+     - The router moves any wire that it owns, neighbours and clock trunks
+       too, so a plain incremental route would change M6 and above and
+       wires that the change never touched.
+     - serious
+     - The changed nets are routed in a scratch session on M2 to M5, with
+       every other net held as special wiring of the same shapes, and
+       spliced into the patched layout; the splice refuses new wiring on
+       V5 or above. Nets that only gained pins keep their wires and get a
+       branch.
+     - sign-off's frozen check (base layers, pins, outline, V5 to V9
+       unchanged) and the layer XOR in runs 023 and 024; ``make
+       eco-splice-bad``
+   * - 30
+     - ``hwdata[2]`` had no load in release 1.2. Tying new gates straight to
+       the port leaves it without the buffer that sign-off wants at every
+       switching port, and its load would not show in the timing model.
+     - moderate
+     - A spare ``BUFx4f`` is the port's only load; the timing models of
+       revision 3 gain its setup and hold arcs.
+     - sign-off's structure and electrical checks; ``make
+       eco-handoff-check`` (the models must gain the arcs)
+   * - 31
+     - The new flip-flop joins chain 15, which grows from 129 to 130
+       stages, and ASAP7's scan flip-flop has an inverted output only, so
+       the chain's polarity flips. A tester program made for release 1.2
+       would misread the chain.
+     - moderate
+     - The ECO writes its own chain report, the scan shift simulation reads
+       length and polarity from the revision-3 netlist, and the integration
+       notes give both.
+     - ``make eco-scan-sim`` and its bad case (chain 15 given 129 stages)
+   * - 32
+     - ``REJECTED`` is set, cleared and reset in one register; a set and a
+       clear in the same cycle would need a priority.
+     - minor
+     - A set needs a refused ``CTRL`` data phase and a clear an accepted
+       ``ERROR`` data phase, so they can never meet; the RTL gives the set
+       priority all the same, and the specification says that they never
+       meet.
+     - bench ``test=ahb`` and ``test=resets``; the planted faults of
+       sign-off's faults check
+   * - 33
+     - The new set gates take terms straight from the address and size
+       registers, whose outputs drive at strength 1; wired to the spare
+       group nearest the register file they broke the 90 ps transition
+       limit (10 pins, up to 106 ps).
+     - moderate
+     - Each spare gate is taken nearest the drivers of its inputs, the
+       register terms in the group beside those registers, and
+       ``error_second`` is taken from its existing buffer.
+     - sign-off's electrical check in runs 023 and 024
+   * - 34
+     - Sign-off's DRC draws 76 of the block's 380 windows, so the few that
+       hold the changed wires may go unchecked in a given run.
+     - moderate
+     - The router checked the changed nets against every held shape, and
+       sign-off's DRC was run with further seeds until most windows with
+       changed wiring had been drawn.
+     - run 023 (the seeds and the windows that they covered)

@@ -9,6 +9,12 @@ the interface specification, and the structure and budgets in the design
 plan. Measured figures name the run that made them, and most of them stand
 in the table under Figures.
 
+Release 1.3 is revision 3 of the design, a change made in the metal layers
+alone on release 1.2's routed layout. It records a refused ``CTRL`` write in
+``ERROR``, reads ``hwdata[2]`` and reads ``REVISION`` 3. Take its views from
+``handoff/eco/``. Everything below holds for both revisions unless it says
+otherwise, and the section Revision 3 lists what changes for the chip.
+
 Views
 -----
 
@@ -73,6 +79,13 @@ any figure, and every other file must be equal word for word, header
 included. A change of the flow that moves a view therefore fails sign-off
 until the views are taken again, as the README of ``handoff/`` describes
 under Updating the views at a release.
+
+Revision 3's views stand in ``handoff/eco/`` under the same names, built by
+``make eco-handoff`` into ``build/eco/handoff/`` from the metal-changed
+layout in ``build/eco/layout/``, and their headers name run 024. Its
+abstract and pin list equal release 1.2's but for the run in the header, and
+its timing models gain the arcs of ``hwdata[2]``. ``make eco-handoff-check``
+checks both.
 
 Placement and pins
 ------------------
@@ -460,6 +473,13 @@ scan-sim`` shifts a pattern through every chain and checks it at
 ``scan_out``. In run 022 it passed on all 16 chains, and chains 14 and 15
 invert the pattern. The spare flip-flops are in no chain.
 
+In revision 3 the ``REJECTED`` flip-flop, a spare, joins chain 15 between
+``u_regs.mirror_match_count[0]`` and
+``u_regs.u_control_ack_sync.first_stage``. Chain 15 then has 130 stages and
+no longer inverts the pattern; the other chains are unchanged. ``make
+eco-scan-sim`` shifts the revision-3 netlist against the ECO's own chain
+report, ``build/eco/layout/reports/scan_chains.rpt``.
+
 Power
 -----
 
@@ -529,21 +549,26 @@ A fix takes a spare by moving the inputs that it needs from the group's tie
 cells to its own nets and by wiring the open output. ``make spares-list``
 writes the list from the routed layout and fails if a group lacks a kind of
 cell, a spare input is not on its group's tie cells, a spare output is
-connected or a placed cell lies more than 25 um from every group. The
-script has no way yet to mark a spare as used, so once a fix connects a
-spare's output, the check fails on that spare, and the fix must add such a
-mark to the script.
+connected or a placed cell lies more than 25 um from every group. The list's
+header names the run that made it. A metal fix gives the list of spares that
+it used, and the spare list then says in its last column what each used
+spare became, and ``free`` for the rest. A used spare must have no tied
+input and a connected output, and every listed name must be a spare.
+
+Revision 3 uses 18 spares of groups 1 and 2, listed in
+``handoff/eco/schedar_hje_spares.tsv``, and leaves 833 free for later fixes.
 
 Revision number
 ---------------
 
 ``CONFIG`` (``0x18``) bits 11:8 hold ``REVISION``, the revision number of
-the design, which reads 2 in this release. Software and test can read it
+the design, which reads 2 in release 1.2 and 3 in release 1.3. Software and test can read it
 over AHB to tell which revision of the engine they run on. Each bit is taken
 from one cell of its own pair of tie cells,
 ``u_regs.u_revision.g_bit[N].u_tie_high`` and
 ``u_regs.u_revision.g_bit[N].u_tie_low`` for bit ``N`` from 0 to 3. In this
-release bit 1 takes its high cell and bits 0, 2 and 3 their low cells.
+release bit 1 takes its high cell and bits 0, 2 and 3 their low cells. Revision
+3 moves bit 0 to its high cell.
 
 Both cells of every pair and their nets are kept through synthesis and
 every layout stage, and the unused cell's output is left open. A change in
@@ -551,6 +576,45 @@ the metal layers alone can therefore give a new revision by moving a bit
 to the other cell of its pair (for example bit 0 to its high cell for
 revision 3). Move every pin on the bit's net, since bits 1 and 3 each drive
 two inputs of their read data gate.
+
+Revision 3
+----------
+
+Revision 3 adds ``ERROR`` bit 2, ``REJECTED``, which is set by a word write
+to ``CTRL`` that is refused because ``CTRL_PENDING`` is 1 and is cleared by
+writing 1 to it or by ``hresetn``. ``REVISION`` reads 3, so ``CONFIG``
+reads ``0x00000302``. The specification of revision 3 is the interface
+specification with ``eco/doc.patch`` applied (``make eco-src`` writes it to
+``build/eco/src/doc/interface.rst``).
+
+The change was made in the metal layers alone on release 1.2's routed
+layout, with 18 spare cells and new wiring on M2 to M5. No cell was added,
+removed, moved or resized, and the base layers, M6 to M9 with their vias,
+the pins and the outline are as in release 1.2. For the chip this changes
+the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - revision 3
+   * - ``hwdata[2]``
+     - no load, listed as unread
+     - one spare ``BUFx4f``, with setup and hold arcs to ``hclk`` in the
+       timing models
+   * - ``hrdata[2]``
+     - read mux into its port buffer
+     - one more AO22 ahead of the port buffer, for ``REJECTED``
+   * - chain 15
+     - 129 stages, inverting
+     - 130 stages, not inverting
+   * - ``CONFIG``
+     - ``0x00000202``
+     - ``0x00000302``
+   * - abstract, pin list
+     - run 022
+     - equal but for the run in the header (024)
 
 Figures
 -------

@@ -17,6 +17,37 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $report_dir/final_grid_$net.rpt
 }
 
+# Create the supply pins again, last, where the base layout has them
+# A DEF lists them first, and the abstract lists pins in the order of the database, so it would differ from
+# release 1.2's in their order alone.
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set io [$bterm getIoType]
+  set sig [$bterm getSigType]
+  set pins {}
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lappend pins [list [$bpin getPlacementStatus] $boxes]
+  }
+  odb::dbBTerm_destroy $bterm
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setIoType $io
+  $bterm setSigType $sig
+  $bterm setSpecial
+  foreach pin $pins {
+    lassign $pin status boxes
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin {*}$box
+    }
+    $bpin setPlacementStatus $status
+  }
+}
+
 write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
 write_verilog -remove_cells [concat $decap_cells $filler_cells] $layout_dir/final.v
