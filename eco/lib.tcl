@@ -1,5 +1,7 @@
 # Metal-only ECO procedures
 
+source [file join [file dirname [info script]] .. flow scan.tcl]
+
 set eco_used {}
 set eco_changed [dict create]
 
@@ -184,36 +186,24 @@ proc tie_output_net {inst pin name} {
   return $net
 }
 
-# Trace a scan chain from its scan_in port, through SI and QN and any buffers between
+# Trace a scan chain from its scan_in port to its scan_out port, through buffers and inverters
 proc chain_flops {chain} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "$::scan_in_port\[$chain\]"] getNet]
+  set end_port "$::scan_out_port\[$chain\]"
   set flops {}
   while {[llength $flops] < 10000} {
-    set next ""
-    set through ""
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      set master [[$iterm getInst] getMaster]
-      if {$pin eq "SI"} {
-        set next [$iterm getInst]
-      } elseif {$pin eq "A" && [llength [$master getMTerms]] <= 4 && [regexp {^(BUF|INV|HB)} [$master getName]]} {
-        set through [[[$iterm getInst] findITerm Y] getNet]
-      }
+    set stage [next_scan_stage $net $end_port]
+    if {$stage eq "end"} {
+      return $flops
     }
-    if {$next ne ""} {
-      lappend flops $next
-      set net [[$next findITerm QN] getNet]
-    } elseif {$through ne ""} {
-      set net $through
-    } else {
-      break
+    if {$stage eq ""} {
+      error "eco: chain $chain breaks after [llength $flops] flops"
     }
+    lappend flops [$stage getInst]
+    set net [[[$stage getInst] findITerm QN] getNet]
   }
-  if {[llength $flops] == 0} {
-    error "eco: chain $chain has no flops"
-  }
-  return $flops
+  error "eco: chain $chain does not end"
 }
 
 # Highest routing level that a net's wire reaches
