@@ -72,8 +72,8 @@ committed.
 
 The abstract, the pin list, the timing models and the constraints begin
 with a header that names their generator and the run that made them, run
-022 for this release. The spare list names its generator and the routed
-layout that it was read from. Sign-off's rebuilt check compares a rebuild
+022 for release 1.2. The spare list names its generator, its run and the
+routed layout that it was read from. Sign-off's rebuilt check compares a rebuild
 with the files in ``handoff/``. A timing model may differ by 1% or 0.5 ps in
 any figure, and every other file must be equal word for word, header
 included. A change of the flow that moves a view therefore fails sign-off

@@ -240,6 +240,16 @@ macros add 11,236 um2.
      - 0
      - 8,334
      - 54,550
+   * - 023 revision 3 ECO, working checkout
+     - ``2c3aa50``
+     - sign-off of revision 3
+     - +45.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 8,334
+     - 54,550
 
 Instance counts leave out filler and decap cells. The count that set
 ``LANES`` is the first synthesis at each value (32,221 instances at
