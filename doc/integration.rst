@@ -619,14 +619,15 @@ the following.
 Figures
 -------
 
-These figures are from run 022, the release run, which built commit
-``2a29ff3`` in a clean clone and signed it off with ``make signoff``.
-
-Sign-off ended SIGNOFF PASS with 29 checks passed, the rebuilt check
-among them, and found 5 not applicable. The layout was the same, byte for
-byte, as that of the working run 021. The project's clock report failed on
-the trunk wire below M6 alone, as described under Clocks and resets, and
-its other own checks, the flat harness and the model check passed.
+These figures are from run 022, the release run of 1.2, which built commit
+``2a29ff3`` in a clean clone and signed it off with ``make signoff``. Run
+024, the release run of 1.3, built the same release 1.2 layout byte for byte
+from commit ``cde3171`` and signed off both it and revision 3: each
+configuration ended SIGNOFF PASS (29 and 31 checks passed), with the same
+setup (+45.7 ps), hold (+9.0 ps at FF), worst slew and drop. Revision 3's
+figures differ only where a row says so. The project's clock report failed
+on the trunk wire below M6 alone in both layouts, as described under Clocks
+and resets, and the other own checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -669,7 +670,7 @@ its other own checks, the flat harness and the model check passed.
      - the project's clock report
    * - ``hclk`` worst clock transition, pins over 60 ps
      - 28.4 ps, none
-     - 17.2 ps, none
+     - 17.2 ps, none (17.3 ps in revision 3)
      - the project's clock report
    * - worst setup slack, ``func``
      - +45.7 ps
@@ -700,7 +701,8 @@ its other own checks, the flat harness and the model check passed.
      -
      - sign-off
    * - scan chain lengths
-     - chains 0 to 13 of 750 registers, chain 14 of 751, chain 15 of 129
+     - chains 0 to 13 of 750 registers, chain 14 of 751, chain 15 of 129 (130
+       in revision 3)
      -
      - the scan stitch report
    * - standalone SDCs against the project's, largest slack gap of 1,693

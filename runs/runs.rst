@@ -250,6 +250,16 @@ macros add 11,236 um2.
      - 0
      - 8,334
      - 54,550
+   * - 024 release 1.3
+     - ``cde3171``
+     - sign-off, both configurations
+     - +45.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 8,334
+     - 54,550
 
 Instance counts leave out filler and decap cells. The count that set
 ``LANES`` is the first synthesis at each value (32,221 instances at

@@ -19,3 +19,23 @@ schedar_hje,setup_slack_ns,0.045733
 schedar_hje,synth_cells,32712
 schedar_hje,timed_endpoints,48762
 schedar_hje,wire_length_um,512989
+schedar_hje_eco,bench_build_inserts_per_cycle,0.9369
+schedar_hje_eco,bench_cycles,23803
+schedar_hje_eco,bench_first_match_latency_max,8
+schedar_hje_eco,bench_miss_probes_per_lane_cycle,0.8392
+schedar_hje_eco,bench_probes_per_lane_cycle,0.7508
+schedar_hje_eco,bench_workload_probe_end_ns,13872.5
+schedar_hje_eco,bench_workload_probe_start_ns,2960.1
+schedar_hje_eco,cell_area_um2,8334.12
+schedar_hje_eco,core_area_um2,34061.8
+schedar_hje_eco,die_area_um2,35062.7
+schedar_hje_eco,excepted_endpoints,438
+schedar_hje_eco,exceptions,12
+schedar_hje_eco,hold_slack_ns,0.00904
+schedar_hje_eco,max_delays_ns,8.25
+schedar_hje_eco,period_ns,1
+schedar_hje_eco,power_mw,98.3396
+schedar_hje_eco,setup_slack_ns,0.045721
+schedar_hje_eco,synth_cells,32769
+schedar_hje_eco,timed_endpoints,48766
+schedar_hje_eco,wire_length_um,513515
