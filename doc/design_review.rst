@@ -356,6 +356,7 @@ says otherwise.
        hold the changed wires may go unchecked in a given run.
      - moderate
      - The router checked the changed nets against every held shape, and
-       sign-off's DRC was run with further seeds until most windows with
-       changed wiring had been drawn.
+       sign-off's DRC was run with eight further seeds, which drew 13 of
+       the 23 windows with changed wiring and found no marker. The other
+       10 stay unchecked by the kit's deck.
      - run 023 (the seeds and the windows that they covered)
