@@ -42,7 +42,7 @@ step signoff-early signoff run signoff/schedar_hje.toml --early build/layout/2_p
 step scan-shift make scan-sim SCAN_NETLIST=build/layout/2_place.v
 step reset-x make xcheck
 step bad-cases make check-floorplan-bad clock-report-bad slvt-share-bad xcheck-bad scan-sim-bad handoff-lef-bad gate-copies-bad \
-    spares-list-bad spares-used-bad eco-handoff-check-bad SCAN_NETLIST=build/layout/2_place.v
+    spares-list-bad eco-splice-bad spares-used-bad eco-handoff-check-bad SCAN_NETLIST=build/layout/2_place.v
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
