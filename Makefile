@@ -13,6 +13,13 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
+# Build another grade than release 1.2's 1.0 GHz one: make GRADE=1g1 reads grades/1g1/grade.mk, which names its
+# design list, constraints, layout settings, build folders and sign-off configuration
+GRADE ?=
+ifneq ($(GRADE),)
+include grades/$(GRADE)/grade.mk
+endif
+
 include tools/tools.mk
 -include flow/layout.mk
 -include tb/gates.mk
@@ -51,8 +58,8 @@ STAMP := python3 scripts/stamp.py
 CONSTRAINTS_DIR := build/constraints
 GRADE_SDC := $(CONSTRAINTS_DIR)/grade.sdc
 CLOCK_LAYERS := $(CONSTRAINTS_DIR)/clock_layers.tcl
-FUNC_SDC := constraints/$(TOP)_func.sdc
-SHIFT_SDC := constraints/$(TOP)_shift.sdc
+FUNC_SDC ?= constraints/$(TOP)_func.sdc
+SHIFT_SDC ?= constraints/$(TOP)_shift.sdc
 SIGNOFF_HELPER_DIR := /opt/signoff
 
 constraints: $(GRADE_SDC) $(CLOCK_LAYERS)
@@ -67,7 +74,7 @@ $(CONSTRAINTS_DIR)/inputs.sha: FORCE
 # Synthesize
 # LANES given on the command line overrides the RTL's default, for trials kept apart under build/synth/lanesN.
 LANES ?=
-SYNTH_DIR := build/synth$(if $(LANES),/lanes$(LANES))
+SYNTH_DIR ?= build/synth$(if $(LANES),/lanes$(LANES))
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_PARAMETERS := $(if $(LANES),LANES=$(LANES))
 SLVT_MAX_PERCENT := 25
@@ -94,7 +101,8 @@ $(SYNTH_DIR)/inputs.sha: FORCE | $(GRADE_SDC)
 # EQ_NAME, EQ_REMOVE_PORTS=scan_out and EQ_CONSTANTS=scan_en=0.
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_NAME ?= synth$(if $(LANES),_lanes$(LANES))
-EQ_DIR := build/eq/$(EQ_NAME)
+EQ_ROOT ?= build/eq
+EQ_DIR := $(EQ_ROOT)/$(EQ_NAME)
 EQ_HINTS ?= $(SYNTH_DIR)/stages
 EQ_REMOVE_PORTS ?=
 EQ_CONSTANTS ?=
@@ -112,8 +120,8 @@ FORCE:
 
 # Sign off the layout built from this checkout and revision 3's metal fix of it, then run each one's own checks
 # Every step runs, so that one report shows all that fails; the target fails if any did.
-SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_LIMITS := signoff/$(TOP).limits.toml
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_LIMITS ?= signoff/$(TOP).limits.toml
 SIGNOFF_OUT ?= build/signoff/full
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv from a run on a new layout
 # Each configuration renews only the rows of its own name, so one file holds both records.
@@ -173,7 +181,7 @@ xcheck-routed: $(LAYOUT_DIR)/final.v
 # The clock tree stage copies clock gates by location, and the proof cannot pair a copy's latch with the RTL.
 # Each copy is first checked to take the clock, enable and test enable of its gate through buffers and
 # inverters alone, and then merged into it.
-ROUTED_MERGED := build/eq/routed_merged.v
+ROUTED_MERGED := $(EQ_ROOT)/routed_merged.v
 
 equivalence-routed: $(LAYOUT_DIR)/final.v
 	@mkdir -p $(dir $(ROUTED_MERGED))
@@ -205,3 +213,4 @@ ci:
 -include harness/harness.mk
 -include eco/eco.mk
 -include eco/checks.mk
+-include grades/1g1/targets.mk

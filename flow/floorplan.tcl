@@ -76,6 +76,25 @@ set stack_height [expr {max($column_height, 2 * $key_height + $key_stack_gap)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 
+# Take the outline from an abstract instead, where a grade keeps another release's place in the chip
+# The abstract gives the die, and the core keeps the margin all round. Utilization then follows the cells.
+if {[info exists outline_lef] && $outline_lef ne ""} {
+  set outline_file [open $outline_lef]
+  set outline_text [read $outline_file]
+  close $outline_file
+  if {![regexp -line {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $outline_text -> die_width die_height]} {
+    error "$outline_lef gives no SIZE"
+  }
+  set core_width [expr {$die_width - 2 * $core_margin}]
+  set core_height [expr {$die_height - 2 * $core_margin}]
+  foreach {name length step} [list width $core_width $site_width height $core_height $row_height] {
+    if {abs($length / $step - round($length / $step)) > 1e-6} {
+      error [format "the core %s of %.3f um from %s is not a whole number of %.3f um steps" $name $length $outline_lef $step]
+    }
+  }
+  puts [format "Outline from %s: die %.3f um by %.3f um" $outline_lef $die_width $die_height]
+}
+
 # Share the height left over the bank columns between the north and south channels
 set channels_height [expr {$core_height - $stack_height}]
 set north_channel [expr {$north_channel_share * $channels_height}]

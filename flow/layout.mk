@@ -1,12 +1,14 @@
 # Layout stages
 
-.PHONY: floorplan place cts groute route eco final gds clock-report clock-report-bad handoff ci-place pin-access ir-estimate check-floorplan check-floorplan-bad
+.PHONY: floorplan place cts groute route eco final gds clock-report clock-report-bad handoff ci-place pin-access ir-estimate check-floorplan check-floorplan-bad check-floorplan-outline-bad path-groups
 
 LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= 8
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(FUNC_SDC)
-LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl flow/scan.tcl flow/spares.tcl
+# LAYOUT_SETTINGS names a grade's own settings, read after flow/settings.tcl
+LAYOUT_SETTINGS ?=
+LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl flow/scan.tcl flow/spares.tcl $(LAYOUT_SETTINGS)
 OPENROAD ?= openroad
 
 # Expand the inputs' names when the rules run, since the root Makefile sets them after including this file
@@ -16,7 +18,7 @@ OPENROAD ?= openroad
 $(LAYOUT_DIR)/% clock-report handoff: PNR_THREADS = $(LAYOUT_THREADS)
 LAYOUT_ENV = LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC="$(LAYOUT_SDC)" LAYOUT_DIR=$(LAYOUT_DIR) \
   LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_CLOCK_LAYERS=$(CLOCK_LAYERS) GRADE_SDC=$(GRADE_SDC) \
-  PLATFORM_DIR=$(PLATFORM_DIR)
+  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
 
 # Run one stage script into its log, and show the end of the log when it stops
 # A second argument adds settings, and a third names the log.
@@ -131,29 +133,34 @@ clock-report: $(LAYOUT_DIR)/final.odb
 	$(call LAYOUT_STAGE,clock_timing,CLOCK_CORNER=FF,clock_timing_FF)
 	@python3 scripts/clock_report.py --latency $(LAYOUT_DIR)/reports/clock_latency.tsv --def $(LAYOUT_DIR)/final.def \
 	  --slew SS=$(LAYOUT_DIR)/reports/clock_slew_SS.tsv --slew FF=$(LAYOUT_DIR)/reports/clock_slew_FF.tsv \
-	  $(CLOCK_LIMITS) --out $(LAYOUT_DIR)/reports/clock_report.rpt
+	  --macro-sides $(LAYOUT_DIR)/reports/clock_macro_sides.tsv $(CLOCK_LIMITS) --out $(LAYOUT_DIR)/reports/clock_report.rpt
 
 # Show that the clock report fails a table with too much skew, a trunk with a wire on M3, a clock pin over 60 ps
-# at SS and an FF table that lists no hclk pin
+# at SS, an FF table that lists no hclk pin and an SRAM whose read side misses setup
 BAD_CLOCK = tests/cases/bad_clock
 
 clock-report-bad:
 	@mkdir -p $(LAYOUT_DIR)
 	@if python3 scripts/clock_report.py --latency $(BAD_CLOCK)/clock_latency.tsv --def $(BAD_CLOCK)/clock.def \
-	    --slew SS=$(BAD_CLOCK)/clock_slew_SS.tsv --slew FF=$(BAD_CLOCK)/clock_slew_FF.tsv $(CLOCK_LIMITS) \
+	    --slew SS=$(BAD_CLOCK)/clock_slew_SS.tsv --slew FF=$(BAD_CLOCK)/clock_slew_FF.tsv \
+	    --macro-sides $(BAD_CLOCK)/clock_macro_sides.tsv $(CLOCK_LIMITS) \
 	    > $(LAYOUT_DIR)/clock_report_bad.log 2>&1; then \
 	  cat $(LAYOUT_DIR)/clock_report_bad.log; echo "clock-report-bad: the bad case passed"; exit 1; fi
 	@for miss in "skew" "insertion delay" "trunk wire below M6" "transition [0-9.]* ps over .* at SS" \
-	    "transitions at FF unchecked"; do \
+	    "transitions at FF unchecked" "SRAM u_sram_b: setup slack +55.0 ps on the address side and -3.5 ps on the read side"; do \
 	  grep -q "^FAIL.*$$miss" $(LAYOUT_DIR)/clock_report_bad.log \
 	    || { echo "clock-report-bad: missed $$miss"; exit 1; }; done
-	@echo "clock-report-bad: skew, insertion delay, the low trunk wire, the slow clock pin and the short FF table caught"
+	@if grep -q "^FAIL SRAM u_sram_a" $(LAYOUT_DIR)/clock_report_bad.log; then \
+	  echo "clock-report-bad: the SRAM with both sides met failed"; exit 1; fi
+	@echo "clock-report-bad: skew, insertion delay, the low trunk wire, the slow clock pin, the short FF table and the SRAM's read side caught"
 
 # Write the hand-off views: GDS, abstract, Liberty and SPEF at each corner, netlist and constraints
 # Every committed view names HANDOFF_RUN in its header. Set it to the release run's number before that run, so
 # that a rebuild from the release commit gives the committed views exactly.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_RUN ?= 022
+# Where the run number is set, as the headers name it
+HANDOFF_RUN_SOURCE ?= HANDOFF_RUN in flow/layout.mk
 VIEW_CORNERS := SS:slow TT:typical FF:fast
 
 handoff: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
@@ -162,7 +169,7 @@ handoff: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "handoff: views at $${corner%%:*}"; \
 	  $(LAYOUT_ENV) VIEW_PROCESS=$${corner%%:*} VIEW_ROLE=$${corner##*:} VIEW_DIR=$(HANDOFF_DIR) \
-	    VIEW_SDC=$(HANDOFF_DIR)/work/views.sdc VIEW_RUN=$(HANDOFF_RUN) \
+	    VIEW_SDC=$(HANDOFF_DIR)/work/views.sdc VIEW_RUN=$(HANDOFF_RUN) VIEW_RUN_SOURCE="$(HANDOFF_RUN_SOURCE)" \
 	    $(PNR_RUN) flow/views.tcl > $(HANDOFF_DIR)/work/views_$${corner%%:*}.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_DIR)/work/views_$${corner%%:*}.log; exit 1; }; done
 	@cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
@@ -179,7 +186,7 @@ HANDOFF_PIN_EDGES := --edge s_axis_=north --edge m_axis_=south --edge '*=west'
 
 handoff-lef:
 	@python3 scripts/handoff_lef.py --lef $(HANDOFF_DIR)/$(TOP).lef --settings flow/settings.tcl $(HANDOFF_PIN_EDGES) \
-	  --table $(HANDOFF_DIR)/$(TOP)_pins.tsv --run $(HANDOFF_RUN)
+	  --table $(HANDOFF_DIR)/$(TOP)_pins.tsv --run $(HANDOFF_RUN) --run-source "$(HANDOFF_RUN_SOURCE)"
 
 # Sum the timing models' port arcs by bus, at SS and FF
 .PHONY: handoff-ports
@@ -211,7 +218,7 @@ STANDALONE_SOURCE_shift = $(SHIFT_SDC)
 STANDALONE_NAMES := $(foreach mode,$(STANDALONE_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(firstword $(subst :, ,$(corner)))))
 standalone_mode = $(word 1,$(subst _, ,$*))
 standalone_corner = $(word 2,$(subst _, ,$*))
-STANDALONE_ENV = STANDALONE_MODE=$(standalone_mode) STANDALONE_CORNER=$(standalone_corner) STANDALONE_RUN=$(HANDOFF_RUN) \
+STANDALONE_ENV = STANDALONE_MODE=$(standalone_mode) STANDALONE_CORNER=$(standalone_corner) STANDALONE_RUN=$(HANDOFF_RUN) STANDALONE_RUN_SOURCE="$(HANDOFF_RUN_SOURCE)" \
   STANDALONE_ROLE=$(word 2,$(subst :, ,$(filter $(standalone_corner):%,$(VIEW_CORNERS)))) \
   STANDALONE_SPEF=$(HANDOFF_DIR)/$(TOP)_$(standalone_corner).spef STANDALONE_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
   STANDALONE_SLACKS=$(HANDOFF_DIR)/work/$*.slacks GRADE_SDC=$(GRADE_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
@@ -287,6 +294,17 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/$$(STAGE_DEF_$$*) flow/picture.tcl
 STAGE_DEF_groute := 4_groute.def
 STAGE_DEF_final := final.def
 
+# Group the setup paths of one stage's layout at SS: make path-groups PATH_STAGE=2_place, 3_cts, 4_groute or final
+# Stages before the tree time with ideal clocks, and routed ones with their extracted wires.
+PATH_STAGE ?= 2_place
+
+path-groups: $(LAYOUT_DIR)/$(PATH_STAGE).odb
+	$(call LAYOUT_STAGE,path_groups,PATH_GROUPS_DB=$(LAYOUT_DIR)/$(PATH_STAGE).odb \
+	  PATH_GROUPS_CLOCKS=$(if $(filter 1_% 2_%,$(PATH_STAGE)),ideal,propagated) \
+	  PATH_GROUPS_PARASITICS=$(if $(filter 5_% final,$(PATH_STAGE)),extracted,placement) \
+	  PATH_GROUPS_OUT=$(LAYOUT_DIR)/reports/path_groups_$(PATH_STAGE),path_groups_$(PATH_STAGE))
+	@cat $(LAYOUT_DIR)/reports/path_groups_$(PATH_STAGE).rpt
+
 # Route one bank's pins among the placed cells
 pin-access: $(LAYOUT_DIR)/2_place.odb
 	$(call LAYOUT_STAGE,pin_access)
@@ -298,9 +316,15 @@ ir-estimate: $(LAYOUT_DIR)/2_place.odb
 	@grep -h "^Net \|^Percentage drop" $(LAYOUT_DIR)/ir_estimate.log
 
 # Hold the placement to the floorplan and scan targets
+# A grade that keeps another release's place gives FLOORPLAN_OUTLINE, an abstract whose size the die keeps, and
+# FLOORPLAN_PINS, a pin list that every pin keeps; its utilization is then reported, not held to the target.
+FLOORPLAN_OUTLINE ?=
+FLOORPLAN_PINS ?=
+
 check-floorplan: $(LAYOUT_DIR)/2_place.def
-	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/2_place.def \
-	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --settings flow/settings.tcl --limits $(SIGNOFF_LIMITS)
+	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/2_place.def \
+	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --settings flow/settings.tcl --limits $(SIGNOFF_LIMITS) \
+	  $(if $(FLOORPLAN_OUTLINE),--outline $(FLOORPLAN_OUTLINE)) $(if $(FLOORPLAN_PINS),--pins $(FLOORPLAN_PINS))
 
 # Show that the check catches a turned bank, a stray pin, a die over the outline and a low utilization
 check-floorplan-bad:
@@ -315,6 +339,28 @@ check-floorplan-bad:
 	  grep -q "^FAIL.*$$miss" $(LAYOUT_DIR)/check_floorplan_bad.log \
 	    || { echo "check-floorplan-bad: missed $$miss"; exit 1; }; done
 	@echo "check-floorplan-bad: the turned bank, the stray pin, the large die and the low utilization caught"
+
+# Show that the check with an outline and a pin list fails a placement whose die is one site wider at the west
+# edge and whose pin m_axis_tdata[5] lies one M5 track (0.048 um) east, and nothing else
+BAD_OUTLINE_DIR = $(LAYOUT_DIR)/bad_outline
+
+check-floorplan-outline-bad: $(LAYOUT_DIR)/2_place.def
+	@test -n "$(FLOORPLAN_OUTLINE)" -a -n "$(FLOORPLAN_PINS)" || { echo "$@: give FLOORPLAN_OUTLINE and FLOORPLAN_PINS"; exit 1; }
+	@mkdir -p $(BAD_OUTLINE_DIR)
+	@awk '/^DIEAREA / { $$3 -= 54 } \
+	  /^    - m_axis_tdata\[5\] / { pin = 1 } pin && /\+ FIXED \(/ { $$4 += 48; pin = 0 } { print }' \
+	  $(LAYOUT_DIR)/2_place.def > $(BAD_OUTLINE_DIR)/2_place.def
+	@if cmp -s $(LAYOUT_DIR)/2_place.def $(BAD_OUTLINE_DIR)/2_place.def; then echo "$@: nothing was changed"; exit 1; fi
+	@if LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) python3 scripts/check_floorplan.py --def $(BAD_OUTLINE_DIR)/2_place.def \
+	    --settings flow/settings.tcl --limits $(SIGNOFF_LIMITS) --outline $(FLOORPLAN_OUTLINE) --pins $(FLOORPLAN_PINS) \
+	    > $(BAD_OUTLINE_DIR)/check.log 2>&1; then \
+	  cat $(BAD_OUTLINE_DIR)/check.log; echo "$@: the bad placement passed"; exit 1; fi
+	@grep -h "^FAIL" $(BAD_OUTLINE_DIR)/check.log
+	@for miss in "outline of the abstract: die -0.054 0.000 371.034" "listed pin: m_axis_tdata\[5\] on the south edge, M5, at 43.836" \
+	    "listed pins: .* 1 differ"; do \
+	  grep -q "^FAIL $$miss" $(BAD_OUTLINE_DIR)/check.log || { echo "$@: missed $$miss"; exit 1; }; done
+	@if [ $$(grep -c "^FAIL" $(BAD_OUTLINE_DIR)/check.log) -ne 3 ]; then echo "$@: more failed than was planted"; exit 1; fi
+	@echo "$@: the wider die and the moved pin caught"
 
 # Flow through placement for CI, failing on what the tool reports
 # A constraint that matches nothing, an unconstrained or unclocked endpoint, an illegal placement or an open
@@ -347,7 +393,7 @@ SPARES_USED ?=
 
 $(HANDOFF_DIR)/%_spares.tsv: $(LAYOUT_DIR)/final.def scripts/spares_list.py flow/settings.tcl $(SPARES_USED)
 	@mkdir -p $(HANDOFF_DIR)
-	@python3 scripts/spares_list.py --def $< --settings flow/settings.tcl --out $@ --run $(HANDOFF_RUN) \
+	@python3 scripts/spares_list.py --def $< --settings flow/settings.tcl --out $@ --run $(HANDOFF_RUN) --run-source "$(HANDOFF_RUN_SOURCE)" \
 	  $(if $(SPARES_USED),--used $(SPARES_USED)) > $(LAYOUT_DIR)/spares_list.log 2>&1 \
 	  || { grep -h "^FAIL" $(LAYOUT_DIR)/spares_list.log; tail -n 1 $(LAYOUT_DIR)/spares_list.log; exit 1; }
 	@grep -h "^PASS reach" $(LAYOUT_DIR)/spares_list.log

@@ -40,6 +40,37 @@ proc stream_lanes {prefix lanes lane_bytes} {
   return $names
 }
 
+# Place every pin where a pin list gives it, where a grade keeps another release's pins
+# The list gives each port's edge, layer and position along the edge, at the middle of its pin.
+proc place_listed_pins {table} {
+  set die [$::block getDieArea]
+  set source [open $table]
+  set listed {}
+  foreach line [split [read $source] \n] {
+    if {$line eq "" || [string match "#*" $line] || [string match "pin\t*" $line]} {
+      continue
+    }
+    lassign [split $line \t] name direction edge layer along
+    if {[$::block findBTerm $name] eq "NULL"} {
+      error "$table lists $name, which the netlist does not have"
+    }
+    switch $edge {
+      north {set location [list $along [microns [$die yMax]]]}
+      south {set location [list $along [microns [$die yMin]]]}
+      west  {set location [list [microns [$die xMin]] $along]}
+      default {error "$table puts $name on the $edge edge"}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    lappend listed $name
+  }
+  close $source
+  puts "Placed [llength $listed] pins from $table"
+}
+
+if {[info exists pin_table] && $pin_table ne ""} {
+  place_listed_pins $pin_table
+} else {
+
 # Probe stream over the banks
 set north_pins [concat {s_axis_tvalid s_axis_tready s_axis_tlast} [stream_lanes s_axis 4 12]]
 set north_middle [expr {($bank_span_start + $core_urx) / 2}]
@@ -63,6 +94,7 @@ place_edge_pins {core_rst_n core_clk} west $west_layers [expr {$middle - 2.0}] [
 set ahb_pins [concat {hresetn hclk hsel hwrite hready} [bus_bits htrans 0 1] [bus_bits hsize 0 2] \
   [bus_bits haddr 0 7] [bus_bits hwdata 0 31] {hreadyout hresp} [bus_bits hrdata 0 31]]
 place_edge_pins $ahb_pins west $west_layers [expr {$middle + 2.0}] $core_ury
+}
 
 # Check that every port has a pin
 foreach bterm [$block getBTerms] {

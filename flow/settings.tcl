@@ -272,3 +272,8 @@ set pin_access_bank {g_tag_bank[0].u_tag_ram.u_macro}
 set ir_activity 0.2
 set ir_supply_volts 0.63
 set ir_macro_watts {fakeram_256x128 0.005 fakeram_256x64 0.003}
+
+# A grade's own settings, read after the defaults above, from the file that LAYOUT_SETTINGS names
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
