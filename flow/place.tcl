@@ -48,6 +48,9 @@ spare_fix_places
 set_case_analysis 0 [get_ports $scan_enable_port]
 estimate_parasitics -placement
 set slack_before_repair [expr {1e12 * [sta::worst_slack_cmd max]}]
+
+# Keep the placement as it stands before setup repair, for the paths that repair has to mend
+write_db $layout_dir/2_place_unrepaired.odb
 repair_timing -setup -setup_margin $repair_setup_margin
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/place_legality.rpt
