@@ -538,12 +538,72 @@ def utilization(design, macros, core):
     return area / ((core[2] - core[0]) * (core[3] - core[1]))
 
 
+def check_outline(design, path, report):
+    """The die must start at the origin and take the abstract's size"""
+    try:
+        text = Path(path).read_text(errors="replace")
+    except OSError as error:
+        raise CheckError(f"can't read {path}: {error}") from error
+    size = re.search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", text, re.M)
+    if not size:
+        raise CheckError(f"{path} gives no SIZE")
+    width, height = float(size[1]), float(size[2])
+    llx, lly, urx, ury = design["die"]
+    same = max(abs(llx), abs(lly), abs(urx - width), abs(ury - height)) < 0.0005
+    report.result(same, "outline of the abstract",
+                  f"die {llx:.3f} {lly:.3f} {urx:.3f} {ury:.3f}, {path} gives {width:.3f} by {height:.3f}")
+
+
+def check_listed_pins(design, path, report):
+    """Every signal pin keeps the edge, layer and position along the edge that the pin list gives"""
+    listed = {}
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise CheckError(f"can't read {path}: {error}") from error
+    for line in lines:
+        if not line or line.startswith("#") or line.startswith("pin\t"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 5:
+            raise CheckError(f"{path}: can't read the line {line!r}")
+        listed[fields[0]] = (fields[2], fields[3], float(fields[4]))
+    llx, lly, urx, ury = design["die"]
+    placed = {name: pin for name, pin in design["pins"].items() if pin["net"] not in ("VDD", "VSS")}
+    misses = []
+    for name in sorted(set(listed) | set(placed)):
+        if name not in placed:
+            misses.append(f"{name} is listed but has no pin")
+            continue
+        if name not in listed:
+            misses.append(f"{name} is not in the list")
+            continue
+        pin = placed[name]
+        if pin["location"] is None or pin["layer"] is None:
+            misses.append(f"{name} is not placed")
+            continue
+        x, y = pin["location"]
+        side = min({"west": x - llx, "east": urx - x, "south": y - lly, "north": ury - y}.items(),
+                   key=lambda item: item[1])[0]
+        along = x if side in ("north", "south") else y
+        edge, layer, position = listed[name]
+        if (side, pin["layer"]) != (edge, layer) or abs(along - position) > 0.0005:
+            misses.append(f"{name} on the {side} edge, {pin['layer']}, at {along:.3f} um, listed {edge} {layer} "
+                          f"{position:.3f}")
+    for miss in misses[:10]:
+        report.result(False, "listed pin", miss)
+    report.result(not misses, "listed pins", f"{len(listed)} in {path}, {len(misses)} differ")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--floorplan-def", help="DEF of the floorplan, for its utilization")
     parser.add_argument("--settings", required=True, help="the flow's settings.tcl")
     parser.add_argument("--limits", required=True, help="the sign-off limits, for the outline goal")
+    parser.add_argument("--outline", help="an abstract whose size the die must keep; utilization is then reported, "
+                                          "not held to the target")
+    parser.add_argument("--pins", help="a pin list whose edge, layer and position every pin must keep")
     args = parser.parse_args()
     report = Report()
     try:
@@ -566,9 +626,19 @@ def main():
         die_area = (die[2] - die[0]) * (die[3] - die[1])
         goal = die_area_goal(args.limits)
         report.result(die_area <= goal, "die area", f"{die_area:.0f} um2, goal at most {goal:.0f} um2")
-        report.result(abs(float(settings["core_utilization"]) - UTILIZATION) < 1e-6, "utilization setting",
-                      f"{settings['core_utilization']}, expected {UTILIZATION}")
-        if args.floorplan_def:
+        if args.outline:
+            check_outline(design, args.outline, report)
+            if args.floorplan_def:
+                floorplan = read_def(args.floorplan_def)
+                value = utilization(floorplan, macros, core_box(floorplan, margin))
+                print(f"floorplan utilization {100 * value:.2f}% in the given outline (not held to "
+                      f"{100 * UTILIZATION:.0f}%)", flush=True)
+        else:
+            report.result(abs(float(settings["core_utilization"]) - UTILIZATION) < 1e-6, "utilization setting",
+                          f"{settings['core_utilization']}, expected {UTILIZATION}")
+        if args.pins:
+            check_listed_pins(design, args.pins, report)
+        if args.floorplan_def and not args.outline:
             floorplan = read_def(args.floorplan_def)
             value = utilization(floorplan, macros, core_box(floorplan, margin))
             report.result(abs(value - UTILIZATION) <= UTILIZATION_TOLERANCE, "floorplan utilization",
