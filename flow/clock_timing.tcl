@@ -79,3 +79,46 @@ foreach clock [all_clocks] {
 close $output
 file rename -force $slew_file.part $slew_file
 puts "clock_timing: wrote $slew_file"
+
+# List each SRAM's clock arrival with the worst setup slack of its two sides at SS, in the functional mode
+# An SRAM's clock edge ends its address cycle and starts its read cycle, so a clock that comes early or late
+# gives one side what it takes from the other. Both sides are listed for the clock report.
+if {$clock_corner eq "SS"} {
+  set sides_file [setting_from_env CLOCK_SIDES_FILE $report_dir/clock_macro_sides.tsv]
+  set_case_analysis 0 [get_ports $scan_enable_port]
+  set output [open $sides_file.part w]
+  puts $output "sram\tcell\tclock\tlate_ps\taddress_slack_ps\tread_slack_ps"
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [get_cells [$inst getName]]
+    set clock_pin ""
+    set inputs {}
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      if {[lindex [split [get_full_name $pin] /] end] eq $macro_clock_pin} {
+        set clock_pin $pin
+      } else {
+        lappend inputs $pin
+      }
+    }
+    if {$clock_pin eq ""} {
+      error "clock_timing: [$inst getName] has no pin $macro_clock_pin"
+    }
+    set address [find_timing_paths -path_delay max -to $inputs -group_path_count 1 -endpoint_path_count 1]
+    set read [find_timing_paths -path_delay max -from $cell -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $address] || ![llength $read]} {
+      error "clock_timing: [$inst getName] has no timed path on its [expr {[llength $address] ? {read} : {address}}] side"
+    }
+    set clock_names [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
+    puts $output [format "%s\t%s\t%s\t%.2f\t%.2f\t%.2f" [get_full_name $cell] [get_property $cell ref_name] \
+      [join $clock_names ,] [get_property $clock_pin arrival_max_rise] \
+      [get_property [lindex $address 0] slack] [get_property [lindex $read 0] slack]]
+  }
+  close $output
+  file rename -force $sides_file.part $sides_file
+  puts "clock_timing: wrote $sides_file"
+}

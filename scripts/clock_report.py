@@ -61,6 +61,26 @@ def read_slews(path):
     return pins
 
 
+def read_macro_sides(path):
+    """Each SRAM's clock arrival and the worst setup slack of its address and read sides"""
+    if not path.is_file():
+        raise ReportError(f"{path} is missing")
+    srams = []
+    with path.open() as handle:
+        rows = csv.DictReader(handle, delimiter="\t")
+        if rows.fieldnames != ["sram", "cell", "clock", "late_ps", "address_slack_ps", "read_slack_ps"]:
+            raise ReportError(f"{path} has no SRAM table")
+        for row in rows:
+            try:
+                srams.append((row["sram"], row["cell"], row["clock"], float(row["late_ps"]),
+                              float(row["address_slack_ps"]), float(row["read_slack_ps"])))
+            except (TypeError, ValueError) as error:
+                raise ReportError(f"{path}: unreadable row for {row['sram']}: {error}") from error
+    if not srams:
+        raise ReportError(f"{path} lists no SRAM")
+    return srams
+
+
 def corner_table(text):
     corner, _, path = text.partition("=")
     if corner not in CORNERS or not path:
@@ -142,6 +162,8 @@ def main():
     parser.add_argument("--max-latency-ps", type=float, default=350.0)
     parser.add_argument("--max-slew-ps", type=float, default=60.0)
     parser.add_argument("--worst-count", type=int, default=10)
+    parser.add_argument("--macro-sides", type=Path,
+                        help="SRAM table from flow/clock_timing.tcl: clock arrival, address and read side slacks")
     parser.add_argument("--out", type=Path)
     args = parser.parse_args()
 
@@ -172,6 +194,34 @@ def main():
     macro_arrivals = [entry for clock in CLOCKS for entry in sinks[clock] if entry[3].startswith("fakeram")]
     if macro_arrivals:
         lines.append(f"SRAM clock pins: {min(macro_arrivals)[0]:.1f} to {max(macro_arrivals)[0]:.1f} ps")
+
+    # Each SRAM's clock against the registers', with both sides of its edge
+    # An SRAM clocked early takes time from its address cycle and gives it to its read cycle, so an offset is
+    # judged by the side that it shortens: it must keep a positive setup slack.
+    if args.macro_sides:
+        lines.append("")
+        lines.append("SRAM clocks at SS: offset from the mean register arrival, and setup slack of both sides (ps)")
+        try:
+            srams = read_macro_sides(args.macro_sides)
+        except ReportError as error:
+            srams = []
+            failures.append(f"SRAM sides unchecked: {error}")
+            lines.append("unreadable")
+        means = {clock: sum(entry[0] for entry in sinks[clock] if not entry[3].startswith("fakeram"))
+                 / max(1, sum(1 for entry in sinks[clock] if not entry[3].startswith("fakeram"))) for clock in CLOCKS}
+        lines.append(f"{'sram':40} {'arrival':>8} {'offset':>8} {'address':>8} {'read':>8}")
+        for sram, cell, clock, late, address, read in sorted(srams):
+            if clock not in means:
+                failures.append(f"SRAM {sram} is clocked by {clock or 'no clock'}")
+                continue
+            offset = late - means[clock]
+            lines.append(f"{sram:40} {late:8.1f} {offset:+8.1f} {address:+8.1f} {read:+8.1f}")
+            if min(address, read) < 0:
+                failures.append(f"SRAM {sram}: setup slack {address:+.1f} ps on the address side and {read:+.1f} ps "
+                                f"on the read side, with its clock {offset:+.1f} ps from the registers' mean")
+        if srams:
+            lines.append(f"worst address side {min(entry[4] for entry in srams):+.1f} ps, worst read side "
+                         f"{min(entry[5] for entry in srams):+.1f} ps")
 
     # Clock wire by layer
     lines.append("")
