@@ -7,8 +7,14 @@ if {$harness_mode ni {func shift}} {
 set_units -time ps -capacitance fF
 
 # Define the clocks
-# The periods and uncertainties are the block's own, in each mode.
-set core_period [expr {$harness_mode eq "func" ? 1000 : 10000}]
+# The periods and uncertainties are the block's own, in each mode. HARNESS_CORE_PERIOD_PS gives a grade's
+# functional core_clk period, 1000 ps unless set.
+if {[info exists ::env(HARNESS_CORE_PERIOD_PS)] && $::env(HARNESS_CORE_PERIOD_PS) ne ""} {
+    set core_func_period $::env(HARNESS_CORE_PERIOD_PS)
+} else {
+    set core_func_period 1000
+}
+set core_period [expr {$harness_mode eq "func" ? $core_func_period : 10000}]
 set host_period [expr {$harness_mode eq "func" ? 2500 : 10000}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
@@ -39,7 +45,7 @@ source $::env(GRADE_SDC)
 
 # Bound the crossings between the clocks
 # Inside each engine these are the block's own bounds and false hold paths. The top has no crossing.
-set crossing_bound 1000
+set crossing_bound $core_func_period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
@@ -47,8 +53,8 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # Bound the register file reset into the core's synchronizer
 # The host register that drives hresetn starts this path, so the bound holds the 1.25 ns (func) or 4 ns (shift)
-# host budget of the block's constraints as well as the core_clk period inside the engine.
-set reset_bound [expr {$harness_mode eq "func" ? 2250 : 5000}]
+# host budget of the block's constraints as well as the functional core_clk period inside the engine.
+set reset_bound [expr {($harness_mode eq "func" ? 1250 : 4000) + $core_func_period}]
 set_max_delay $reset_bound -ignore_clock_latency -from [get_cells launch_e*_hresetn] -to [get_clocks core_clk]
 
 # Time the clock trees

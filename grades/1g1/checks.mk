@@ -1,0 +1,56 @@
+# Own checks of the 1.1 GHz grade, read with grades/1g1/grade.mk
+
+.PHONY: grade-views-check grade-views-check-bad
+
+# Compare the grade's abstract and pin list with release 1.2's, and its timing models' arcs
+# The grade keeps release 1.2's place in the chip, so its abstract and pin list may differ in the run of their
+# header alone. Its timing models carry revision 3's arcs: release 1.2's and those of the inputs that revision 3
+# reads.
+GRADE_BASE_VIEWS := handoff
+GRADE_GAINED_INPUTS := hwdata[2]
+GRADE_CORNERS = $(foreach corner,$(VIEW_CORNERS),$(firstword $(subst :, ,$(corner))))
+GRADE_CHECKED_DIR ?= $(HANDOFF_DIR)
+GRADE_RUN_HEADER := ^[<>] \# Schedar-HJE .* of run [0-9]* ([A-Z0-9_]*HANDOFF_RUN in [a-z0-9/._]*)$$
+
+grade-views-check:
+	@mkdir -p $(GRADE_CHECKED_DIR)/work
+	@status=0; \
+	for view in $(TOP).lef $(TOP)_pins.tsv; do \
+	  for file in $(GRADE_BASE_VIEWS)/$$view $(GRADE_CHECKED_DIR)/$$view; do \
+	    [ -s $$file ] || { echo "FAIL $$view: $$file is missing"; status=1; continue 2; }; done; \
+	  diff $(GRADE_BASE_VIEWS)/$$view $(GRADE_CHECKED_DIR)/$$view > $(GRADE_CHECKED_DIR)/work/$$view.diff; \
+	  echo "grade: diff $(GRADE_BASE_VIEWS)/$$view $(GRADE_CHECKED_DIR)/$$view"; \
+	  head -n 20 $(GRADE_CHECKED_DIR)/work/$$view.diff; \
+	  others=$$(grep "^[<>]" $(GRADE_CHECKED_DIR)/work/$$view.diff | grep -cv '$(GRADE_RUN_HEADER)'); \
+	  if [ $$others -eq 0 ]; then echo "PASS $$view: equal to release 1.2's but for the run in the header"; \
+	  else echo "FAIL $$view: $$others lines differ from release 1.2's besides the run"; status=1; fi; done; \
+	for corner in $(GRADE_CORNERS); do \
+	  python3 scripts/liberty_arcs.py --before $(GRADE_BASE_VIEWS)/$(TOP)_$$corner.lib \
+	    --after $(GRADE_CHECKED_DIR)/$(TOP)_$$corner.lib $(addprefix --gained ,$(GRADE_GAINED_INPUTS)) || status=1; done; \
+	if [ $$status -ne 0 ]; then echo "grade-views-check: failed"; exit 1; fi
+	@echo "grade-views-check: passed"
+
+# Show that the check fails views with a pin moved by one track and models without revision 3's arcs
+# The bad views are release 1.2's own, with the first rectangle of s_axis_tdata[7] and its place in the pin list
+# moved by 0.048 um along the edge, so that the case needs no layout of the grade.
+GRADE_BAD_VIEWS_DIR := $(GRADE_BUILD)/bad_views
+
+grade-views-check-bad:
+	@for file in $(addprefix $(GRADE_BASE_VIEWS)/$(TOP),.lef _pins.tsv $(GRADE_CORNERS:%=_%.lib)); do \
+	  [ -s $$file ] || { echo "$@: $$file is missing"; exit 1; }; done
+	@rm -rf $(GRADE_BAD_VIEWS_DIR) && mkdir -p $(GRADE_BAD_VIEWS_DIR)
+	@cp $(GRADE_CORNERS:%=$(GRADE_BASE_VIEWS)/$(TOP)_%.lib) $(GRADE_BAD_VIEWS_DIR)/
+	@awk '/^ *PIN s_axis_tdata\[7\]$$/ { pin = 1 } pin && !moved && /^ *RECT / { $$2 += 0.048; $$4 += 0.048; moved = 1 } \
+	  { print }' $(GRADE_BASE_VIEWS)/$(TOP).lef > $(GRADE_BAD_VIEWS_DIR)/$(TOP).lef
+	@awk -F '\t' -v OFS='\t' '$$1 == "s_axis_tdata[7]" { $$5 = sprintf("%.3f", $$5 + 0.048) } { print }' \
+	  $(GRADE_BASE_VIEWS)/$(TOP)_pins.tsv > $(GRADE_BAD_VIEWS_DIR)/$(TOP)_pins.tsv
+	@if $(MAKE) --no-print-directory grade-views-check GRADE_CHECKED_DIR=$(GRADE_BAD_VIEWS_DIR) \
+	    > $(GRADE_BAD_VIEWS_DIR)/check.log 2>&1; then \
+	  cat $(GRADE_BAD_VIEWS_DIR)/check.log; echo "$@: the bad views passed"; exit 1; fi
+	@grep -h "^FAIL" $(GRADE_BAD_VIEWS_DIR)/check.log
+	@for miss in "$(TOP).lef: 2 lines differ" "$(TOP)_pins.tsv: 2 lines differ" "hwdata\[2\]: no arcs"; do \
+	  grep -q "^FAIL $$miss" $(GRADE_BAD_VIEWS_DIR)/check.log || { echo "$@: missed $$miss"; exit 1; }; done
+	@if [ $$(grep -c "^FAIL" $(GRADE_BAD_VIEWS_DIR)/check.log) -ne $$((2 + $(words $(GRADE_CORNERS)))) ]; then \
+	  echo "$@: more failed than was planted"; exit 1; fi
+	@echo "$@: the moved pin in the abstract and the pin list, and the missing arcs caught"
+
