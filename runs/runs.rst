@@ -286,3 +286,13 @@ report, a review finding or a failing test, named in its commit. Release
 1.2 changed the RTL once, to add the ``REVISION`` field of ``CONFIG`` (bits
 11:8) from pairs of tie cells, so that a fix in the metal layers alone can
 be told apart by software.
+   * - 025 1.1 GHz grade, first placed run
+     - ``8b1e614``
+     - routed and repaired, the flow's own timing
+     - +19.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 8,411
+     - 55,144
