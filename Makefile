@@ -118,8 +118,10 @@ $(EQ_DIR).sha: FORCE | $(EQ_NETLIST)
 
 FORCE:
 
-# Sign off the layout built from this checkout and revision 3's metal fix of it, then run each one's own checks
-# Every step runs, so that one report shows all that fails; the target fails if any did.
+# Sign off the layout built from this checkout, revision 3's metal fix of it and the 1.1 GHz grade, then run each
+# one's own checks
+# Every step runs, so that one report shows all that fails; the target fails if any did. The grade's part is
+# make signoff-1g1, which also runs alone.
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_LIMITS ?= signoff/$(TOP).limits.toml
 SIGNOFF_OUT ?= build/signoff/full
@@ -160,6 +162,8 @@ signoff:
 	else \
 	  echo "signoff: revision 3 was not built, so its sign-off and own checks did not run"; \
 	  failed="$$failed eco-signoff $(ECO_OWN_CHECKS)"; fi; \
+	echo "signoff: make signoff-1g1"; \
+	$(MAKE) --no-print-directory signoff-1g1 || { status=1; failed="$$failed 1g1"; }; \
 	echo "signoff: failed:$${failed:- none}"; \
 	exit $$status
 

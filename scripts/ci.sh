@@ -44,6 +44,24 @@ step reset-x make xcheck
 step bad-cases make check-floorplan-bad clock-report-bad slvt-share-bad xcheck-bad scan-sim-bad handoff-lef-bad gate-copies-bad \
     spares-list-bad eco-splice-bad spares-used-bad eco-handoff-check-bad SCAN_NETLIST=build/layout/2_place.v
 
+# The 1.1 GHz grade: its lock, its function where its RTL differs from revision 3's, its flow through placement
+# with the floorplan check, its early sign-off and its bad cases
+step grade-lock signoff run signoff/schedar_hje_1g1.toml --only lock --out build/signoff/ci-1g1-lock
+
+grade_function() {
+    make grade-1g1-src || return 1
+    if diff -rq build/eco/src/rtl build/1g1/src/rtl; then
+        echo "grade-function: the grade's RTL equals revision 3's, whose design, bench, coverage and mutants ran above"
+    else
+        signoff run signoff/schedar_hje_1g1.toml --only design,bench,coverage,mutants --out build/signoff/ci-1g1
+    fi
+}
+step grade-function grade_function
+
+step grade-place make grade-1g1-ci-place
+step grade-early signoff run signoff/schedar_hje_1g1.toml --early build/1g1/layout/2_place.def --out build/signoff/ci-1g1-early
+step grade-bad-cases make grade-1g1-check-floorplan-outline-bad grade-1g1-grade-views-check-bad
+
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
