@@ -21,7 +21,7 @@ ECO_HANDOFF_RUN ?= 024
 # folder too. make's -o keeps the final files from being remade, and applies only to the make that it is given to.
 ECO_LAYOUT_FILES := $(addprefix $(ECO_LAYOUT_DIR)/,final.odb final.def final.v final.gds)
 ECO_LAYOUT_ARGS = LAYOUT_DIR=$(ECO_LAYOUT_DIR) LAYOUT_GIVEN=1 HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
-  HANDOFF_RUN=$(ECO_HANDOFF_RUN) SPARES_USED=$(ECO_SPARES_USED) $(addprefix -o ,$(ECO_LAYOUT_FILES))
+  HANDOFF_RUN=$(ECO_HANDOFF_RUN) HANDOFF_RUN_SOURCE="ECO_HANDOFF_RUN in eco/checks.mk" SPARES_USED=$(ECO_SPARES_USED) $(addprefix -o ,$(ECO_LAYOUT_FILES))
 
 # Fail at once on a missing input: $(call eco_need,files)
 eco_need = for file in $(1); do [ -s $$file ] || { echo "$@: $$file is missing"; exit 1; }; done
@@ -44,7 +44,7 @@ eco-handoff-update:
 ECO_GAINED_INPUTS := hwdata[2]
 ECO_CORNERS := $(foreach corner,$(VIEW_CORNERS),$(firstword $(subst :, ,$(corner))))
 ECO_CHECKED_DIR ?= $(ECO_HANDOFF_DIR)
-ECO_RUN_HEADER := ^[<>] \# Schedar-HJE .* of run [0-9]* (HANDOFF_RUN in flow/layout.mk)$$
+ECO_RUN_HEADER := ^[<>] \# Schedar-HJE .* of run [0-9]* ([A-Z0-9_]*HANDOFF_RUN in [a-z0-9/._]*)$$
 
 eco-handoff-check:
 	@mkdir -p $(ECO_CHECKED_DIR)/work

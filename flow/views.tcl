@@ -47,7 +47,8 @@ proc replace_header {file header} {
   puts $stream [join [concat $header [lrange $lines $first end]] \n]
   close $stream
 }
-set setting "run $run (HANDOFF_RUN in flow/layout.mk)"
+# VIEW_RUN_SOURCE says where the run number is set, for a build other than release 1.2's
+set setting "run $run ([setting_from_env VIEW_RUN_SOURCE {HANDOFF_RUN in flow/layout.mk}])"
 
 # Write the timing model
 write_timing_model -library_name ${design_name}_$process $view_dir/${design_name}_$process.lib

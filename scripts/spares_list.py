@@ -169,6 +169,8 @@ def main():
     parser.add_argument("--settings", required=True, help="the flow's settings.tcl")
     parser.add_argument("--out", help="spare list to write, as tab-separated values")
     parser.add_argument("--run", help="the run named in the list's header, needed with --out")
+    parser.add_argument("--run-source", default="HANDOFF_RUN in flow/layout.mk",
+                        help="where the run number is set, for the header")
     parser.add_argument("--used", help="spares taken by a metal fix: instance and what it became, tab-separated")
     args = parser.parse_args()
     if args.out and not (args.run or "").isdigit():
@@ -295,7 +297,7 @@ def main():
     # Write the list
     if args.out:
         with open(args.out, "w") as out:
-            out.write(f"# Spare cells of {design} of run {args.run} (HANDOFF_RUN in flow/layout.mk), from "
+            out.write(f"# Spare cells of {design} of run {args.run} ({args.run_source}), from "
                       f"{args.def_file}, written by scripts/spares_list.py\n")
             out.write("# Places are cell centres in um; each group's middle is the mean of its cells' centres.\n")
             if args.used:
