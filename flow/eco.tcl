@@ -56,6 +56,65 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Split the clock nets whose far pins pass the clock transition limit, where a grade sets eco_clock_slew_limit
+# A new clock buffer at the middle of those pins drives them, and the net keeps its other pins. Each new net is a
+# clock net, and one that reaches no register is a trunk net, on the trunk's rule and layers. The repairs below
+# then take the later clock at those pins into account.
+set clock_buffers_added 0
+if {[info exists eco_clock_slew_limit] && $eco_clock_slew_limit ne "" && $eco_round == 1} {
+  set slow_pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set far {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $eco_clock_slew_limit} {
+        lappend far $pin
+      }
+    }
+    if {[llength $far]} {
+      lappend slow_pins [list $net $far]
+    }
+  }
+  foreach entry $slow_pins {
+    lassign $entry net far
+    set xs {}
+    set ys {}
+    foreach pin $far {
+      set inst [$block findInst [get_full_name [get_property $pin instance]]]
+      set box [$inst getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    }
+    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set buffer [insert_buffer -load_pins $far -buffer_cell $macro_clock_buffer -location $location \
+      -buffer_name clock_slew_buffer -net_name clock_slew_net]
+    set new_net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+    $new_net setSigType CLOCK
+    set sinks 0
+    foreach iterm [$new_net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      incr sinks [expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK clk}
+        && ![string match ICG* [$master getName]]}]
+    }
+    if {$sinks == 0} {
+      if {[$block findNonDefaultRule $clock_trunk_rule] eq "NULL"} {
+        error "the layout has no rule $clock_trunk_rule for the new trunk net [$new_net getName]"
+      }
+      assign_ndr -ndr $clock_trunk_rule -net [$new_net getName]
+      hold_net_layers [list [$new_net getName]] $clock_trunk_bottom-$clock_trunk_top
+    }
+    puts [format "clock slew: %s drives %d pins of %s over %g ps from (%.2f, %.2f)" [get_full_name $buffer] \
+      [llength $far] [$net getName] $eco_clock_slew_limit {*}$location]
+    incr clock_buffers_added
+  }
+}
+
 # Buffer the ports that timing repair left bare, and keep the new buffers
 # Sign-off asks for a buffer or inverter between each port and its logic, and setup repair had taken out seven.
 set port_buffers 0
@@ -121,6 +180,9 @@ filler_placement [concat $decap_cells $filler_cells]
 global_connect
 detailed_route -output_drc $report_dir/${eco_name}_drc.rpt -or_seed $route_seed -verbose 1
 lappend summary "port buffers added: $port_buffers, hold buffers: $hold_buffers, nets routed again: $rerouted"
+if {$clock_buffers_added} {
+  lappend summary "clock buffers added for transitions over $eco_clock_slew_limit ps: $clock_buffers_added"
+}
 
 write_db $layout_dir/$eco_result.odb
 write_def $layout_dir/$eco_result.def

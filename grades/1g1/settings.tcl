@@ -3,3 +3,8 @@
 # Keep release 1.2's place in the chip: the die from its abstract, every pin from its pin list
 set outline_lef handoff/schedar_hje.lef
 set pin_table handoff/schedar_hje_pins.tsv
+
+# Split a clock net whose far pins pass 58 ps at SS in the first ECO round, below the 60 ps clock transition limit
+# Three clock gates of g_tag_bank[2]'s continuation lie 50 um from their leaf buffer, at 89 um, and read 60.2 to
+# 60.4 ps at SS on the routed layout of the working run; the next worst clock pin read 57.2 ps.
+set eco_clock_slew_limit 58
