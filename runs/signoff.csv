@@ -19,6 +19,26 @@ schedar_hje,setup_slack_ns,0.045733
 schedar_hje,synth_cells,32712
 schedar_hje,timed_endpoints,48762
 schedar_hje,wire_length_um,512989
+schedar_hje_1g1,bench_build_inserts_per_cycle,0.9369
+schedar_hje_1g1,bench_cycles,23832
+schedar_hje_1g1,bench_first_match_latency_max,8
+schedar_hje_1g1,bench_miss_probes_per_lane_cycle,0.8392
+schedar_hje_1g1,bench_probes_per_lane_cycle,0.7508
+schedar_hje_1g1,bench_workload_probe_end_ns,12635.8
+schedar_hje_1g1,bench_workload_probe_start_ns,2705.1
+schedar_hje_1g1,cell_area_um2,8286.86
+schedar_hje_1g1,core_area_um2,34061.8
+schedar_hje_1g1,die_area_um2,35062.7
+schedar_hje_1g1,excepted_endpoints,438
+schedar_hje_1g1,exceptions,12
+schedar_hje_1g1,hold_slack_ns,0.009092
+schedar_hje_1g1,max_delays_ns,7.977
+schedar_hje_1g1,period_ns,0.909
+schedar_hje_1g1,power_mw,107.896
+schedar_hje_1g1,setup_slack_ns,0.0207
+schedar_hje_1g1,synth_cells,32759
+schedar_hje_1g1,timed_endpoints,48694
+schedar_hje_1g1,wire_length_um,511839
 schedar_hje_eco,bench_build_inserts_per_cycle,0.9369
 schedar_hje_eco,bench_cycles,23803
 schedar_hje_eco,bench_first_match_latency_max,8
