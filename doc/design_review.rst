@@ -360,3 +360,65 @@ says otherwise.
        the 23 windows with changed wiring and found no marker. The other
        10 stay unchecked by the kit's deck.
      - run 023 (the seeds and the windows that they covered)
+   * - 35
+     - The 1.1 GHz grade must drop into release 1.2's place in the chip, but
+       the floorplan sizes the core from the synthesized area at 52% and
+       spreads the stream pins over the bank span, so revision 3's extra
+       cells or any duplication would move the die, the abstract and every
+       north and south pin; pinning the die instead fails the floorplan
+       check's 52% target.
+     - serious
+     - The grade's floorplan reads the die from release 1.2's abstract and
+       every pin's edge, layer and position from its pin list; the grade's
+       floorplan check holds the die to the abstract and the pins to the
+       list, and reports the utilization instead of holding it.
+     - sign-off's frozen check of the grade (ports, pins, pin order and
+       outline against release 1.2's final DEF); ``make
+       grade-1g1-check-floorplan`` and ``check-floorplan-outline-bad``;
+       ``grade-views-check`` (abstract and pin list equal to release 1.2's
+       but for the header) and its bad case
+   * - 36
+     - The grade's plan aimed at paths that may not limit: release 1.2's
+       model gives a minimum period of 946.2 ps, set by the 32-bit counters
+       of the register file, with the stream port cone next and the SRAM
+       read cycles well inside.
+     - serious
+     - Revision 3's netlist is synthesized at 909 ps and placed first, and
+       its setup paths are grouped (``make path-groups``); a group is fixed
+       at its cause only where it fails. Synthesis at 909 ps built the
+       counters' carry for the period: 2.1 ps short before placement's
+       repair and +54.9 ps after the tree, so the counters keep their RTL.
+     - run 025 (the path list by group at placement and after the tree);
+       setup at SS in sign-off of the grade
+   * - 37
+     - An SRAM's clock edge ends its address cycle and starts its read
+       cycle, so a skew given to help one side is taken from the other.
+     - moderate
+     - No SRAM is skewed on purpose. The clock report lists each SRAM's
+       clock against the registers' mean arrival with the setup slack of
+       both its sides, and fails an SRAM with either side negative.
+     - the clock report's SRAM table and ``make clock-report-bad`` (an SRAM
+       whose read side misses); setup at SS in sign-off
+   * - 38
+     - Putting ``m_axis_tready`` behind a register, or the egress further
+       from its pins, would delay the key reads and fail the locked bench's
+       7-or-8-cycle and second-match checks.
+     - serious
+     - ``m_axis_tready`` stays in front of the registers as in revision 3;
+       placement's repair buffers its fan-out, and the egress settles at the
+       south pins without a setting of its own (mean height 9.5 um in a
+       94.5 um die, run 025).
+     - the locked bench in sign-off of the grade; setup at SS on the port
+       paths (the port group in run 025)
+   * - 39
+     - An RTL change for speed (one-hot selects, decode, duplicated
+       registers) brings branches and mutant draws that the locked bench
+       cannot be given tests for.
+     - moderate
+     - Synthesis at 909 ps and placement's own restructuring come first; an
+       RTL change would be a patch in ``grades/1g1/`` after revision 3's,
+       proved equivalent to revision 3. None was needed: the grade's RTL is
+       revision 3's.
+     - CI's grade function step, which compares the grade's RTL with
+       revision 3's and runs design, bench, coverage and mutants where they
+       differ; sign-off's coverage and mutant checks of the grade

@@ -417,6 +417,58 @@ than the extracted routes on the same endpoints (run 017). The routed
 stages extract the layout as sign-off does, so the flow's hold after the
 last repair is sign-off's within 0.3 ps.
 
+Budgets of the 1.1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.1 GHz grade keeps the derates, limits, uncertainties and outline, and
+runs ``core_clk`` at 909 ps, so every register path has 91 ps less than at
+1 ns: 879 ps after the 30 ps setup uncertainty. The stream ports and
+``core_rst_n`` keep 40% of the period outside the block (363.6 ps), which
+leaves 545.4 ps inside, 54.6 ps less than at 1 ns. The AHB-Lite ports keep
+1.25 ns of the 2.5 ns ``hclk``. The crossings between the clocks are bounded
+by one ``core_clk`` period, 909 ps.
+
+Revision 3's netlist was synthesized at 909 ps and every group of paths was
+measured on its own layout before any fix (run 025). The table gives each
+group's worst setup slack at SS on the grade's routed layout, extracted as
+sign-off extracts it (``make grade-1g1-path-groups PATH_STAGE=final``,
+run 026).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cycle
+     - worst setup slack at 909 ps
+   * - stream port cones, ``s_axis_*`` and ``m_axis_tready`` in, stream outputs out
+     - ``core_clk``
+     - +21.1 ps (``s_axis_tdata`` into the ingress)
+   * - address to the tag macros
+     - 2
+     - +48.0 ps
+   * - tag macro out to the compare and continuation
+     - 3
+     - +60.0 ps
+   * - address to the key macros
+     - 4
+     - +60.0 ps
+   * - key macro out to the return and compare
+     - 5
+     - +68.0 ps
+   * - clock-gate enables
+     - ``core_clk``
+     - none within 100 ps
+   * - 32-bit register-file counters
+     - ``core_clk``
+     - +74.1 ps
+   * - the rest
+     - ``core_clk``
+     - +53.3 ps
+
+No group needed an RTL change, a skewed SRAM clock or a placement setting of
+its own: synthesis at 909 ps and the flow's repair close them all, with SLVT
+at 14.8% of the instances against 5.0% at 1 ns.
+
 Known risks
 -----------
 
