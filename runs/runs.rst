@@ -296,3 +296,13 @@ be told apart by software.
      - 0
      - 8,411
      - 55,144
+   * - 026 1.1 GHz grade, working run
+     - ``5504179``
+     - sign-off of the grade
+     - +20.7
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 8,287
+     - 55,137
