@@ -44,9 +44,8 @@ step reset-x make xcheck
 step bad-cases make check-floorplan-bad clock-report-bad slvt-share-bad xcheck-bad scan-sim-bad handoff-lef-bad gate-copies-bad \
     spares-list-bad eco-splice-bad spares-used-bad eco-handoff-check-bad SCAN_NETLIST=build/layout/2_place.v
 
-# The 1.1 GHz grade: its lock, its function where its RTL differs from revision 3's, its flow through placement
-# with the floorplan check, its early sign-off and its bad cases
-step grade-lock signoff run signoff/schedar_hje_1g1.toml --only lock --out build/signoff/ci-1g1-lock
+# The 1.1 GHz grade: its function where its RTL differs from revision 3's, its flow through placement with the
+# floorplan check, its early sign-off, which compares the lock too, and its bad cases
 
 grade_function() {
     make grade-1g1-src || return 1

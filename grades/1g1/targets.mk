@@ -41,8 +41,11 @@ GRADE_1G1_CHECK_LOGS := $(GRADE_1G1_BUILD)/checks
 GRADE_1G1_OWN_CHECKS := clock-report check-floorplan check-floorplan-outline-bad slvt-share equivalence-routed scan-sim \
   xcheck-routed grade-views-check grade-views-check-bad flat-harness model-check model-check-bad
 
+# The frozen check compares the grade with release 1.2's final DEF, so that layout is built first.
 signoff-1g1: $(GRADE_1G1_DESIGN)
 	@status=0; failed=""; \
+	echo "signoff-1g1: make $(LAYOUT_DIR)/final.def, release 1.2's layout for the frozen check"; \
+	$(MAKE) --no-print-directory $(LAYOUT_DIR)/final.def || { status=1; failed="$$failed release-1.2-layout"; }; \
 	echo "signoff-1g1: make GRADE=1g1 gds handoff"; \
 	if $(MAKE) --no-print-directory GRADE=1g1 gds handoff; then \
 	  signoff run $(GRADE_1G1_CONFIG) --out $(GRADE_1G1_SIGNOFF_OUT) $(SIGNOFF_ARGS) || { status=1; failed="$$failed signoff"; }; \
