@@ -306,3 +306,13 @@ be told apart by software.
      - 0
      - 8,287
      - 55,137
+   * - 027 release 1.4
+     - ``7cb6d87``
+     - sign-off, all three configurations (grade figures)
+     - +20.7
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 8,287
+     - 55,137
