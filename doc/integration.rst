@@ -15,6 +15,10 @@ alone on release 1.2's routed layout. It records a refused ``CTRL`` write in
 ``handoff/eco/``. Everything below holds for both revisions unless it says
 otherwise, and the section Revision 3 lists what changes for the chip.
 
+Release 1.4 adds the 1.1 GHz grade, a new layout of revision 3's function
+with ``core_clk`` at 909 ps in the same outline and pins. Take its views
+from ``handoff/1g1/``; the section The 1.1 GHz grade lists what differs.
+
 Views
 -----
 
@@ -616,6 +620,83 @@ the following.
      - run 022
      - equal but for the run in the header (024)
 
+The 1.1 GHz grade
+-----------------
+
+The grade serves the accelerator's faster part, whose memory runs at
+DDR5-8800: ``core_clk`` is 909 ps in the same slow corner, with the same
+derates and limits. ``hclk`` stays at 2.5 ns and the scan clocks at 10 ns.
+It has revision 3's function (``REVISION`` 3, ``CONFIG`` ``0x00000302``) and
+its cycle behaviour, so software and the tester see revision 3.
+
+Its footprint is release 1.2's: the abstract and the pin list in
+``handoff/1g1/`` equal release 1.2's but for the run in their headers, and
+sign-off's frozen check holds its ports, pin shapes, pin order, die and core
+to release 1.2's layout. An engine slot planned for release 1.2 takes the
+grade with no change to the chip's floorplan, pins or supply straps. Its
+cells, wires, clock trees and spares are its own.
+
+What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.2 and 1.3
+     - 1.1 GHz grade
+   * - ``core_clk`` period
+     - 1,000 ps
+     - 909 ps
+   * - stream and ``core_rst_n`` budgets outside the block
+     - 400 ps in and out
+     - 363.6 ps in and out (40% of the period)
+   * - crossing bounds between ``core_clk`` and ``hclk``
+     - 1,000 ps
+     - 909 ps
+   * - ``hresetn`` bound into ``core_clk``
+     - 2,250 ps (``func``), 5,000 ps (``shift``)
+     - 2,159 ps, 4,909 ps
+   * - timing models and standalone SDCs
+     - ``handoff/`` or ``handoff/eco/``
+     - ``handoff/1g1/``, written from the grade's SDCs at 909 ps
+   * - ``core_clk`` mean arrival at the registers, SS / FF
+     - 235.0 / 160.2 ps
+     - 242.0 / 164.6 ps
+   * - ``core_clk`` insertion delay from the models' clock tree arcs at the
+       smallest input transition, SS / FF
+     - see Figures
+     - 206.1 to 261.4 ps / 143.7 to 182.7 ps
+   * - ``hclk`` mean arrival at the registers, SS / FF
+     - 58.8 / 37.7 ps
+     - 58.6 / 37.3 ps
+   * - chain 15
+     - 129 stages, inverting (130, not inverting, in revision 3)
+     - 130 stages, not inverting
+   * - spare cells
+     - ``handoff/schedar_hje_spares.tsv``
+     - ``handoff/1g1/schedar_hje_spares.tsv``: 37 groups in other places
+   * - power at the bench workload
+     - 98.3 mW
+     - 107.9 mW
+   * - static drop, block share, VDD / VSS
+     - 1.02% / 0.87%
+     - 1.26% / 1.00%
+
+Timing of the grade at sign-off (run 027): setup +20.7 ps at SS in
+``func``, hold +9.1 ps at FF in both modes, no data transition over 90 ps
+(84.9 ps at SS), clock transitions 55.6 ps at SS and 48.2 ps at FF, skew
+53.3 ps and latest sink 291.1 ps at SS by the project's clock report. A
+flat harness of two grade engines read the paths inside the engines as the
+block alone within 0.0003 ps, and the grade's Liberty model agreed with flat
+timing within 8 ps in all 52 port groups (6.9 ps at most, ``scan_out`` on
+``core_clk`` setup at SS). Each standalone SDC gave the project's slacks
+within 0.0002 ps in ``func`` and 0.0010 ps in ``shift``.
+
+The grade's worst setup path is a stream input: ``s_axis_tdata`` into the
+ingress leaves +20.7 ps at SS, so a probe stream that reaches the pins
+more than 20.7 ps after its 363.6 ps budget would miss. Take the clock
+arrivals above into the chip's own tree, as for release 1.2.
+
 Figures
 -------
 
@@ -734,3 +815,6 @@ Not checked
 * Design rules outside the 76 of the die's 380 windows that sign-off's deck
   ran on, and inside the SRAMs, which are black boxes.
 * The SRAM figures at any corner but typical, for want of views.
+* For the 1.1 GHz grade, the SRAMs' own timing at 909 ps beyond their
+  typical view, and flat timing of a grade engine beside a release 1.2
+  engine.
