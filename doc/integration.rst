@@ -805,8 +805,13 @@ Not checked
   extraction rules, so run 022's SPEF files of the three corners are the
   same but for their headers, and sign-off's corners share one set of rules
   too.
-* A fix made with a spare cell. Rewiring a spare, routing it and proving
-  the result have not been tried.
+* Fixes with spare cells beyond revision 3's. Revision 3 rewired 18 spares
+  of groups 1 and 2, by the west edge, routed their nets on M2 to M5 with
+  every other wire held, and proved the result equal to its RTL (runs 023
+  and 024). A fix that needs wiring on M6 or above, takes spares among the
+  banks or changes ``core_clk`` logic has not been tried, and neither has
+  a fix on the 1.1 GHz grade's layout. In nine draws, sign-off's DRC
+  reached 13 of the 23 windows that hold revision 3's new wiring (run 023).
 * Crosstalk, electromigration, dynamic IR drop and the drop of the chip's
   grid.
 * Antennas, for which the kit has no rules, and the devices of the layout,

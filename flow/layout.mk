@@ -136,7 +136,8 @@ clock-report: $(LAYOUT_DIR)/final.odb
 	  --macro-sides $(LAYOUT_DIR)/reports/clock_macro_sides.tsv $(CLOCK_LIMITS) --out $(LAYOUT_DIR)/reports/clock_report.rpt
 
 # Show that the clock report fails a table with too much skew, a trunk with a wire on M3, a clock pin over 60 ps
-# at SS, an FF table that lists no hclk pin and an SRAM whose read side misses setup
+# at SS, an FF table that lists no hclk pin and an SRAM whose read side misses setup, and that it counts the M3
+# wire as one piece and names the track grid as the cause
 BAD_CLOCK = tests/cases/bad_clock
 
 clock-report-bad:
@@ -152,7 +153,11 @@ clock-report-bad:
 	    || { echo "clock-report-bad: missed $$miss"; exit 1; }; done
 	@if grep -q "^FAIL SRAM u_sram_a" $(LAYOUT_DIR)/clock_report_bad.log; then \
 	  echo "clock-report-bad: the SRAM with both sides met failed"; exit 1; fi
-	@echo "clock-report-bad: skew, insertion delay, the low trunk wire, the slow clock pin, the short FF table and the SRAM's read side caught"
+	@grep -h "^trunk pieces below M6\|^cause:" $(LAYOUT_DIR)/clock_report_bad.log
+	@for line in "trunk pieces below M6: 1, longest 2.000 um (M3, clknet_trunk)" \
+	    "cause: M4's tracks (y = 0.012 + 0.048k um) never meet M6's (y = 0.016 + 0.064k um)"; do \
+	  grep -qF "$$line" $(LAYOUT_DIR)/clock_report_bad.log || { echo "clock-report-bad: missed $$line"; exit 1; }; done
+	@echo "clock-report-bad: skew, insertion delay, the low trunk wire, the slow clock pin, the short FF table and the SRAM's read side caught; the M3 piece counted and the track grid named"
 
 # Write the hand-off views: GDS, abstract, Liberty and SPEF at each corner, netlist and constraints
 # Every committed view names HANDOFF_RUN in its header. Set it to the release run's number before that run, so

@@ -2,6 +2,7 @@
 """Clock skew, insertion delay, clock wire by layer and clock transitions"""
 import argparse
 import csv
+import math
 import re
 import sys
 from collections import defaultdict
@@ -95,20 +96,56 @@ def section(text, name, path):
     return match[1]
 
 
-def wire_lengths(routing, scale):
-    """Length of each layer's wire in one net's routing, patches and vias left out."""
-    lengths = defaultdict(float)
+def wire_pieces(routing, scale):
+    """Layer and length of each straight wire piece in one net's routing, patches and vias left out."""
+    pieces = []
     routing = re.sub(r"RECT\s*\([^)]*\)|VIRTUAL\s*\([^)]*\)", " ", routing)
-    for piece in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\s+", routing)[1:]:
-        layer = piece.split()[0]
+    for route in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\s+", routing)[1:]:
+        layer = route.split()[0]
         previous = None
-        for match in POINT.finditer(piece):
+        for match in POINT.finditer(route):
             x = previous[0] if match[1] == "*" else int(match[1])
             y = previous[1] if match[2] == "*" else int(match[2])
-            if previous is not None:
-                lengths[layer] += (abs(x - previous[0]) + abs(y - previous[1])) / scale
+            if previous is not None and (x, y) != previous:
+                pieces.append((layer, (abs(x - previous[0]) + abs(y - previous[1])) / scale))
             previous = (x, y)
-    return lengths
+    return pieces
+
+
+def read_tracks(text):
+    """Offset and pitch of each layer's tracks by direction, in database units"""
+    tracks = {}
+    for axis, start, step, names in re.findall(
+            r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+\d+\s+STEP\s+(\d+)\s+LAYER\s+([^;]+);", text, re.M):
+        for layer in names.split():
+            tracks[(layer, axis)] = (int(start), int(step))
+    return tracks
+
+
+def grids_meet(first, second):
+    """Two track grids share a track where their offsets differ by a multiple of their pitches' common divisor"""
+    return (first[0] - second[0]) % math.gcd(first[1], second[1]) == 0
+
+
+def track_cause(tracks, scale):
+    """One sentence on why a via stack from a pin to M6 needs wire on M4 and M5, from the DEF's tracks"""
+    pairs = (("M4", "M6", "Y"), ("M3", "M5", "X"))
+    missing = [f"{layer} {axis}" for lower, upper, axis in pairs for layer in (lower, upper)
+               if (layer, axis) not in tracks]
+    if missing:
+        return f"the DEF gives no tracks for {', '.join(missing)}, so the cause is not read from the track grid"
+
+    def grid(layer, axis):
+        start, step = tracks[(layer, axis)]
+        return f"{axis.lower()} = {start / scale:g} + {step / scale:g}k um"
+
+    met = [(lower, upper) for lower, upper, axis in pairs if grids_meet(tracks[(lower, axis)], tracks[(upper, axis)])]
+    if met:
+        return ("the track grid does not force them, since "
+                + " and ".join(f"{lower}'s tracks meet {upper}'s" for lower, upper in met))
+    return (f"M4's tracks ({grid('M4', 'Y')}) never meet M6's ({grid('M6', 'Y')}), and M3's ({grid('M3', 'X')}) "
+            f"never meet M5's ({grid('M5', 'X')}), so every via stack from a cell pin up to M6 has short "
+            f"offsets on M4 and M5 at least")
 
 
 def read_clock_wires(path):
@@ -124,6 +161,7 @@ def read_clock_wires(path):
     layers = {"trunk": defaultdict(float), "leaf": defaultdict(float)}
     counts = {"trunk": 0, "leaf": 0}
     trunk_below = []
+    low_pieces = []
     for statement in section(text, "NETS", path).split(";"):
         if "+ USE CLOCK" not in statement:
             continue
@@ -135,16 +173,21 @@ def read_clock_wires(path):
                 sinks += 1
         kind = "leaf" if sinks else "trunk"
         counts[kind] += 1
-        lengths = wire_lengths(statement, scale)
+        pieces = wire_pieces(statement, scale)
+        lengths = defaultdict(float)
+        for layer, length in pieces:
+            lengths[layer] += length
         for layer, length in lengths.items():
             layers[kind][layer] += length
         if kind == "trunk":
             below = sum(length for layer, length in lengths.items() if layer_number(layer) < 6)
             if below > 0:
                 trunk_below.append((below, name))
+            low_pieces.extend((length, layer, name) for layer, length in pieces if layer_number(layer) < 6)
     if not counts["trunk"] or not counts["leaf"]:
         raise ReportError(f"{path} has no routed clock tree (trunk nets {counts['trunk']}, leaf nets {counts['leaf']})")
-    return layers, counts, sorted(trunk_below, reverse=True)
+    cause = track_cause(read_tracks(text), scale)
+    return layers, counts, sorted(trunk_below, reverse=True), low_pieces, cause
 
 
 def layer_number(name):
@@ -173,7 +216,7 @@ def main():
         print(f"clock_report: reading {args.latency}", flush=True)
         sinks = read_latency(args.latency)
         print(f"clock_report: reading {args.def_file}", flush=True)
-        layers, counts, trunk_below = read_clock_wires(args.def_file)
+        layers, counts, trunk_below, low_pieces, cause = read_clock_wires(args.def_file)
     except ReportError as error:
         print(f"clock_report: error: {error}", file=sys.stderr)
         return 1
@@ -232,6 +275,12 @@ def main():
         lines.append(f"{layer:6} {layers['trunk'][layer]:10.1f} {layers['leaf'][layer]:10.1f}")
     below = sum(length for layer, length in layers["trunk"].items() if layer_number(layer) < 6)
     lines.append(f"trunk wire below M6: {below:.1f} um on {len(trunk_below)} nets")
+    if low_pieces:
+        longest = max(low_pieces)
+        lines.append(f"trunk pieces below M6: {len(low_pieces)}, longest {longest[0]:.3f} um ({longest[1]}, {longest[2]})")
+        lines.append(f"cause: {cause}")
+    else:
+        lines.append("trunk pieces below M6: 0")
     for length, name in trunk_below[:10]:
         lines.append(f"  {name}: {length:.2f} um")
     if below > 0:

@@ -2,6 +2,14 @@ VERSION 5.8 ;
 DESIGN clock_case ;
 UNITS DISTANCE MICRONS 4000 ;
 DIEAREA ( 0 0 ) ( 40000 40000 ) ;
+TRACKS X 36 DO 278 STEP 144 LAYER M3 ;
+TRACKS Y 36 DO 278 STEP 144 LAYER M3 ;
+TRACKS X 36 DO 278 STEP 144 LAYER M4 ;
+TRACKS Y 48 DO 208 STEP 192 LAYER M4 ;
+TRACKS X 48 DO 208 STEP 192 LAYER M5 ;
+TRACKS Y 48 DO 208 STEP 192 LAYER M5 ;
+TRACKS X 48 DO 208 STEP 192 LAYER M6 ;
+TRACKS Y 64 DO 156 STEP 256 LAYER M6 ;
 COMPONENTS 5 ;
     - u_root BUFx12f_ASAP7_75t_SL + PLACED ( 1000 1000 ) N ;
     - u_leaf BUFx4_ASAP7_75t_SL + PLACED ( 20000 1000 ) N ;
