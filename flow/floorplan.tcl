@@ -64,11 +64,19 @@ set key_master [[lindex $key_banks 0] getMaster]
 set column_width [microns [$tag_master getWidth]]
 set column_height [microns [$tag_master getHeight]]
 set key_height [microns [$key_master getHeight]]
-set slice_width $column_height
+# A configuration may give its own slice width, and hold the aspect ratio, so that a core too narrow for the
+# slices and the west column stops the floorplan instead of being widened.
+if {$slice_width eq ""} {
+  set slice_width $column_height
+}
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [expr {sqrt($core_area / $core_width_over_height)}]
 set core_width [expr {$core_width_over_height * $core_height}]
 if {$core_width < 4 * $slice_width + $west_column_min} {
+  if {$core_aspect_held} {
+    error [format "a core of %.1f um by %.1f um at %g:1 cannot hold four slices of %.1f um and a west column of %.1f um" \
+      $core_width $core_height $core_width_over_height $slice_width $west_column_min]
+  }
   puts [format "Core width %.1f um is widened to hold the four slices" $core_width]
   set core_width [expr {4 * $slice_width + $west_column_min}]
 }
@@ -97,7 +105,11 @@ if {[info exists outline_lef] && $outline_lef ne ""} {
 
 # Share the height left over the bank columns between the north and south channels
 set channels_height [expr {$core_height - $stack_height}]
-set north_channel [expr {$north_channel_share * $channels_height}]
+if {$north_channel_height ne ""} {
+  set north_channel $north_channel_height
+} else {
+  set north_channel [expr {$north_channel_share * $channels_height}]
+}
 set south_channel [expr {$channels_height - $north_channel}]
 if {min($north_channel, $south_channel) < $channel_min} {
   error [format "channels of %.2f um and %.2f um are below %.2f um" $north_channel $south_channel $channel_min]
@@ -107,6 +119,7 @@ puts [format "Cell area %.1f um2, macro area %.1f um2, at %.0f%% a core of %.1f 
 puts [format "Core %.3f um by %.3f um, utilization %.1f%%, channels %.2f um north and %.2f um south" \
   $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
   $north_channel $south_channel]
+puts [format "Slices %.2f um wide, west column %.2f um" $slice_width [expr {$core_width - 4 * $slice_width}]]
 
 # Make the die and rows
 set core_llx $core_margin

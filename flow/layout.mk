@@ -44,7 +44,7 @@ $(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/2_place.def $(LAYOUT_DIR)/2_place.v &: $
 
 # Draw the placement
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/2_place.def flow/picture.tcl
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
@@ -292,7 +292,7 @@ handoff-update:
 
 # Draw a stage's layout
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/$$(STAGE_DEF_$$*) flow/picture.tcl
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture_$*.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/picture_$*.log; exit 1; }
 

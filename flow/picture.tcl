@@ -3,6 +3,48 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 # Draw the picture inside the GUI
+# Label the north and south channels, the west column and the channel inside each slice, from the macros' places
+proc label_channels {} {
+  global block microns
+  set columns {}
+  set band_low {}
+  set band_high {}
+  foreach instance [$block getInsts] {
+    if {![[$instance getMaster] isBlock]} continue
+    set box [$instance getBBox]
+    lappend columns [list [expr {[$box xMin] / double($microns)}] [expr {[$box xMax] / double($microns)}]]
+    set band_low [expr {$band_low eq "" ? [$box yMin] : min($band_low, [$box yMin])}]
+    set band_high [expr {$band_high eq "" ? [$box yMax] : max($band_high, [$box yMax])}]
+  }
+  set columns [lsort -unique -real -index 0 $columns]
+  set core [$block getCoreArea]
+  set core_low [expr {[$core yMin] / double($microns)}]
+  set core_high [expr {[$core yMax] / double($microns)}]
+  set core_west [expr {[$core xMin] / double($microns)}]
+  set band_low [expr {$band_low / double($microns)}]
+  set band_high [expr {$band_high / double($microns)}]
+  set span_west [lindex $columns 0 0]
+  set span_east [lindex $columns end 1]
+  set span_middle [expr {($span_west + $span_east) / 2}]
+  add_label -position [list $span_middle [expr {($band_high + $core_high) / 2}]] -anchor center -color yellow -size 10 \
+    [format "north channel %.1f um" [expr {$core_high - $band_high}]]
+  add_label -position [list $span_middle [expr {($core_low + $band_low) / 2}]] -anchor center -color yellow -size 10 \
+    [format "south channel %.1f um" [expr {$band_low - $core_low}]]
+  add_label -position [list [expr {($core_west + $span_west) / 2}] [expr {($band_low + $band_high) / 2}]] -anchor center \
+    -color yellow -size 10 [format "west %.1f um" [expr {$span_west - $core_west}]]
+  # A channel is a gap of more than the narrow-gap limit between two columns
+  set slice 0
+  foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
+    set gap [expr {[lindex $east 0] - [lindex $west 1]}]
+    if {$gap < $::narrow_gap} continue
+    set x [expr {([lindex $west 1] + [lindex $east 0]) / 2}]
+    set y [expr {($band_low + $band_high) / 2}]
+    add_label -position [list $x [expr {$y + 2}]] -anchor "bottom center" -color yellow -size 9 "channel $slice"
+    add_label -position [list $x [expr {$y - 2}]] -anchor "top center" -color yellow -size 9 [format "%.1f um" $gap]
+    incr slice
+  }
+}
+
 proc draw_picture {} {
   global block microns picture
   # Show the macros and the supply rails, and leave out the wires
@@ -109,6 +151,11 @@ proc draw_picture {} {
   if {[dict size $spare_groups] > 0} {
     add_label -position [list $die_width [expr {$die_height + 2}]] -anchor "bottom right" -color white -size 11 \
       "spare groups: red, numbered in orange"
+  }
+
+  # Name the channels and the west column, where the configuration asks for it
+  if {$::picture_channel_labels} {
+    label_channels
   }
 
   # Draw the die with a margin for the labels

@@ -67,12 +67,18 @@ set tag_bank_order {0 1 3 2}
 set tag_orientation MY
 set key_orientation R0
 set west_column_min 30.0
+# Each slice is as wide as a tag bank is tall unless a configuration gives slice_width in um. With the aspect ratio
+# held, a core that cannot hold the four slices and the west column is an error; otherwise it is widened.
+set slice_width {}
+set core_aspect_held 0
 # Leave a channel above and below the bank columns
 # Flush with the north edge, the columns left the probe stream's east-west wires only M6 over the banks, and
 # the router sent 300 um detours through the south channel (slews up to 330 ps).
 # The north channel takes most of the height left over the columns, since the probe stream's pins and the
 # ingress behind them lie along the north edge.
 set north_channel_share 0.69
+# A configuration may give the north channel's height in um instead of the share
+set north_channel_height {}
 set channel_min 2.0
 set narrow_gap 14.0
 set key_stack_gap 0.48
@@ -264,6 +270,9 @@ foreach flavour {L SL} {
   }
   lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
+
+# Pictures name the channels and the west column where a configuration sets this
+set picture_channel_labels 0
 
 # Pin access trial
 set pin_access_bank {g_tag_bank[0].u_tag_ram.u_macro}

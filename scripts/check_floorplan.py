@@ -13,7 +13,10 @@ from pathlib import Path
 UTILIZATION = 0.52
 # A row is 0.29% of the core's height, so a core rounded up to whole rows and sites stays within 0.16 points
 UTILIZATION_TOLERANCE = 0.0025
-WIDTH_OVER_HEIGHT = (3.95, 4.05)
+# The core's width over height is the settings' core_width_over_height within 0.05, or, where the settings hold
+# the aspect ratio, within one site of width and one row of height
+WIDTH_OVER_HEIGHT_TOLERANCE = 0.05
+SITE_WIDTH_UM = 0.054
 TAG_MACRO = "fakeram_256x128"
 KEY_MACRO = "fakeram_256x64"
 TAG_ORDER = (0, 1, 3, 2)
@@ -30,7 +33,8 @@ STRAP_LAYERS = {"M8", "M9"}
 M9_PITCH_OVER_WIDTH = 12.0
 ROW_HEIGHT_UM = 0.27
 SETTINGS = ("core_utilization", "core_margin", "signal_layers", "cell_lefs", "macro_lefs", "tech_lef",
-            "sync_first_stage_pattern", "m9_width", "m9_pitch", "spare_prefix")
+            "sync_first_stage_pattern", "m9_width", "m9_pitch", "spare_prefix", "core_width_over_height",
+            "core_aspect_held")
 
 
 class CheckError(Exception):
@@ -620,8 +624,18 @@ def main():
 
         # outline
         width, height = core[2] - core[0], core[3] - core[1]
-        report.result(WIDTH_OVER_HEIGHT[0] <= width / height <= WIDTH_OVER_HEIGHT[1], "outline",
-                      f"core {width:.1f} um by {height:.1f} um, {width / height:.2f}:1")
+        ratio = float(settings["core_width_over_height"])
+        if settings["core_aspect_held"] not in ("0", ""):
+            # rounding the width up to whole sites and the height to whole rows moves the width off ratio times
+            # the height by at most one site and ratio rows
+            off = width - ratio * height
+            allowed = SITE_WIDTH_UM + ratio * ROW_HEIGHT_UM
+            report.result(abs(off) <= allowed + 1e-6, "outline",
+                          f"core {width:.3f} um by {height:.3f} um, {width / height:.4f}:1, width {off:+.3f} um "
+                          f"from {ratio:g} times the height, held within {allowed:.3f} um")
+        else:
+            report.result(abs(width / height - ratio) <= WIDTH_OVER_HEIGHT_TOLERANCE + 1e-9, "outline",
+                          f"core {width:.1f} um by {height:.1f} um, {width / height:.2f}:1")
         die = design["die"]
         die_area = (die[2] - die[0]) * (die[3] - die[1])
         goal = die_area_goal(args.limits)
