@@ -218,3 +218,4 @@ ci:
 -include eco/eco.mk
 -include eco/checks.mk
 -include grades/1g1/targets.mk
+-include grades/2to1/targets.mk

@@ -1,6 +1,6 @@
 # Layout stages
 
-.PHONY: floorplan place cts groute route eco final gds clock-report clock-report-bad handoff ci-place pin-access ir-estimate check-floorplan check-floorplan-bad check-floorplan-outline-bad path-groups
+.PHONY: floorplan place cts groute route eco final gds clock-report clock-report-bad handoff ci-place pin-access ir-estimate check-floorplan check-floorplan-bad check-floorplan-outline-bad path-groups region-cells
 
 LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= 8
@@ -309,6 +309,10 @@ path-groups: $(LAYOUT_DIR)/$(PATH_STAGE).odb
 	  PATH_GROUPS_PARASITICS=$(if $(filter 5_% final,$(PATH_STAGE)),extracted,placement) \
 	  PATH_GROUPS_OUT=$(LAYOUT_DIR)/reports/path_groups_$(PATH_STAGE),path_groups_$(PATH_STAGE))
 	@cat $(LAYOUT_DIR)/reports/path_groups_$(PATH_STAGE).rpt
+
+# Sum the cell area of each unit by floorplan region: make region-cells PATH_STAGE=2_place or final
+region-cells: $(LAYOUT_DIR)/$(PATH_STAGE).def scripts/region_cells.py
+	@python3 scripts/region_cells.py --def $< --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 # Route one bank's pins among the placed cells
 pin-access: $(LAYOUT_DIR)/2_place.odb

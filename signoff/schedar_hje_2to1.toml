@@ -1,0 +1,117 @@
+# Schedar-HJE 2:1 derivative sign-off configuration: revision 3's function at 1.0 GHz, a full-mask implementation
+# in an engine slot of 2:1
+include = "signoff/schedar_hje_2to1.limits.toml"
+name = "schedar_hje_2to1"
+design = "build/2to1/src/design.json"
+
+# The derivative's synthesized netlist and its own layout
+[files]
+synth = "build/2to1/synth/schedar_hje.v"
+def = "build/2to1/layout/final.def"
+gds = "build/2to1/layout/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/schedar_hje_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/schedar_hje_shift.sdc"]
+
+# Macros, with the project's own models (the kit's model ORs writes)
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/2to1/src/tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/2to1/src/tb/models/fakeram_256x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched into chains after the floorplan"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = [
+  "m_axis_tdata[43]", "m_axis_tdata[44]", "m_axis_tdata[45]", "m_axis_tdata[46]", "m_axis_tdata[47]", "m_axis_tdata[48]",
+  "m_axis_tdata[49]", "m_axis_tdata[50]", "m_axis_tdata[51]", "m_axis_tdata[52]", "m_axis_tdata[53]", "m_axis_tdata[54]",
+  "m_axis_tdata[55]", "m_axis_tdata[56]", "m_axis_tdata[57]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]",
+  "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]", "m_axis_tdata[107]", "m_axis_tdata[108]", "m_axis_tdata[109]",
+  "m_axis_tdata[110]", "m_axis_tdata[111]", "m_axis_tdata[112]", "m_axis_tdata[113]", "m_axis_tdata[114]", "m_axis_tdata[115]",
+  "m_axis_tdata[116]", "m_axis_tdata[117]", "m_axis_tdata[118]", "m_axis_tdata[119]", "m_axis_tdata[120]", "m_axis_tdata[121]",
+  "m_axis_tdata[122]", "m_axis_tdata[123]", "m_axis_tdata[124]", "m_axis_tdata[125]", "m_axis_tdata[126]", "m_axis_tdata[127]",
+  "m_axis_tdata[171]", "m_axis_tdata[172]", "m_axis_tdata[173]", "m_axis_tdata[174]", "m_axis_tdata[175]", "m_axis_tdata[176]",
+  "m_axis_tdata[177]", "m_axis_tdata[178]", "m_axis_tdata[179]", "m_axis_tdata[180]", "m_axis_tdata[181]", "m_axis_tdata[182]",
+  "m_axis_tdata[183]", "m_axis_tdata[184]", "m_axis_tdata[185]", "m_axis_tdata[186]", "m_axis_tdata[187]", "m_axis_tdata[188]",
+  "m_axis_tdata[189]", "m_axis_tdata[190]", "m_axis_tdata[191]", "m_axis_tdata[235]", "m_axis_tdata[236]", "m_axis_tdata[237]",
+  "m_axis_tdata[238]", "m_axis_tdata[239]", "m_axis_tdata[240]", "m_axis_tdata[241]", "m_axis_tdata[242]", "m_axis_tdata[243]",
+  "m_axis_tdata[244]", "m_axis_tdata[245]", "m_axis_tdata[246]", "m_axis_tdata[247]", "m_axis_tdata[248]", "m_axis_tdata[249]",
+  "m_axis_tdata[250]", "m_axis_tdata[251]", "m_axis_tdata[252]", "m_axis_tdata[253]", "m_axis_tdata[254]", "m_axis_tdata[255]"
+]
+reason = "the build row index is 11 bits, zero-extended to the high 32 bits of each 64-bit match, so bits 63:43 of every match are always 0"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "htrans[0]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]",
+  "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]",
+  "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]",
+  "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]",
+  "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"
+]
+reason = "NONSEQ and SEQ transfers are treated alike, so htrans[0] is not read, and no register has a writable bit above bit 2 (ERROR.REJECTED, cleared by writing 1)"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.control_req", "u_regs.control_ack", "u_regs.status_req", "u_regs.status_ack", "core_reset"]
+reason = "four-phase request and acknowledge between hclk and core_clk, and the core-in-reset level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_regs.u_hresetn_sync.first_stage"]
+reason = "the register file reset reaches core_clk only through a two-flop synchronizer, whose output stops the core taking a control change while hresetn is low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_*"]
+reason = "status snapshot, written only at capture and held while the acknowledge is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_phase", "u_regs.request_clear"]
+reason = "control change, written only while the request is low and held while it is up"
+
+# Flat chip timing reads hold inside a block a few ps worse than the block alone, so the derivative keeps 6 ps at
+# FF in both modes, as release 1.2 does
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+# Hand-off views of the derivative, committed in handoff/2to1/ by make grade-2to1-handoff-update
+[[rebuilt]]
+committed = "handoff/2to1/schedar_hje.lef"
+built = "build/2to1/handoff/schedar_hje.lef"
+
+[[rebuilt]]
+committed = "handoff/2to1/schedar_hje_pins.tsv"
+built = "build/2to1/handoff/schedar_hje_pins.tsv"
+
+[[rebuilt]]
+committed = "handoff/2to1/schedar_hje_*.lib"
+built = "build/2to1/handoff/schedar_hje_*.lib"
+
+[[rebuilt]]
+committed = "handoff/2to1/schedar_hje_*_*.sdc"
+built = "build/2to1/handoff/schedar_hje_*_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/2to1/schedar_hje_spares.tsv"
+built = "build/2to1/handoff/schedar_hje_spares.tsv"
