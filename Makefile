@@ -13,8 +13,9 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-# Build another grade than release 1.2's 1.0 GHz one: make GRADE=1g1 reads grades/1g1/grade.mk, which names its
-# design list, constraints, layout settings, build folders and sign-off configuration
+# Build another configuration than release 1.2's: make GRADE=1g1 (the 1.1 GHz grade) or GRADE=2to1 (the 2:1
+# derivative) reads grades/NAME/grade.mk, which names its design list, constraints, layout settings, build folders
+# and sign-off configuration
 GRADE ?=
 ifneq ($(GRADE),)
 include grades/$(GRADE)/grade.mk
@@ -118,10 +119,10 @@ $(EQ_DIR).sha: FORCE | $(EQ_NETLIST)
 
 FORCE:
 
-# Sign off the layout built from this checkout, revision 3's metal fix of it and the 1.1 GHz grade, then run each
-# one's own checks
+# Sign off the layout built from this checkout, revision 3's metal fix of it, the 1.1 GHz grade and the 2:1
+# derivative, then run each one's own checks
 # Every step runs, so that one report shows all that fails; the target fails if any did. The grade's part is
-# make signoff-1g1, which also runs alone.
+# make signoff-1g1 and the derivative's make signoff-2to1, and each also runs alone.
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_LIMITS ?= signoff/$(TOP).limits.toml
 SIGNOFF_OUT ?= build/signoff/full
@@ -164,6 +165,8 @@ signoff:
 	  failed="$$failed eco-signoff $(ECO_OWN_CHECKS)"; fi; \
 	echo "signoff: make signoff-1g1"; \
 	$(MAKE) --no-print-directory signoff-1g1 || { status=1; failed="$$failed 1g1"; }; \
+	echo "signoff: make signoff-2to1"; \
+	$(MAKE) --no-print-directory signoff-2to1 || { status=1; failed="$$failed 2to1"; }; \
 	echo "signoff: failed:$${failed:- none}"; \
 	exit $$status
 

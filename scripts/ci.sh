@@ -61,6 +61,23 @@ step grade-place make grade-1g1-ci-place
 step grade-early signoff run signoff/schedar_hje_1g1.toml --early build/1g1/layout/2_place.def --out build/signoff/ci-1g1-early
 step grade-bad-cases make grade-1g1-check-floorplan-outline-bad grade-1g1-grade-views-check-bad
 
+# The 2:1 derivative: its function where its RTL differs from revision 3's, its flow through placement with the
+# floorplan check, its early sign-off, which compares the lock too, and the bad case of its held aspect ratio
+
+derivative_function() {
+    make grade-2to1-src || return 1
+    if diff -rq build/eco/src/rtl build/2to1/src/rtl; then
+        echo "derivative-function: the derivative's RTL equals revision 3's, whose design, bench, coverage and mutants ran above"
+    else
+        signoff run signoff/schedar_hje_2to1.toml --only design,bench,coverage,mutants --out build/signoff/ci-2to1
+    fi
+}
+step derivative-function derivative_function
+
+step derivative-place make grade-2to1-ci-place
+step derivative-early signoff run signoff/schedar_hje_2to1.toml --early build/2to1/layout/2_place.def --out build/signoff/ci-2to1-early
+step derivative-bad-cases make grade-2to1-check-floorplan-aspect-bad
+
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
