@@ -422,3 +422,58 @@ says otherwise.
      - CI's grade function step, which compares the grade's RTL with
        revision 3's and runs design, bench, coverage and mutants where they
        differ; sign-off's coverage and mutant checks of the grade
+   * - 40
+     - The derivative's plan counted twelve macro columns of 16.72 um in four
+       slices of 57 um. That leaves under 7 um of gap in a slice, below the
+       14 um under which a gap is blocked, so every gap would be blocked
+       whole and no slice logic or hold buffer could sit in the bank band.
+     - serious
+     - Eight columns, four tag banks and four stacks of two key banks
+       (133.8 um in all), leave a 23.58 um channel in each 57.024 um slice,
+       12.8 um of it at full density after both 5.4 um bands (design plan,
+       section The 2:1 derivative).
+     - ``make GRADE=2to1 check-floorplan`` (outline held at 2:1 within one
+       site and one row, utilization, macro places); run 028's placement
+       picture
+   * - 41
+     - The floorplan script widened any core narrower than four 84 um slices
+       and the west column (366 um). The derivative's 2:1 core would have
+       become about 366 um by 130 um at 37%, a die of about 48,800 um2
+       against the 35,100 um2 limit, and the run would have gone on.
+     - serious
+     - The slice width, the north channel's height and the aspect ratio are
+       settings of a configuration. With the ratio held, a core that cannot
+       hold the four slices and the west column stops the floorplan with an
+       error. The defaults are unchanged, so that releases 1.2 to 1.4
+       rebuild byte for byte.
+     - ``make grade-2to1-check-floorplan-aspect-bad`` (a west column one
+       slice wider must stop the floorplan instead of widening the core, and
+       a die 12 sites wider must fail the check); the released layouts'
+       hashes in the release run
+   * - 42
+     - Requirement 6 asks for a 4:1 strip, which a 2:1 outline cannot meet
+       as written.
+     - moderate
+     - Requirement 6 holds for the block that releases 1.2 to 1.4 sign off,
+       which are still built and signed off from the same tree. The 2:1
+       outline is the derivative's own product requirement, set by the
+       design plan's section The 2:1 derivative and the derivative's locked
+       limits.
+     - the release run, which signs off all four configurations; the design
+       plan, section The 2:1 derivative
+   * - 43
+     - The plan ran the M9 straps east to west across the block and counted
+       M6 among the layers that cross the bank columns. In the kit M9 runs
+       north-south and M6 east-west.
+     - moderate
+     - The straps run north-south, about 130 um long, 27 a net at the 9.6 um
+       pitch against 38 or 39 in the strip, and only M5 and M7 cross the
+       columns. Sign-off feeds the M9 straps as ideal sources, so the drop
+       along them falls to the chip's grid, and the integration notes give
+       their count, length and pitch.
+     - sign-off's grid and ir checks; the integration notes, section Power
+
+The review of the derivative's plan also noted, as a minor point, that the
+key return does not get shorter at 2:1 unless the compare sits next to the
+return mux. The key return group (cycle 5) kept +88.4 ps routed in run 028,
+so the compare stayed in its slice.

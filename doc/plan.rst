@@ -469,6 +469,126 @@ No group needed an RTL change, a skewed SRAM clock or a placement setting of
 its own: synthesis at 909 ps and the flow's repair close them all, with SLVT
 at 14.8% of the instances against 5.0% at 1 ns.
 
+The 2:1 derivative
+------------------
+
+Release 1.5 lays out revision 3's function (``REVISION`` 3) anew at 1.0 GHz
+for an engine slot of 2:1 aspect ratio, still between the partitioner (north)
+and the result writer (south). Its configuration is ``schedar_hje_2to1``, and
+its layout settings in ``grades/2to1/settings.tcl`` are read after the flow's
+defaults. Requirement 6's 4:1 strip still holds for the block that releases
+1.2 to 1.4 sign off, and those releases are still built and signed off from
+the same tree. The 2:1 outline is the derivative's own product requirement,
+set by this section and by its locked limits
+(``signoff/schedar_hje_2to1.limits.toml``), which repeat release 1.2's and
+keep the die to at most 35,100 um2. You build it with ``make grade-2to1-final``
+and sign it off with ``make signoff-2to1``.
+
+The core is sized as the strip's was. The derivative's cells with their scan
+flip-flops take 6,447.5 um2 and the macros 11,235.8 um2, and at 52% these
+need 34,006 um2 (run 028). At 2:1 that is 260.8 um by 130.4 um, rounded up to
+4,830 sites and 483 rows, in a die of 262.980 um by 132.570 um (34,863 um2)
+at a floorplan utilization of 51.99%. The floorplan holds the ratio. A core
+too narrow for four slices and the west column stops it with an error,
+because the strip's rule of widening such a core would have made this one
+about 366 um by 130 um at 37%, a die of about 48,800 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (um)
+     - 4:1 strip, release 1.2
+     - 2:1 derivative
+   * - core
+     - 368.874 by 92.340
+     - 260.820 by 130.410
+   * - die
+     - 371.034 by 94.500
+     - 262.980 by 132.570
+   * - slice, each of four
+     - 84.0
+     - 57.024
+   * - channel inside a slice
+     - 50.56
+     - 23.58
+   * - west column
+     - 32.87
+     - 32.72
+   * - bank band
+     - 84.48
+     - 84.48
+   * - north channel
+     - 5.4
+     - 34.80
+   * - south channel
+     - 2.4
+     - 11.13
+   * - longest continuation, bank ``b`` to ``b + 1``
+     - 168
+     - 114.0
+
+The banks stay upright, since a turned bank's M4 pins cannot be reached (run
+002). They form eight columns of 16.72 um, four tag banks 84 um tall and four
+stacks of two key banks, which with the 0.48 um gap between the two banks are
+84.48 um tall. Four slices as wide as a tag bank is tall and the 30 um west
+column would need 366 um, so each slice is 57.024 um (1,056 sites) wide. The
+slices keep the ring order 0, 1, 3, 2 from west to east, each with its tag
+bank at the west side, pins east, and its key stack at the east side, pins
+west. The 23.58 um channel between them is wider than the 14 um under which a
+gap is blocked, and keeps both 5.4 um bands (halo and buffer band) with about
+12.8 um at full density between them.
+
+The 45.93 um of height outside the bank band is divided by the cell area that
+each channel holds, not by the strip's 69%. With the strip's share (31.69 um
+north, 14.24 um south) run 028 placed 3,598 um2 of cells in the north channel
+(ingress, hash, tag crossbar, register file and the bank sequencers' request
+stages) and 1,149 um2 in the south (egress, key crossbar and the key verify
+units' return side), 43% and 31% of their rows. Heights in the ratio of those
+areas give both channels the same density, and the north channel is set to
+34.8 um.
+
+Because the slot is new, the pins are placed again along the new edges, on
+release 1.2's sides and layers and in its order. The 435 probe stream pins
+stand over the middle half of the bank span, from 91 um to 205 um, 0.26 um
+apart, which puts them 0.52 um apart on each of M5 and M7. The 291 match pins
+spread over the whole bank span on the south edge, and the register
+interface, clocks, resets and scan stay on the west edge on M4 and M6. M6
+runs east-west in the kit, so only M5 and M7 carry north-south wires over the
+columns.
+
+A continuation still spans at most two slices, now 114.0 um at most (run
+028's floorplan check). The key return does not get shorter, because its word
+still runs from a key bank down to the return mux in the south channel and
+back up to its unit's compare. Only a compare next to the return mux would
+shorten it. Cycle 5 kept +88.4 ps routed in run 028 and had no endpoint
+within 100 ps in run 029, so the compare stays in the slice.
+
+M9 runs north-south, so the straps span the block's height, about 130 um
+against about 92 um in the strip, at the strip's width and pitch (1.6 um
+wide, 9.6 um a net). The narrower block holds 27 straps of each net against
+38 of ``VDD`` and 39 of ``VSS`` in the strip. Sign-off feeds every M9 strap
+as an ideal source, so its drop figure does not see the longer straps, and
+the drop along them is part of the chip grid's share of the 3%. Run 029's
+sign-off read 0.65% on ``VDD`` and 0.92% on ``VSS``, against 1.02% and 0.87%
+for release 1.2 (run 024).
+
+The ``core_clk`` trunk still enters at the west pin on M6 and M7. Measured
+along the axes, the far corner of the core lies about 328 um from that pin,
+against about 417 um in the strip, and the latest sink arrives earlier, at
+238.6 ps in run 029 against 270.2 ps for release 1.2 (run 024). The skew is
+32.1 ps against 26.2 ps, well inside the 80 ps limit. Clock pins reached 51.5
+ps at SS and 42.5 ps at FF, and every SRAM kept at least +91.0 ps on its
+address side and +103.5 ps on its read side.
+
+Run 029 routed the derivative in this floorplan with release 1.2's other
+settings. On the flow's routed layout the port group is the worst at +70.0
+ps, the tag and key address cycles keep +99.9 ps and +91.1 ps, the group of
+other paths +90.1 ps, and neither read cycle has an endpoint within 100 ps.
+Sign-off read setup +72.1 ps at SS (``s_axis_tdata[199]`` into
+``u_ingress.g_rest.rest_bank[0]``) against +45.7 ps for release 1.2 (run
+024), hold +9.2 ps at FF in both modes, a worst data transition of 71.3 ps
+and 97.1 mW.
+
 Known risks
 -----------
 

@@ -199,10 +199,11 @@ worst group before repair, misses by less than in the strip (-238.7 ps
 against -433.7 ps), since the four slices span 228 um instead of 336 um.
 The key return (cycle 5) keeps
 +88.4 ps routed, so the compare stays where it is and does not move next to
-the return mux. The clock tree gains most from the shape: skew 25.4 ps and
-latest sink 244.7 ps, against 53.3 ps and 291.1 ps in the strip.
+the return mux. The clock's latest sink arrives earlier than in the strip,
+244.7 ps against 270.2 ps (run 024), at about the same skew (25.4 ps against
+26.2 ps).
 
-The routed slack is 16 ps below the strip's, and the near endpoints gather
+The routed slack is 16 ps below the strip's (+42.6 ps), and the near endpoints gather
 in the address tag group (69) and the bank sequencers' own paths (142), in
 ``g_tag_bank[2]``'s request stage. Those cells lie mostly in the north
 channel, which is 43% full while the south channel is 31% full, because
