@@ -39,6 +39,26 @@ schedar_hje_1g1,setup_slack_ns,0.0207
 schedar_hje_1g1,synth_cells,32759
 schedar_hje_1g1,timed_endpoints,48694
 schedar_hje_1g1,wire_length_um,511839
+schedar_hje_2to1,bench_build_inserts_per_cycle,0.9369
+schedar_hje_2to1,bench_cycles,23803
+schedar_hje_2to1,bench_first_match_latency_max,8
+schedar_hje_2to1,bench_miss_probes_per_lane_cycle,0.8392
+schedar_hje_2to1,bench_probes_per_lane_cycle,0.7508
+schedar_hje_2to1,bench_workload_probe_end_ns,13872.5
+schedar_hje_2to1,bench_workload_probe_start_ns,2960.1
+schedar_hje_2to1,cell_area_um2,8192.22
+schedar_hje_2to1,core_area_um2,34013.5
+schedar_hje_2to1,die_area_um2,34863.3
+schedar_hje_2to1,excepted_endpoints,438
+schedar_hje_2to1,exceptions,12
+schedar_hje_2to1,hold_slack_ns,0.009186
+schedar_hje_2to1,max_delays_ns,8.25
+schedar_hje_2to1,period_ns,1
+schedar_hje_2to1,power_mw,97.1028
+schedar_hje_2to1,setup_slack_ns,0.07205
+schedar_hje_2to1,synth_cells,32769
+schedar_hje_2to1,timed_endpoints,48750
+schedar_hje_2to1,wire_length_um,449610
 schedar_hje_eco,bench_build_inserts_per_cycle,0.9369
 schedar_hje_eco,bench_cycles,23803
 schedar_hje_eco,bench_first_match_latency_max,8
