@@ -543,9 +543,10 @@ each channel holds, not by the strip's 69%. With the strip's share (31.69 um
 north, 14.24 um south) run 028 placed 3,598 um2 of cells in the north channel
 (ingress, hash, tag crossbar, register file and the bank sequencers' request
 stages) and 1,149 um2 in the south (egress, key crossbar and the key verify
-units' return side), 43% and 31% of their rows. Heights in the ratio of those
-areas give both channels the same density, and the north channel is set to
-34.8 um.
+units' return side), 43% and 31% of their rows. The north channel is set to
+34.8 um, so that the heights follow the ratio of those areas. The placer
+then took more cells north as that channel grew, 44% and 30% of the rows in
+run 029, and setup rose in every group of paths (run 029).
 
 Because the slot is new, the pins are placed again along the new edges, on
 release 1.2's sides and layers and in its order. The 435 probe stream pins

@@ -17,6 +17,6 @@ set picture_channel_labels 1
 # Channels: heights from the cells that each holds
 # With release 1.2's share (31.7 um north, 14.2 um south) the first placement put 3,598 um2 of cells in the north
 # channel (ingress, hash, tag crossbar, the bank sequencers' request stages and the register file) and 1,149 um2
-# in the south (egress, key crossbar and the key verify units' return side), 43% and 31% of their rows. Heights
-# in that ratio give both channels the same density.
+# in the south (egress, key crossbar and the key verify units' return side), 43% and 31% of their rows (run 028).
+# The heights follow the ratio of those areas.
 set north_channel_height 34.8
