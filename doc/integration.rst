@@ -19,6 +19,11 @@ Release 1.4 adds the 1.1 GHz grade, a new layout of revision 3's function
 with ``core_clk`` at 909 ps in the same outline and pins. Take its views
 from ``handoff/1g1/``; the section The 1.1 GHz grade lists what differs.
 
+Release 1.5 adds the 2:1 derivative, a new layout of revision 3's function
+at 1.0 GHz for the accelerator's eight-engine part, whose engine slots are
+about 2:1. It has an outline and pin positions of its own. Take its views
+from ``handoff/2to1/``; the section The 2:1 derivative lists what differs.
+
 Views
 -----
 
@@ -180,7 +185,9 @@ from the block's lower left corner, along the edge.
      - 75.8 to 93.1
 
 The tkeep bit of each byte sits next to the byte's eight data bits, in lane
-order. ``make handoff-lef`` lists every pin into ``schedar_hje_pins.tsv``
+order. The 2:1 derivative keeps these edges, layers and order at positions
+of its own, which its section gives.
+``make handoff-lef`` lists every pin into ``schedar_hje_pins.tsv``
 and checks the abstract. It fails if a signal pin leaves its edge or layers,
 if ``VDD`` or ``VSS`` is not a set of M9 straps across the block, or if
 the obstruction of any layer from M1 to M7 leaves a gap. In run 022 it
@@ -498,6 +505,42 @@ The static IR-drop limit of the requirements (3% per rail) is the block's
 and the chip's grid's together, since their drops add. The block's own share
 in the table under Figures was found with the SRAMs at the power that the
 requirements assume and the logic at the bench workload's activity.
+Sign-off feeds every M9 strap as an ideal source over its whole length, so
+the block's share leaves out the drop along the straps themselves. That drop
+is part of the chip grid's share of the 3%, and you must budget it in the
+chip's own analysis.
+
+The 2:1 derivative's straps keep the strip's width, pitch and positions from
+the west edge, and run the height of the taller block, so they are fewer and
+longer. The table compares the ``VDD`` and ``VSS`` pin shapes of the two
+abstracts, ``handoff/schedar_hje.lef`` and ``handoff/2to1/schedar_hje.lef``.
+A strap's x is its west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M9 strap
+     - 4:1 strip
+     - 2:1 derivative
+   * - ``VDD`` straps, first and last x
+     - 38, 9.08 um to 364.28 um
+     - 27, 9.08 um to 258.68 um
+   * - ``VSS`` straps, first and last x
+     - 39, 4.28 um to 369.08 um
+     - 27, 4.28 um to 253.88 um
+   * - width, pitch of each net
+     - 1.6 um, 9.6 um
+     - 1.6 um, 9.6 um
+   * - ``VDD`` span in y, length
+     - 1.071 um to 93.429 um, 92.36 um
+     - 1.071 um to 131.530 um, 130.46 um
+   * - ``VSS`` span in y, length
+     - 1.040 um to 93.460 um, 92.42 um
+     - 1.040 um to 131.499 um, 130.46 um
+
+The derivative's share, 0.65% on ``VDD`` and 0.92% on ``VSS`` at sign-off
+in run 029, was found in the same way, so it leaves out the drop along
+straps about 40% longer than the strip's.
 
 Spare cells
 -----------
@@ -697,6 +740,154 @@ ingress leaves +20.7 ps at SS, so a probe stream that reaches the pins
 more than 20.7 ps after its 363.6 ps budget would miss. Take the clock
 arrivals above into the chip's own tree, as for release 1.2.
 
+The 2:1 derivative
+------------------
+
+The derivative serves the accelerator's eight-engine part, whose engine
+slots are about 2:1 instead of the 4:1 strip of releases 1.2 to 1.4. The
+slot still lies between the partitioner (north) and the result writer
+(south). The derivative has revision 3's function and cycle behaviour
+(``REVISION`` 3, ``CONFIG`` ``0x00000302``) at 1.0 GHz, with release 1.2's
+clocks, budgets, derates and limits. Software and the tester see revision
+3, and the chip's budgets for the block are unchanged. Its floorplan, cells, wires, clock trees and
+spares are its own, and the design plan derives the floorplan. The views in
+``handoff/2to1/`` name run 030, the release run of 1.5, and were written by
+the working run 029, which made every figure of the derivative in these
+notes.
+
+The die is 262.98 um by 132.57 um (34,863 um2), as the ``SIZE`` of the
+abstract gives it, where the strip is 371.03 um by 94.50 um. The core
+is 260.82 um by 130.41 um and keeps the strip's margin of 1.08 um on every
+side, as the rows of the routed DEF show. The abstract obstructs M1 to M9
+over the whole block, as the strip's does.
+
+Every signal pin keeps release 1.2's edge, layer and place in the order
+along its edge, and every position is new. The table gives the spans in
+the pin list, measured as under Placement and pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - edge
+     - layers
+     - position (um)
+   * - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``
+     - north
+     - M5, M7, M5
+     - 91.0 to 91.5
+   * - ``s_axis_tdata``
+     - north
+     - M5, M7
+     - 91.7 to 204.5
+   * - ``s_axis_tkeep``
+     - north
+     - M5, M7
+     - 93.8 to 204.7
+   * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``
+     - south
+     - M5, M7, M5
+     - 34.2 to 35.8
+   * - ``m_axis_tdata``
+     - south
+     - M5, M7
+     - 36.6 to 260.8
+   * - ``m_axis_tkeep``
+     - south
+     - M5, M7
+     - 42.8 to 261.5
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - M4, M6, M4
+     - 2.0 to 63.3
+   * - ``core_rst_n``, ``core_clk``
+     - west
+     - M4, M6
+     - 65.3 to 67.3
+   * - ``hresetn``, ``hclk``
+     - west
+     - M4, M6
+     - 68.7 to 69.4
+   * - ``hsel``, ``hwrite``, ``hready``, ``htrans``, ``hsize``, ``haddr``, ``hwdata``
+     - west
+     - M4, M6
+     - 70.2 to 105.6
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - west
+     - M4, M6
+     - 106.3 to 131.1
+
+The 435 probe stream pins stand over the middle half of the bank span, from
+91.0 um to 204.7 um, at a mean pitch of 0.262 um (0.524 um on each of M5
+and M7) where the strip's stand 0.386 um apart. The 291 match stream pins
+spread over the whole bank span, from 34.2 um to 261.5 um, at 0.784 um
+(1.155 um in the strip). The 119 west pins run from 2.0 um to 131.1 um,
+nearly the whole edge, at 1.094 um on average (0.775 um in the strip).
+``core_clk`` enters on M6 at 67.28 um up the west edge, close to its middle,
+where the strip has it at 48.27 um. ``hclk`` is on M6 at 69.39 um.
+
+What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.2 and 1.3
+     - 2:1 derivative
+   * - die
+     - 371.03 um by 94.50 um
+     - 262.98 um by 132.57 um
+   * - pin positions
+     - ``handoff/schedar_hje_pins.tsv``
+     - ``handoff/2to1/schedar_hje_pins.tsv``, spans in the table above
+   * - M9 supply straps
+     - 38 ``VDD`` and 39 ``VSS``, 92.4 um long
+     - 27 of each net, 130.5 um long, described under Power
+   * - timing models and standalone SDCs
+     - ``handoff/`` or ``handoff/eco/``
+     - ``handoff/2to1/``, at 1.0 GHz on the derivative's layout
+   * - ``core_clk`` minimum period of the SS model
+     - 946.2 ps (run 022)
+     - 909.9 ps
+   * - clock gates in the routed netlist
+     - 237, with 179 copies of 54 gates (run 022)
+     - 229, with 171 copies of 55 gates
+   * - chain 15
+     - 129 stages, inverting (130, not inverting, in revision 3)
+     - 130 stages, not inverting
+   * - spare cells
+     - ``handoff/schedar_hje_spares.tsv``: 37 groups
+     - ``handoff/2to1/schedar_hje_spares.tsv``: 35 groups of the same 23
+       cells (805 in all), the farthest placed cell 20.9 um from a group
+
+The timing models hold the same arcs as revision 3's in ``handoff/eco/``
+and the grade's in ``handoff/1g1/``, because the function is revision 3's.
+The Liberty files of each corner were compared with both by a one-off
+script outside the flow. All three carry the same 845 pins with the same
+directions and the same 1,466 timing groups, each with the same related
+pin, timing type and timing sense. The setup and hold arcs of ``hwdata[2]``
+are among them, and they are the only groups that release 1.2's models
+lack. The figures of every arc are the derivative's own.
+
+The six standalone SDCs are written at 1.0 GHz (``core_clk`` at 1,000 ps and
+``hclk`` at 2,500 ps in ``func``, both at 10 ns in ``shift``). They equal
+revision 3's files but for their headers and the port delays, which hold
+the clock arrivals of the new layout. The clock reaches the registers about
+31 ps earlier at SS than in the strip, so a chip tree balanced for the
+strip must be balanced again for the derivative. The mean arrivals and the
+insertion delays are given under Figures.
+
+The model check passed on a harness of two derivative engines. The Liberty
+models agreed with flat timing within 8 ps in all 52 port groups (6.29 ps
+at most, ``scan_out`` on ``core_clk`` setup at SS). As for release 1.2, the
+setup of ``hresetn`` into ``core_clk`` is left out, and the model reads it
+179.7 ps better than flat timing at SS and 127.0 ps better at FF.
+
+The worst setup path of the derivative is a stream input.
+``s_axis_tdata[199]`` into ``u_ingress.g_rest.rest_bank[0]`` leaves
++72.1 ps at SS, so a probe stream that reaches the pins more than 72.1 ps
+after its 400 ps budget would miss.
+
 Figures
 -------
 
@@ -791,6 +982,98 @@ and resets, and the other own checks passed.
      - 0.0002 ps (``func``), 0.0005 ps (``shift``)
      - ``make standalone-sdc-check``
 
+The 2:1 derivative's figures are from run 029, its working run, which built
+the layout and the views with ``make signoff-2to1``. Once the views were
+committed, its recording run gave **SIGNOFF PASS** (29 checks passed,
+``rebuilt`` among them). The project's clock report failed on the trunk
+wire below M6 alone, as for release 1.2, and the other own checks passed,
+the flat harness with a gap of at most 0.0003 ps inside the engines.
+Release run 030 rebuilds the same layout from a clean checkout.
+
+.. list-table:: The 2:1 derivative, run 029
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - source
+   * - block size
+     - 262.98 um by 132.57 um
+     -
+     - the abstract
+   * - ``core_clk`` mean arrival at the registers
+     - 204.1 ps
+     - 137.3 ps
+     - sign-off
+   * - ``hclk`` mean arrival at the registers
+     - 60.7 ps
+     - 38.6 ps
+     - sign-off
+   * - ``core_clk`` insertion delay, earliest to latest sink
+     - 169.5 to 218.6 ps
+     - 116.4 to 150.8 ps
+     - the models' clock tree arcs
+   * - ``hclk`` insertion delay, earliest to latest sink
+     - 44.5 to 52.0 ps
+     - 30.1 to 33.2 ps
+     - the models' clock tree arcs
+   * - ``core_clk`` at every sink, late and derated, and skew
+     - 206.5 to 238.6 ps, 32.1 ps (limit 80 ps)
+     -
+     - the project's clock report
+   * - ``core_clk`` SRAM clock pins, late and derated
+     - 213.3 to 238.6 ps
+     -
+     - the project's clock report
+   * - ``core_clk`` worst clock transition, pins over 60 ps
+     - 51.5 ps, none
+     - 42.5 ps, none
+     - the project's clock report
+   * - ``hclk`` worst clock transition, pins over 60 ps
+     - 29.4 ps, none
+     - 18.5 ps, none
+     - the project's clock report
+   * - ``core_clk`` trunk wire below M6
+     - 52.3 um of 7,814 um, on 309 nets, in 4,073 pieces of at most 0.188 um
+     -
+     - the project's clock report
+   * - worst setup slack, ``func``
+     - +72.1 ps
+     - +307.5 ps
+     - sign-off
+   * - worst setup slack, ``func``, on the hand-off parasitics
+     - +71.3 ps
+     - +308.6 ps
+     - ``make standalone-sdc-check``
+   * - worst hold slack, ``func``, on the hand-off parasitics
+     - +28.0 ps
+     - +9.2 ps
+     - ``make standalone-sdc-check``
+   * - worst hold slack, both modes
+     - +28.0 ps
+     - +9.2 ps
+     - sign-off
+   * - pins over the 90 ps slew limit, worst slew
+     - none, 71.3 ps
+     - none, 49.0 ps
+     - sign-off's slew reports
+   * - static IR drop, block share, every M9 strap ideal
+     - 0.65% (4.5 mV) on ``VDD``, 0.92% (6.4 mV) on ``VSS``
+     -
+     - sign-off
+   * - power at the bench workload
+     - 97.1 mW
+     -
+     - sign-off
+   * - scan chain lengths
+     - chains 0 to 13 of 750 registers, chain 14 of 751, chain 15 of 130
+     -
+     - the scan stitch report
+   * - standalone SDCs against the project's, largest slack gap of 1,693
+     - 0.0002 ps (``func``), 0.0010 ps (``shift``)
+     - 0.0001 ps (``func``), 0.0001 ps (``shift``)
+     - ``make standalone-sdc-check``
+
 Not checked
 -----------
 
@@ -810,16 +1093,23 @@ Not checked
   every other wire held, and proved the result equal to its RTL (runs 023
   and 024). A fix that needs wiring on M6 or above, takes spares among the
   banks or changes ``core_clk`` logic has not been tried, and neither has
-  a fix on the 1.1 GHz grade's layout. In nine draws, sign-off's DRC
+  a fix on the 1.1 GHz grade's or the 2:1 derivative's layout.
+  In nine draws, sign-off's DRC
   reached 13 of the 23 windows that hold revision 3's new wiring (run 023).
 * Crosstalk, electromigration, dynamic IR drop and the drop of the chip's
-  grid.
+  grid, which includes the drop along the block's M9 straps, since sign-off
+  feeds each strap as an ideal source. The derivative's straps are the
+  longer, as given under Power.
 * Antennas, for which the kit has no rules, and the devices of the layout,
   since the kit has no LVS deck and sign-off traced only the metal and vias
   to the cells' pins.
 * Design rules outside the 76 of the die's 380 windows that sign-off's deck
-  ran on, and inside the SRAMs, which are black boxes.
+  ran on (76 of 378 in the 2:1 derivative), and inside the SRAMs, which are
+  black boxes.
 * The SRAM figures at any corner but typical, for want of views.
 * For the 1.1 GHz grade, the SRAMs' own timing at 909 ps beyond their
   typical view, and flat timing of a grade engine beside a release 1.2
   engine.
+* For the 2:1 derivative, flat timing of the eight engines that its part
+  places. The harness places two engines, as for release 1.2, and no harness
+  of eight was built.
