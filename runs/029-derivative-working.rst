@@ -148,3 +148,13 @@ The flat harness failed in ``make signoff-2to1`` only because
 flat-harness`` ran again after the recording run (5 min 27 s) and passed, as
 above. The harness places two engines; a harness of the eight engines that
 the derivative's part places was not built.
+
+Clock transition tool fault, tried again
+----------------------------------------
+
+With sign-off 1.6d, ``signoff run --only electrical`` on a scratch copy of
+the derivative's configuration whose two SDCs add ``set_max_transition
+-clock_path 40 [all_clocks]``, on this run's layout: the effective SDC at
+SS, TT and FF carried 0.040 ns on ``core_clk`` and ``hclk``, and the check
+passed 13 of 13 (2 min 16 s), while the clock report reads clock pins up to
+51.5 ps at SS. The pending row stands; the scratch copy was removed.
