@@ -706,9 +706,10 @@ What differs for the chip:
      - 235.0 / 160.2 ps
      - 242.0 / 164.6 ps
    * - ``core_clk`` insertion delay from the models' clock tree arcs at the
-       smallest input transition, SS / FF
+       smallest input transition, earliest to latest of the rising and
+       falling arcs, SS / FF
      - see Figures
-     - 206.1 to 261.4 ps / 143.7 to 182.7 ps
+     - 206.1 to 275.3 ps / 143.7 to 193.8 ps
    * - ``hclk`` mean arrival at the registers, SS / FF
      - 58.8 / 37.7 ps
      - 58.6 / 37.3 ps
