@@ -260,32 +260,6 @@ macros add 11,236 um2.
      - 0
      - 8,334
      - 54,550
-
-Instance counts leave out filler and decap cells. The count that set
-``LANES`` is the first synthesis at each value (32,221 instances at
-``LANES = 2``, 35,393 at 3 and 38,368 at 4, in the tools notes), and
-``LANES = 2`` was taken because only two lanes meet the throughput target in
-the cycle model (run 001).
-
-The layout of run 008 came from the synthesized netlist's 32,700 cells. It
-held 54,778 instances after the clock tree and its repair, with 4,044 hold
-buffers, and 56,501 at the end, with 5,408 hold buffers in all. Hold into
-the SRAMs' 1,144 inputs is +3.3 ps at FF and +71.8 ps at SS, on their
-typical-only views.
-
-RTL freeze
-----------
-
-The RTL is frozen at commit ``4fab407``, whose RTL runs 005 to 008 were
-built from. Its last change came from a failing reset run of the bench: a
-control change that an overlapping ``hresetn`` withdraws was still taken.
-The runs since then called for no RTL change. The constant match bits and
-unread AHB inputs are listed in the sign-off configuration, and the misses
-that remain are layout ones. Every later RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit. Release
-1.2 changed the RTL once, to add the ``REVISION`` field of ``CONFIG`` (bits
-11:8) from pairs of tie cells, so that a fix in the metal layers alone can
-be told apart by software.
    * - 025 1.1 GHz grade, first placed run
      - ``8b1e614``
      - routed and repaired, the flow's own timing
@@ -316,3 +290,59 @@ be told apart by software.
      - 0
      - 8,287
      - 55,137
+   * - 028 2:1 derivative, first placed run
+     - ``6b98b0c``
+     - sign-off of the first layout, release 1.2's channel share
+     - +26.9
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 8,212
+     - 53,269
+   * - 029 2:1 derivative, working run
+     - ``af33913``
+     - sign-off of the derivative, channels from their cells
+     - +72.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 8,192
+     - 53,361
+   * - 030 release 1.5
+     - ``8e48b9f``
+     - sign-off, all four configurations (derivative figures)
+     - +72.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 8,192
+     - 53,361
+
+Instance counts leave out filler and decap cells. The count that set
+``LANES`` is the first synthesis at each value (32,221 instances at
+``LANES = 2``, 35,393 at 3 and 38,368 at 4, in the tools notes), and
+``LANES = 2`` was taken because only two lanes meet the throughput target in
+the cycle model (run 001).
+
+The layout of run 008 came from the synthesized netlist's 32,700 cells. It
+held 54,778 instances after the clock tree and its repair, with 4,044 hold
+buffers, and 56,501 at the end, with 5,408 hold buffers in all. Hold into
+the SRAMs' 1,144 inputs is +3.3 ps at FF and +71.8 ps at SS, on their
+typical-only views.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``4fab407``, whose RTL runs 005 to 008 were
+built from. Its last change came from a failing reset run of the bench: a
+control change that an overlapping ``hresetn`` withdraws was still taken.
+The runs since then called for no RTL change. The constant match bits and
+unread AHB inputs are listed in the sign-off configuration, and the misses
+that remain are layout ones. Every later RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit. Release
+1.2 changed the RTL once, to add the ``REVISION`` field of ``CONFIG`` (bits
+11:8) from pairs of tie cells, so that a fix in the metal layers alone can
+be told apart by software.
