@@ -989,7 +989,8 @@ committed, its recording run gave **SIGNOFF PASS** (29 checks passed,
 ``rebuilt`` among them). The project's clock report failed on the trunk
 wire below M6 alone, as for release 1.2, and the other own checks passed,
 the flat harness with a gap of at most 0.0003 ps inside the engines.
-Release run 030 rebuilds the same layout from a clean checkout.
+Release run 030 rebuilt the same layout from a clean checkout, byte for
+byte, with the same figures.
 
 .. list-table:: The 2:1 derivative, run 029
    :header-rows: 1
