@@ -41,11 +41,12 @@ package hje_tb_pkg;
 
   localparam int ERROR_OVERFLOW = 0;
   localparam int ERROR_KEEP = 1;
+  localparam int ERROR_REJECTED = 2;
 
   // CONFIG fields
   localparam logic [31:0] CONFIG_LANES = 32'h0000_000f;
   localparam logic [31:0] CONFIG_REVISION = 32'h0000_0f00;
-  localparam logic [3:0] REVISION = 4'd2;
+  localparam logic [3:0] REVISION = 4'd3;
 
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
   localparam logic [1:0] HTRANS_BUSY = 2'b01;
