@@ -71,7 +71,9 @@
       "+test=random +seed=2",
       "+test=latency +seed=3",
       "+test=build",
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=stalls"
     ]
   },
   "spec": "doc/interface.rst",

@@ -8,9 +8,9 @@ BENCH_DIR := build/bench
 BENCH_TOP := schedar_hje_tb
 BENCH_DUT := schedar_hje
 BENCH_THREADS := 2
-BENCH_FILES := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv \
-  tb/models/TIEHIx1_ASAP7_75t_L.sv tb/models/TIELOx1_ASAP7_75t_L.sv \
-  tb/hje_tb_pkg.sv tb/schedar_hje_tb.sv
+BENCH_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv \
+  tb/models/TIEHIx1_ASAP7_75t_L.sv tb/models/TIELOx1_ASAP7_75t_L.sv
+BENCH_FILES := $(BENCH_MODELS) tb/hje_tb_pkg.sv tb/schedar_hje_tb.sv
 BENCH_DATA := tests/cases/join_vectors.hex
 
 # Read the RTL, the first clock's period and the runs from the design list
@@ -24,7 +24,7 @@ BENCH_VERILATOR_DIR := $(BENCH_DIR)/verilator
 BENCH_BIN := $(BENCH_VERILATOR_DIR)/obj/bench
 BENCH_SIM_DIR := $(BENCH_DIR)/sim
 
-.PHONY: bench sim
+.PHONY: bench sim crossing-sim
 
 # Build the bench as the sign-off command does, with plain C++ optimisation to keep the build short
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_FILES) tb/bench.mk $(BENCH_JSON)
@@ -67,3 +67,18 @@ sim: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_DATA)
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Run the control crossing through a minimum core reset in the simulator, with delays on the crossing wires
+# The bench forces delayed copies onto the synchronizer inputs inside the design, so it stays out of the sign-off runs.
+CROSSING_DIR := $(BENCH_DIR)/crossing
+
+crossing-sim: $(BENCH_RTL) $(BENCH_MODELS) tb/crossing_tb.sv
+	@mkdir -p $(CROSSING_DIR)
+	@printf "%s\n" $(BENCH_RTL) $(BENCH_MODELS) tb/crossing_tb.sv > $(CROSSING_DIR)/files.f
+	@started=$$SECONDS; \
+	$(call SIM_CHECK_RUN,$(CROSSING_DIR)/files.f,crossing_tb,) 2>&1 | tee $(CROSSING_DIR)/crossing.log | grep -v "^ \|warning:\|note:"; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 0 ] && grep -qx "CROSSING PASS" $(CROSSING_DIR)/crossing.log && ! grep -q "^ERROR" $(CROSSING_DIR)/crossing.log; then \
+	  echo "crossing-sim: passed in $$((SECONDS - started)) s, log $(CROSSING_DIR)/crossing.log"; \
+	else \
+	  echo "crossing-sim: FAILED (exit $$status) in $$((SECONDS - started)) s, log $(CROSSING_DIR)/crossing.log"; false; fi

@@ -7,6 +7,7 @@ module schedar_hje_tb;
 
   // Run settings
   string test_name;
+  string case_name;
   int    seed;
   real   core_period;
   real   hclk_period;
@@ -49,6 +50,11 @@ module schedar_hje_tb;
   logic hready_hold;
   assign hready = hready_hold ? 1'b0 : hreadyout;
 
+  // A test moves the hclk phase by stretching one low half-period
+  logic [11:0] hclk_shift_ps;
+  logic [7:0]  hclk_shift_serial;
+  logic [7:0]  hclk_shifts_done;
+
   // Input values. Class methods set them and module processes copy them to the pins, because a class
   // write to a module variable is neither seen nor followed by re-evaluation in Verilator.
   typedef struct packed {
@@ -61,6 +67,8 @@ module schedar_hje_tb;
     logic [2:0]  hsize;
     logic [31:0] hwdata;
     logic        hready_hold;
+    logic [11:0] hclk_shift_ps;
+    logic [7:0]  hclk_shift_serial;
   } pins_t;
 
   typedef struct packed {
@@ -295,6 +303,9 @@ module schedar_hje_tb;
     logic         held_last;
 
     beat_t   offered;
+    bit      ready_was_high;
+    longint  ready_fall_edge;
+    int      hclk_shift_total_ps;
 
     // ---------------------------------------------------------------------------
     // Register clock domain: idle bus checks and the history of counters
@@ -904,6 +915,7 @@ module schedar_hje_tb;
       input_packet = 0;
       output_packet = 0;
       match_stalled = 0;
+      ready_was_high = 0;
       latency_forget();
     endfunction
 
@@ -2832,6 +2844,335 @@ module schedar_hje_tb;
     endtask
 
     // ---------------------------------------------------------------------------
+    // Control changes and error events next to a core reset
+
+    // Follow a change that the core must take after a core reset and apply after the clear
+    function automatic void change_taken();
+      model_phase = pending_phase;
+      if (pending_clear)
+        model_clear();
+      ctrl_in_flight = 0;
+      phase_known = 1;
+    endfunction
+
+    // Write CTRL inside a core reset, or clear_offset cycles into the clear after it, and offer beats from then on
+    task automatic change_in_reset_case(int reset_cycles, int clear_offset, logic [1:0] written);
+      logic [63:0] keys [$];
+      string       where;
+      int          errors_before;
+      if (clear_offset < 0)
+        where = $sformatf("after CTRL %0d was written in a %0d-cycle core reset", written, reset_cycles);
+      else
+        where = $sformatf("after CTRL %0d was written %0d cycles into the clear", written, clear_offset);
+      step = $sformatf("CTRL %0d written %s", written, clear_offset < 0 ? "in a core reset" : "in the clear");
+
+      // Reset the idle core in the build phase and write CTRL
+      set_phase(0, 1);
+      fork
+        core_reset_pulse(reset_cycles, 1);
+        if (clear_offset < 0) begin
+          hclk_cycles(8);
+          reg_write(ADDR_CTRL, 32'(written));
+          if (!core_in_reset)
+            fail("bench: the CTRL write ended after the core reset");
+        end
+      join
+      if (clear_offset >= 0) begin
+        core_cycles(clear_offset);
+        reg_write(ADDR_CTRL, 32'(written));
+      end
+      change_taken();
+
+      // Offer beats at once; the first one taken must already be in the written phase
+      for (int index = 0; index < 32; index++)
+        keys.push_back(fresh_key());
+      source_gap_percent = 0;
+      sink_ready_percent = 100;
+      send_keys(keys, written[0]);
+      wait_results();
+      errors_before = error_count;
+      check_registers(where);
+
+      // Probe the stored keys unless the count already disagrees
+      if (!written[0] && error_count == errors_before) begin
+        set_phase(1, 0);
+        send_keys(keys, 1);
+        wait_results();
+        check_registers($sformatf("%s, probing what was stored", where));
+      end
+    endtask
+
+    // Move the rising edges of hclk to phase_ps after those of core_clk, modulo one hclk period
+    task automatic set_hclk_phase(int phase_ps);
+      int period_ps;
+      int now_ps;
+      int shift_ps;
+      period_ps = $rtoi(hclk_period * 1000.0 + 0.5);
+      now_ps = ($rtoi((hclk_phase + hclk_period / 2.0 - core_period / 2.0) * 1000.0 + 0.5) + hclk_shift_total_ps) % period_ps;
+      shift_ps = ((phase_ps - now_ps) % period_ps + period_ps) % period_ps;
+      if (shift_ps == 0)
+        return;
+      pins.hclk_shift_ps = 12'(shift_ps);
+      pins.hclk_shift_serial++;
+      -> drive_pins;
+      hclk_shift_total_ps += shift_ps;
+      hclk_cycles(3);
+    endtask
+
+    // Start from an even hclk edge, so that a write meets core_clk the same way each time
+    task automatic align_even_hclk();
+      hclk_cycles(1);
+      if (hclk_edge % 2 != 0)
+        hclk_cycles(1);
+    endtask
+
+    // Minimum core reset from one edge before to one edge after the core takes a change, over one hclk period
+    // The take is placed from where s_axis_tready falls after the same write on an idle core.
+    task automatic reset_after_take_case();
+      logic [31:0] early;
+      logic [31:0] late;
+      longint      write_edge;
+      longint      fall_offset;
+      int          discarded;
+      int          retaken;
+      int          phases;
+      int          phase_ps;
+      discarded = 0;
+      retaken = 0;
+      phases = 100;
+      step = "core reset after a take";
+      set_phase(0, 1);
+      for (int phase_index = 0; phase_index < phases; phase_index++) begin
+        phase_ps = $rtoi(hclk_period * 1000.0 + 0.5) * phase_index / phases;
+        set_hclk_phase(phase_ps);
+
+        // Find the edge where s_axis_tready falls after the write
+        step = $sformatf("core reset after a take, hclk at %0d ps", phase_ps);
+        align_even_hclk();
+        write_edge = core_edge;
+        reg_write(ADDR_CTRL, 32'h1);
+        while (ready_fall_edge < write_edge && core_edge < write_edge + 200)
+          core_cycles(1);
+        fall_offset = ready_fall_edge - write_edge;
+        if (fall_offset < 4)
+          give_up("s_axis_tready to fall after a CTRL write on an idle core");
+        wait_ctrl_applied();
+        set_phase(0, 0);
+
+        // Reset from three edges to one edge before that fall
+        for (int lead = 3; lead >= 1; lead--) begin
+          align_even_hclk();
+          write_edge = core_edge;
+          fork
+            reg_write(ADDR_CTRL, 32'h1);
+            begin
+              while (core_edge < write_edge + fall_offset - lead - 1)
+                core_cycles(1);
+              pins.core_rst_n = 1'b0;
+              -> drive_pins;
+              repeat (CORE_RESET_CYCLES) @(core_tick);
+              #0.001;
+              pins.core_rst_n = 1'b1;
+              -> drive_pins;
+            end
+          join
+
+          // Read STATUS 100 ns after the reset, and again once the core is idle after the clear
+          core_cycles(100);
+          reg_read(ADDR_STATUS, early);
+          wait_clear_done();
+          wait_status_idle(800, late);
+          hclk_cycles(STATUS_AGE + 1);
+          wait_status_idle(800, late);
+
+          // A change reported done must stay undone; one still pending is taken after the reset
+          if (early[STATUS_CTRL_PENDING] === 1'b0 && late[STATUS_ACTIVE_PHASE] === 1'b1)
+            fail($sformatf("core reset %0d edges before s_axis_tready fell: CTRL_PENDING read 0 100 ns after the reset (STATUS %h), and the core then entered the probe phase",
+                           lead, early));
+          else if (late[STATUS_ACTIVE_PHASE] === 1'b1)
+            retaken++;
+          else
+            discarded++;
+
+          // Return to the build phase
+          model_phase = int'(late[STATUS_ACTIVE_PHASE]);
+          phase_known = 1;
+          ctrl_in_flight = 0;
+          if (model_phase != 0)
+            set_phase(0, 0);
+        end
+      end
+      step = "core reset after a take";
+      note($sformatf("core reset next to a take at %0d hclk phases: %0d changes discarded, %0d taken after the reset",
+                     phases, discarded, retaken));
+      check_registers("after core resets next to a take");
+    endtask
+
+    // A malformed tuple taken from 0 to 31 edges before the first edge of a minimum core reset
+    // Only a beat taken at that first edge may be lost with the reset.
+    task automatic error_before_reset_case();
+      logic [31:0] value;
+      beat_t       beat;
+      longint      taken_edge;
+      int          kept;
+      kept = 0;
+      set_phase(0, 1);
+      for (int distance = 0; distance < 32; distance++) begin
+        step = $sformatf("error event %0d cycles before a core reset", distance);
+        reg_write(ADDR_ERROR, 32'h7);
+        hclk_cycles(STATUS_AGE + 2);
+
+        // Offer the beat to the idle engine, which takes it at the next edge, and reset from distance edges later
+        beat = with_tuple(empty_beat(0), distance % TUPLES, fresh_key(), 0, 12'h0ff << (distance % 5));
+        send_beat(beat);
+        while (!stream.tvalid)
+          core_cycles(1);
+        taken_edge = core_edge + 1;
+        if (distance > 0)
+          core_cycles(distance);
+        pins.core_rst_n = 1'b0;
+        -> drive_pins;
+        repeat (CORE_RESET_CYCLES) @(core_tick);
+        #0.001;
+        pins.core_rst_n = 1'b1;
+        -> drive_pins;
+        if (last_accept_edge != taken_edge)
+          fail($sformatf("bench: the malformed beat was taken at cycle %0d, not %0d", last_accept_edge, taken_edge));
+
+        // Read ERROR 30 hclk cycles after the reset
+        hclk_cycles(30);
+        reg_read(ADDR_ERROR, value);
+        if (value[ERROR_KEEP] === 1'b1)
+          kept++;
+        else if (distance > 0)
+          fail($sformatf("ERROR reads %h 30 hclk cycles after a core reset that began %0d cycles after a malformed tuple was taken: KEEP was lost",
+                         value, distance));
+        wait_clear_done();
+      end
+      note($sformatf("error events before a core reset: KEEP set after %0d of 32 resets", kept));
+      clear_errors();
+      check_registers("after error events before core resets");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Lanes held by busy tag banks
+
+    // Probes of an idle tag bank, one in every sixth beat, among beats of keys with homes in the three other banks
+    task automatic idle_bank_case();
+      logic [63:0] busy [$];
+      logic [63:0] idle [$];
+      logic [63:0] others [$];
+      logic [63:0] keys [$];
+      beat_t       beat;
+      int          checked_before;
+      int          above_before;
+      int          row;
+      int          beats;
+      step = "idle tag bank among busy ones";
+      beats = 3000;
+
+      // Pick two busy keys in each of tag banks 0 to 2, 60 keys alone in their buckets of tag bank 3, and others
+      set_phase(0, 1);
+      for (int index = 0; index < 6; index++)
+        busy.push_back(key_in_bucket(4 * (16 + index) + index % 3));
+      for (int index = 0; index < 60; index++)
+        idle.push_back(key_in_bucket(4 * (64 + index) + 3));
+      for (int index = 0; index < 42; index++)
+        others.push_back(key_in_bucket(4 * (160 + index) + index % 3));
+
+      // Rows 8n to 8n+3 hold three copies of each busy key and then the others, rows 8n+4 to 8n+7 the idle bank's keys
+      for (int group = 0; group < 15; group++) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          row = 4 * group + slot;
+          keys.push_back(row < 18 ? busy[row / 3] : others[row - 18]);
+        end
+        for (int slot = 0; slot < 4; slot++)
+          keys.push_back(idle[4 * group + slot]);
+      end
+      send_keys(keys, 0);
+      set_phase(1, 0);
+      foreach (idle[index])
+        if ((key_banks_of_rows(idle[index]) & 8'h0f) != 0 || bucket_full(bucket_of(idle[index])))
+          fail($sformatf("bench: idle bank key %h has a row in key banks 0 to 3 or a full home", idle[index]));
+
+      // Four busy probes a beat, one of positions 2 and 3 taken by the idle bank in every sixth beat
+      // Positions 2 and 3 probe tag bank 2 alone, so that its sub-queues of the second half run full.
+      checked_before = latency_checked;
+      above_before = latency_above_base;
+      source_gap_percent = 0;
+      sink_ready_percent = 100;
+      for (int beat_index = 0; beat_index < beats; beat_index++) begin
+        beat = empty_beat(beat_index == beats - 1);
+        for (int position = 0; position < TUPLES; position++)
+          beat = with_tuple(beat, position, position < 2 ? busy[below(CHANNEL_TEST, busy.size())] : busy[2 + 3 * below(CHANNEL_TEST, 2)],
+                            new_row_id(), KEEP_ALL);
+        if (beat_index % 6 == 5)
+          beat = with_tuple(beat, 2 + (beat_index / 6) % 2, idle[(beat_index / 6) % idle.size()], new_row_id(), KEEP_ALL);
+        send_beat(beat);
+      end
+      wait_results();
+      note($sformatf("idle bank case: %0d first matches measured, %0d above the stated 7 or 8, the longest %0d cycles",
+                     latency_checked - checked_before, latency_above_base - above_before, latency_max));
+      if (latency_checked - checked_before < beats / 12)
+        fail($sformatf("only %0d of %0d probes of the idle tag bank were measured for latency", latency_checked - checked_before,
+                       beats / 6));
+      check_registers("after probes of an idle tag bank");
+    endtask
+
+    // PROBE_COUNT read whenever no beat has been taken for 60 cycles, with the lanes stalled on matches
+    task automatic stalled_count_case();
+      logic [63:0] distinct [$];
+      logic [63:0] keys [$];
+      logic [31:0] value;
+      int unsigned count_before;
+      int          reads;
+      int          behind;
+      bit          error_response;
+      step = "PROBE_COUNT in stalls";
+
+      // Build 1,500 rows of 64 keys, then probe them 8,000 times at full rate
+      set_phase(0, 1);
+      for (int index = 0; index < 64; index++)
+        distinct.push_back(fresh_key());
+      for (int index = 0; index < 1500; index++)
+        keys.push_back(distinct[below(CHANNEL_TEST, distinct.size())]);
+      send_keys(keys, 0);
+      set_phase(1, 0);
+      keys.delete();
+      for (int index = 0; index < 8000; index++)
+        keys.push_back(distinct[below(CHANNEL_TEST, distinct.size())]);
+      source_gap_percent = 0;
+      sink_ready_percent = 100;
+      send_keys(keys, 1);
+
+      // Read in every stall; report the first few reads that are wrong and count the rest
+      reads = 0;
+      behind = 0;
+      while (source_queue.size() != 0 || stream.tvalid) begin
+        if (core_edge - last_accept_edge >= 60) begin
+          count_before = model_probe_count;
+          ahb_transfer(HTRANS_NONSEQ, 0, ADDR_PROBE_COUNT, 3'd2, '0, value, error_response);
+          reads++;
+          if (error_response || value < count_before || value > model_probe_count) begin
+            behind++;
+            if (behind <= 4)
+              fail($sformatf("PROBE_COUNT reads %0d after no beat was taken for %0d cycles, with %0d present probe tuples taken",
+                             value, core_edge - last_accept_edge, count_before));
+          end
+        end else begin
+          core_cycles(1);
+        end
+      end
+      wait_results();
+      note($sformatf("PROBE_COUNT read %0d times in stalls of 60 cycles or more, %0d of them wrong", reads, behind));
+      if (behind > 4)
+        fail($sformatf("%0d of %0d reads of PROBE_COUNT in stalls were wrong", behind, reads));
+      if (reads < 100)
+        fail($sformatf("only %0d reads of PROBE_COUNT fell in stalls", reads));
+      check_registers("after PROBE_COUNT reads in stalls");
+    endtask
+
+    // ---------------------------------------------------------------------------
     // Run
 
     task automatic finish_run();
@@ -2971,6 +3312,11 @@ module schedar_hje_tb;
       pins.hsize = 3'd2;
       pins.hwdata = '0;
       pins.hready_hold = 1'b0;
+      pins.hclk_shift_ps = '0;
+      pins.hclk_shift_serial = '0;
+      hclk_shift_total_ps = 0;
+      ready_was_high = 0;
+      ready_fall_edge = 0;
       -> drive_pins;
     endtask
 
@@ -3049,6 +3395,14 @@ module schedar_hje_tb;
           if (taken)
             accept_beat(current_beat());
           latency_step();
+
+          // Note where s_axis_tready falls
+          if (s_axis_tready === 1'b1) begin
+            ready_was_high = 1;
+          end else if (ready_was_high) begin
+            ready_was_high = 0;
+            ready_fall_edge = core_edge;
+          end
         end
       end
 
@@ -3143,6 +3497,25 @@ module schedar_hje_tb;
         "latency": latency_test();
         "build": build_test();
         "workload": workload_test();
+        "core_reset": begin
+          if (case_name == "" || case_name == "error")
+            error_before_reset_case();
+          if (case_name == "" || case_name == "take")
+            reset_after_take_case();
+          if (case_name == "" || case_name == "change") begin
+            change_in_reset_case(60, -1, 2'b01);
+            change_in_reset_case(60, -1, 2'b10);
+            for (int offset = 5; offset <= 200; offset += 39)
+              change_in_reset_case(CORE_RESET_CYCLES, offset, 2'b01);
+            change_in_reset_case(CORE_RESET_CYCLES, 100, 2'b10);
+          end
+        end
+        "stalls": begin
+          if (case_name == "" || case_name == "count")
+            stalled_count_case();
+          if (case_name == "" || case_name == "idle_bank")
+            idle_bank_case();
+        end
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       step = "final check";
@@ -3160,10 +3533,12 @@ module schedar_hje_tb;
   // Plusargs, and the hclk phase from the seed
   task automatic read_settings();
     test_name = "directed";
+    case_name = "";
     seed = 1;
     core_period = 1.0;
     watchdog_ns = 0.0;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
@@ -3172,7 +3547,7 @@ module schedar_hje_tb;
     power_up_core_cycles = test_name == "resets" ? CORE_RESET_CYCLES : 8;
     power_up_hclk_cycles = test_name == "resets" ? REGISTER_RESET_CYCLES : 10;
     if (watchdog_ns == 0.0)
-      watchdog_ns = test_name == "resets" ? 2_000_000.0 : 1_000_000.0;
+      watchdog_ns = test_name == "resets" || test_name == "core_reset" ? 2_000_000.0 : 1_000_000.0;
   endtask
 
   task automatic copy_pins();
@@ -3187,6 +3562,8 @@ module schedar_hje_tb;
     hsize = values.hsize;
     hwdata = values.hwdata;
     hready_hold = values.hready_hold;
+    hclk_shift_ps = values.hclk_shift_ps;
+    hclk_shift_serial = values.hclk_shift_serial;
   endtask
 
   always @(drive_pins)
@@ -3239,6 +3616,7 @@ module schedar_hje_tb;
     m_axis_tready = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
+    hclk_shifts_done = '0;
     copy_pins();
     $display("test %s, seed %0d, core_clk %0.3f ns, hclk %0.3f ns from %0.3f ns", test_name, seed, core_period, hclk_period,
              hclk_phase);
@@ -3246,7 +3624,13 @@ module schedar_hje_tb;
       forever #(core_period / 2.0) core_clk = ~core_clk;
       begin
         #(hclk_phase);
-        forever #(hclk_period / 2.0) hclk = ~hclk;
+        forever begin
+          #(hclk_period / 2.0) hclk = ~hclk;
+          if (!hclk && hclk_shift_serial != hclk_shifts_done) begin
+            hclk_shifts_done = hclk_shift_serial;
+            #(real'(hclk_shift_ps) / 1000.0);
+          end
+        end
       end
       begin
         #(watchdog_ns);
