@@ -249,7 +249,7 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
 # Sign-off read slews a little above the flow's extraction. A third round took the worst slew after the second
 # from 137 ps to 116 ps in the flow, with setup unchanged (run 012).
 # Hold is repaired to 9 ps on the extracted routes, which time as sign-off does. A chip timed flat read hold 4 to
-# 6 ps worse inside its blocks than each block timed alone, so sign-off must read at least 8 ps at FF. The flow
+# 6 ps worse inside its blocks than each block timed alone, so sign-off must read at least 6 ps at FF. The flow
 # reads up to 0.3 ps below sign-off, where the tool's own extraction had read 1.6 ps above it (run 017).
 set eco_hold_margin 9
 set eco_slew_margins {5 5 5}

@@ -87,6 +87,12 @@ scheme = "qualified"
 from = ["u_regs.request_phase", "u_regs.request_clear"]
 reason = "control change, written only while the request is low and held while it is up"
 
+# Flat chip timing reads hold inside a block a few ps worse than the block alone, so the block keeps 6 ps at FF in
+# both modes
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
 # Hand-off views, committed in handoff/ by make handoff-update
 [[rebuilt]]
 committed = "handoff/schedar_hje.lef"

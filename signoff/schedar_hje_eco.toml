@@ -112,6 +112,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Flat chip timing reads hold inside a block a few ps worse than the block alone, so revision 3 keeps 6 ps at FF
+# in both modes
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
 # Hand-off views of revision 3, committed in handoff/eco/ by make eco-handoff-update
 [[rebuilt]]
 committed = "handoff/eco/schedar_hje.lef"
