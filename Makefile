@@ -28,7 +28,10 @@ include tools/tools.mk
 all: synth
 
 # Read the design list
-DESIGN_JSON ?= design.json
+# A grade's copy of the sources comes from these folders and this list.
+SOURCE_DESIGN := design.json
+SOURCE_COPIED := rtl tb model doc
+DESIGN_JSON ?= $(SOURCE_DESIGN)
 TOP := $(or $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("top", ""))' $(DESIGN_JSON) 2>/dev/null),schedar_hje)
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
@@ -119,17 +122,17 @@ $(EQ_DIR).sha: FORCE | $(EQ_NETLIST)
 
 FORCE:
 
-# Sign off the layout built from this checkout, revision 3's metal fix of it, the 1.1 GHz grade and the 2:1
-# derivative, then run each one's own checks
+# Sign off the layout built from this checkout, the 1.1 GHz grade and the 2:1 derivative, then run each one's own
+# checks
 # Every step runs, so that one report shows all that fails; the target fails if any did. The grade's part is
 # make signoff-1g1 and the derivative's make signoff-2to1, and each also runs alone.
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_LIMITS ?= signoff/$(TOP).limits.toml
 SIGNOFF_OUT ?= build/signoff/full
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv from a run on a new layout
-# Each configuration renews only the rows of its own name, so one file holds both records.
+# Each configuration renews only the rows of its own name, so one file holds every record.
 SIGNOFF_ARGS ?=
-SIGNOFF_OWN_CHECKS := clock-report check-floorplan slvt-share equivalence-routed scan-sim xcheck-routed
+SIGNOFF_OWN_CHECKS := clock-report check-floorplan slvt-share equivalence-routed scan-sim xcheck-routed crossing-sim
 .PHONY: signoff signoff-timing slvt-share slvt-share-bad equivalence-routed gate-copies-bad xcheck-routed
 
 # Copy sign-off's timing reports and the clock report beside the views: $(call copy_timing,out,layout,views,name)
@@ -145,24 +148,12 @@ endef
 
 signoff:
 	@$(MAKE) --no-print-directory gds handoff
-	@status=0; failed=""; eco_built=1; \
-	echo "signoff: make eco-synth eco-layout eco-handoff"; \
-	$(MAKE) --no-print-directory eco-synth eco-layout eco-handoff || { eco_built=0; status=1; failed="$$failed eco-build"; }; \
+	@status=0; failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || { status=1; failed="$$failed signoff"; }; \
-	if [ $$eco_built -eq 1 ]; then \
-	  signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || { status=1; failed="$$failed eco-signoff"; }; \
-	fi; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; done; \
 	$(call copy_timing,$(SIGNOFF_OUT),$(LAYOUT_DIR),$(HANDOFF_DIR),); \
-	if [ $$eco_built -eq 1 ]; then \
-	  mkdir -p $(ECO_CHECK_LOG_DIR); \
-	  $(foreach check,$(ECO_OWN_CHECKS),$(call eco_own_check,$(check));) \
-	  $(call copy_timing,$(ECO_SIGNOFF_OUT),$(ECO_LAYOUT_DIR),$(ECO_HANDOFF_DIR),eco-); \
-	else \
-	  echo "signoff: revision 3 was not built, so its sign-off and own checks did not run"; \
-	  failed="$$failed eco-signoff $(ECO_OWN_CHECKS)"; fi; \
 	echo "signoff: make signoff-1g1"; \
 	$(MAKE) --no-print-directory signoff-1g1 || { status=1; failed="$$failed 1g1"; }; \
 	echo "signoff: make signoff-2to1"; \
@@ -208,6 +199,13 @@ gate-copies-bad:
 	  || { cat build/eq/bad_gate_copy.log; echo "gate-copies-bad: missed the copy on an inverted clock"; exit 1; }
 	@echo "gate-copies-bad: the copies on another enable and on an inverted clock were refused"
 
+# Run the control crossing bench, with delays on the crossing wires, on this configuration's RTL
+.PHONY: crossing-sim
+CROSSING_BENCH_DIR := $(if $(GRADE_BUILD),$(GRADE_BUILD)/bench,build/bench)
+
+crossing-sim:
+	@$(MAKE) --no-print-directory -f tb/bench.mk crossing-sim BENCH_JSON=$(DESIGN_JSON) BENCH_DIR=$(CROSSING_BENCH_DIR)
+
 # Check setup, hold and electrical limits alone, between layouts
 signoff-timing:
 	@$(MAKE) --no-print-directory final
@@ -218,7 +216,5 @@ signoff-timing:
 ci:
 	@bash scripts/ci.sh
 -include harness/harness.mk
--include eco/eco.mk
--include eco/checks.mk
 -include grades/1g1/targets.mk
 -include grades/2to1/targets.mk

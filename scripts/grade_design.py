@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Design list of a grade: a patched copy's list with the grade's core_clk period and constraints"""
+"""Design list of a grade: a copy's list with the grade's core_clk period and constraints"""
 import argparse
 import json
 import sys
@@ -18,11 +18,12 @@ def main():
     args = parser.parse_args()
 
     design = json.loads(args.design.read_text())
-    prefix = args.from_copy.rstrip("/") + "/"
+    # the project root as the first copy moves every file of the copied folders
+    prefix = "" if args.from_copy.rstrip("/") in ("", ".") else args.from_copy.rstrip("/") + "/"
 
     # point every file of the first copy at the grade's copy
     def moved(path):
-        if path.startswith(prefix):
+        if path.startswith(prefix) and (prefix or path.split("/")[0] in ("rtl", "tb", "model", "doc")):
             target = args.copy.rstrip("/") + "/" + path[len(prefix):]
             if not Path(target).exists():
                 print(f"grade-design: {target} is missing from the copy", file=sys.stderr)

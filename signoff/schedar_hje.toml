@@ -56,14 +56,13 @@ reason = "the build row index is 11 bits, zero-extended to the high 32 bits of e
 [[allow]]
 what = "unread_input"
 names = [
-  "htrans[0]", "hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]",
-  "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]",
-  "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]",
-  "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]",
-  "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]",
-  "hwdata[31]"
+  "htrans[0]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]",
+  "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]",
+  "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]",
+  "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]",
+  "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"
 ]
-reason = "NONSEQ and SEQ transfers are treated alike, so htrans[0] is not read, and no register has a writable bit above bit 1"
+reason = "NONSEQ and SEQ transfers are treated alike, so htrans[0] is not read, and no register has a writable bit above bit 2 (ERROR.REJECTED, cleared by writing 1)"
 
 # Clock-domain crossings
 [[crossing]]
@@ -113,3 +112,24 @@ built = "build/handoff/schedar_hje_*_*.sdc"
 [[rebuilt]]
 committed = "handoff/schedar_hje_spares.tsv"
 built = "build/handoff/schedar_hje_spares.tsv"
+
+# Faults in the REJECTED bit's logic, which sign-off's mutant draws seldom reach
+[[fault]]
+patch = "tests/faults/rejected_never_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rejected_clear_on_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rejected_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rejected_second_cause.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rejected_not_read.patch"
+fails = "bench"

@@ -1,5 +1,5 @@
-# Schedar-HJE 1.1 GHz grade sign-off configuration: revision 3's function with core_clk at 909 ps, a full-mask
-# implementation in release 1.2's outline and pins
+# Schedar-HJE 1.1 GHz grade sign-off configuration: the design's function with core_clk at 909 ps, a full-mask
+# implementation in the strip's outline and pins
 include = "signoff/schedar_hje_1g1.limits.toml"
 name = "schedar_hje_1g1"
 design = "build/1g1/src/design.json"
@@ -89,16 +89,16 @@ scheme = "qualified"
 from = ["u_regs.request_phase", "u_regs.request_clear"]
 reason = "control change, written only while the request is low and held while it is up"
 
-# Release 1.2's place in the chip
+# The strip's place in the chip
 # The grade is placed and routed anew, so its cells, placement and layers are its own; its die, core, ports, pin
-# shapes and pin order must stay release 1.2's, so that the chip's engine slots do not move.
+# shapes and pin order must stay the strip's, so that the chip's engine slots do not move.
 [frozen]
 start = "build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a new full-mask implementation dropped into release 1.2's slot: only the outline and the pins are kept"
+reason = "a full-mask implementation of its own dropped into the strip's slot: only the outline and the pins are kept"
 
 # Flat chip timing reads hold inside a block a few ps worse than the block alone, so the grade keeps 6 ps at FF
-# in both modes, as release 1.2 does
+# in both modes, as the strip does
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.006

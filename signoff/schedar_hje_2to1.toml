@@ -1,4 +1,4 @@
-# Schedar-HJE 2:1 derivative sign-off configuration: revision 3's function at 1.0 GHz, a full-mask implementation
+# Schedar-HJE 2:1 derivative sign-off configuration: the design's function at 1.0 GHz, a full-mask implementation
 # in an engine slot of 2:1
 include = "signoff/schedar_hje_2to1.limits.toml"
 name = "schedar_hje_2to1"
@@ -90,7 +90,7 @@ from = ["u_regs.request_phase", "u_regs.request_clear"]
 reason = "control change, written only while the request is low and held while it is up"
 
 # Flat chip timing reads hold inside a block a few ps worse than the block alone, so the derivative keeps 6 ps at
-# FF in both modes, as release 1.2 does
+# FF in both modes, as the strip does
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.006

@@ -2,12 +2,10 @@
 
 .PHONY: grade-views-check grade-views-check-bad
 
-# Compare the grade's abstract and pin list with release 1.2's, and its timing models' arcs
-# The grade keeps release 1.2's place in the chip, so its abstract and pin list may differ in the run of their
-# header alone. Its timing models carry revision 3's arcs: release 1.2's and those of the inputs that revision 3
-# reads.
+# Compare the grade's abstract, pin list and timing models' arcs with the strip's
+# The grade keeps the strip's place in the chip, so its abstract and pin list may differ in the run of their
+# header alone, and its timing models carry the same arcs.
 GRADE_BASE_VIEWS := handoff
-GRADE_GAINED_INPUTS := hwdata[2]
 GRADE_CORNERS = $(foreach corner,$(VIEW_CORNERS),$(firstword $(subst :, ,$(corner))))
 GRADE_CHECKED_DIR ?= $(HANDOFF_DIR)
 GRADE_RUN_HEADER := ^[<>] \# Schedar-HJE .* of run [0-9]* ([A-Z0-9_]*HANDOFF_RUN in [a-z0-9/._]*)$$
@@ -22,24 +20,30 @@ grade-views-check:
 	  echo "grade: diff $(GRADE_BASE_VIEWS)/$$view $(GRADE_CHECKED_DIR)/$$view"; \
 	  head -n 20 $(GRADE_CHECKED_DIR)/work/$$view.diff; \
 	  others=$$(grep "^[<>]" $(GRADE_CHECKED_DIR)/work/$$view.diff | grep -cv '$(GRADE_RUN_HEADER)'); \
-	  if [ $$others -eq 0 ]; then echo "PASS $$view: equal to release 1.2's but for the run in the header"; \
-	  else echo "FAIL $$view: $$others lines differ from release 1.2's besides the run"; status=1; fi; done; \
+	  if [ $$others -eq 0 ]; then echo "PASS $$view: equal to the strip's but for the run in the header"; \
+	  else echo "FAIL $$view: $$others lines differ from the strip's besides the run"; status=1; fi; done; \
 	for corner in $(GRADE_CORNERS); do \
 	  python3 scripts/liberty_arcs.py --before $(GRADE_BASE_VIEWS)/$(TOP)_$$corner.lib \
-	    --after $(GRADE_CHECKED_DIR)/$(TOP)_$$corner.lib $(addprefix --gained ,$(GRADE_GAINED_INPUTS)) || status=1; done; \
+	    --after $(GRADE_CHECKED_DIR)/$(TOP)_$$corner.lib || status=1; done; \
 	if [ $$status -ne 0 ]; then echo "grade-views-check: failed"; exit 1; fi
 	@echo "grade-views-check: passed"
 
-# Show that the check fails views with a pin moved by one track and models without revision 3's arcs
-# The bad views are release 1.2's own, with the first rectangle of s_axis_tdata[7] and its place in the pin list
-# moved by 0.048 um along the edge, so that the case needs no layout of the grade.
+# Show that the check fails views with a pin moved by one track and models that lost the arcs of one input
+# The bad views are the strip's own, with the first rectangle of s_axis_tdata[7] and its place in the pin list
+# moved by 0.048 um along the edge and the timing groups of hwdata[2] taken out, so that the case needs no layout
+# of the grade.
 GRADE_BAD_VIEWS_DIR := $(GRADE_BUILD)/bad_views
 
 grade-views-check-bad:
 	@for file in $(addprefix $(GRADE_BASE_VIEWS)/$(TOP),.lef _pins.tsv $(GRADE_CORNERS:%=_%.lib)); do \
 	  [ -s $$file ] || { echo "$@: $$file is missing"; exit 1; }; done
 	@rm -rf $(GRADE_BAD_VIEWS_DIR) && mkdir -p $(GRADE_BAD_VIEWS_DIR)
-	@cp $(GRADE_CORNERS:%=$(GRADE_BASE_VIEWS)/$(TOP)_%.lib) $(GRADE_BAD_VIEWS_DIR)/
+	@for corner in $(GRADE_CORNERS); do \
+	  awk '/^ *pin\("hwdata\[2\]"\)/ { inside = 1 } \
+	    inside && /^ *timing\(\) *\{/ { skip = 1; depth = 0 } \
+	    skip { depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) skip = 0; next } \
+	    inside && /^    \}/ { inside = 0 } { print }' \
+	    $(GRADE_BASE_VIEWS)/$(TOP)_$$corner.lib > $(GRADE_BAD_VIEWS_DIR)/$(TOP)_$$corner.lib; done
 	@awk '/^ *PIN s_axis_tdata\[7\]$$/ { pin = 1 } pin && !moved && /^ *RECT / { $$2 += 0.048; $$4 += 0.048; moved = 1 } \
 	  { print }' $(GRADE_BASE_VIEWS)/$(TOP).lef > $(GRADE_BAD_VIEWS_DIR)/$(TOP).lef
 	@awk -F '\t' -v OFS='\t' '$$1 == "s_axis_tdata[7]" { $$5 = sprintf("%.3f", $$5 + 0.048) } { print }' \
@@ -48,9 +52,9 @@ grade-views-check-bad:
 	    > $(GRADE_BAD_VIEWS_DIR)/check.log 2>&1; then \
 	  cat $(GRADE_BAD_VIEWS_DIR)/check.log; echo "$@: the bad views passed"; exit 1; fi
 	@grep -h "^FAIL" $(GRADE_BAD_VIEWS_DIR)/check.log
-	@for miss in "$(TOP).lef: 2 lines differ" "$(TOP)_pins.tsv: 2 lines differ" "hwdata\[2\]: no arcs"; do \
+	@for miss in "$(TOP).lef: 2 lines differ" "$(TOP)_pins.tsv: 2 lines differ" "other pins: 1 pins changed, such as hwdata\[2\] (lost"; do \
 	  grep -q "^FAIL $$miss" $(GRADE_BAD_VIEWS_DIR)/check.log || { echo "$@: missed $$miss"; exit 1; }; done
 	@if [ $$(grep -c "^FAIL" $(GRADE_BAD_VIEWS_DIR)/check.log) -ne $$((2 + $(words $(GRADE_CORNERS)))) ]; then \
 	  echo "$@: more failed than was planted"; exit 1; fi
-	@echo "$@: the moved pin in the abstract and the pin list, and the missing arcs caught"
+	@echo "$@: the moved pin in the abstract and the pin list, and the lost arcs caught"
 

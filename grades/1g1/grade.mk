@@ -1,6 +1,6 @@
-# The 1.1 GHz grade: revision 3's function with core_clk at 909 ps, in release 1.2's outline and pins
+# The 1.1 GHz grade: the design's function with core_clk at 909 ps, in the strip's outline and pins
 # Read by the root Makefile when GRADE=1g1. Every build product goes under build/1g1, and the flow's own
-# defaults, release 1.2's and revision 3's builds stay as they are.
+# defaults and the strip's build stay as they are.
 
 GRADE_BUILD := build/1g1
 GRADE_SRC := $(GRADE_BUILD)/src
@@ -38,7 +38,7 @@ SIGNOFF_CONFIG := signoff/schedar_hje_1g1.toml
 SIGNOFF_LIMITS := signoff/schedar_hje_1g1.limits.toml
 SIGNOFF_OUT := build/signoff/1g1
 
-# The floorplan check holds the outline and every pin to release 1.2's abstract and pin list
+# The floorplan check holds the outline and every pin to the strip's abstract and pin list
 FLOORPLAN_OUTLINE := handoff/schedar_hje.lef
 FLOORPLAN_PINS := handoff/schedar_hje_pins.tsv
 

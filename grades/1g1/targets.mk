@@ -10,21 +10,21 @@ GRADE_1G1_DESIGN := $(GRADE_1G1_SRC)/design.json
 GRADE_1G1_PATCHES := $(sort $(wildcard grades/1g1/*.patch))
 GRADE_1G1_PERIOD_NS := 0.909
 
-# Copy revision 3's patched sources and apply the grade's own patches, if any, in name order
+# Copy the sources and apply the grade's own patches, if any, in name order
 grade-1g1-src: $(GRADE_1G1_DESIGN)
 
-$(GRADE_1G1_DESIGN): $(GRADE_1G1_BUILD)/src.sha $(ECO_DESIGN)
-	@echo "grade 1g1: copying $(ECO_SRC)$(if $(GRADE_1G1_PATCHES), and applying $(notdir $(GRADE_1G1_PATCHES))) into $(GRADE_1G1_SRC)"
+$(GRADE_1G1_DESIGN): $(GRADE_1G1_BUILD)/src.sha
+	@echo "grade 1g1: copying $(SOURCE_COPIED)$(if $(GRADE_1G1_PATCHES), and applying $(notdir $(GRADE_1G1_PATCHES))) into $(GRADE_1G1_SRC)"
 	@rm -rf $(GRADE_1G1_SRC) && mkdir -p $(GRADE_1G1_SRC)
-	@cp -r $(addprefix $(ECO_SRC)/,$(ECO_COPIED)) $(GRADE_1G1_SRC)/
+	@cp -r $(SOURCE_COPIED) $(GRADE_1G1_SRC)/
 	@for patch in $(GRADE_1G1_PATCHES); do \
 	  patch -p1 --quiet --no-backup-if-mismatch -d $(GRADE_1G1_SRC) < $$patch || { echo "grade 1g1: $$patch does not apply"; exit 1; }; done
-	@python3 scripts/grade_design.py $(ECO_DESIGN) --from-copy $(ECO_SRC) --copy $(GRADE_1G1_SRC) --clock core_clk \
+	@python3 scripts/grade_design.py $(SOURCE_DESIGN) --from-copy . --copy $(GRADE_1G1_SRC) --clock core_clk \
 	  --period-ns $(GRADE_1G1_PERIOD_NS) --sdc grades/1g1/schedar_hje_func.sdc --out $@
 
 $(GRADE_1G1_BUILD)/src.sha: FORCE
 	@$(STAMP) $@ $(GRADE_1G1_PATCHES) grades/1g1/targets.mk scripts/grade_design.py grades/1g1/schedar_hje_func.sdc \
-	  $(ECO_PATCHES) $(DESIGN_JSON) $(shell git ls-files $(ECO_COPIED) 2>/dev/null || find $(ECO_COPIED) -type f)
+	  $(SOURCE_DESIGN) $(shell git ls-files $(SOURCE_COPIED) 2>/dev/null || find $(SOURCE_COPIED) -type f)
 
 # Run any target for the grade: make grade-1g1-place, grade-1g1-final, grade-1g1-handoff, ...
 grade-1g1-%: $(GRADE_1G1_DESIGN)
@@ -37,15 +37,15 @@ grade-1g1-%: $(GRADE_1G1_DESIGN)
 GRADE_1G1_CONFIG := signoff/schedar_hje_1g1.toml
 GRADE_1G1_SIGNOFF_OUT := build/signoff/1g1
 GRADE_1G1_CHECK_LOGS := $(GRADE_1G1_BUILD)/checks
-# The grade's own checks of its layout and views, as make signoff runs them for release 1.2
+# The grade's own checks of its layout and views, as make signoff runs them for the strip
 GRADE_1G1_OWN_CHECKS := clock-report check-floorplan check-floorplan-outline-bad slvt-share equivalence-routed scan-sim \
   xcheck-routed grade-views-check grade-views-check-bad flat-harness model-check model-check-bad
 
-# The frozen check compares the grade with release 1.2's final DEF, so that layout is built first.
+# The frozen check compares the grade with the strip's final DEF, so that layout is built first.
 signoff-1g1: $(GRADE_1G1_DESIGN)
 	@status=0; failed=""; \
-	echo "signoff-1g1: make $(LAYOUT_DIR)/final.def, release 1.2's layout for the frozen check"; \
-	$(MAKE) --no-print-directory $(LAYOUT_DIR)/final.def || { status=1; failed="$$failed release-1.2-layout"; }; \
+	echo "signoff-1g1: make $(LAYOUT_DIR)/final.def, the strip's layout for the frozen check"; \
+	$(MAKE) --no-print-directory $(LAYOUT_DIR)/final.def || { status=1; failed="$$failed strip-layout"; }; \
 	echo "signoff-1g1: make GRADE=1g1 gds handoff"; \
 	if $(MAKE) --no-print-directory GRADE=1g1 gds handoff; then \
 	  signoff run $(GRADE_1G1_CONFIG) --out $(GRADE_1G1_SIGNOFF_OUT) $(SIGNOFF_ARGS) || { status=1; failed="$$failed signoff"; }; \

@@ -1,11 +1,11 @@
-# The 2:1 derivative: revision 3's function at 1.0 GHz in an engine slot of 2:1 instead of the 4:1 strip
+# The 2:1 derivative: the design's function at 1.0 GHz in an engine slot of 2:1 instead of the 4:1 strip
 # Read by the root Makefile when GRADE=2to1. Every build product goes under build/2to1, and the flow's own
-# defaults, release 1.2's, revision 3's and the 1.1 GHz grade's builds stay as they are.
+# defaults, the strip's and the 1.1 GHz grade's builds stay as they are.
 
 GRADE_BUILD := build/2to1
 GRADE_SRC := $(GRADE_BUILD)/src
 
-# Revision 3's patched copy, with revision 3's 1.0 GHz constraints
+# The copy of the sources, with the strip's 1.0 GHz constraints
 DESIGN_JSON := $(GRADE_SRC)/design.json
 SYNTH_DIR := $(GRADE_BUILD)/synth
 FUNC_SDC := constraints/schedar_hje_func.sdc

@@ -10,21 +10,21 @@ GRADE_2TO1_DESIGN := $(GRADE_2TO1_SRC)/design.json
 GRADE_2TO1_PATCHES := $(sort $(wildcard grades/2to1/*.patch))
 GRADE_2TO1_PERIOD_NS := 1.0
 
-# Copy revision 3's patched sources and apply the derivative's own patches, if any, in name order
+# Copy the sources and apply the derivative's own patches, if any, in name order
 grade-2to1-src: $(GRADE_2TO1_DESIGN)
 
-$(GRADE_2TO1_DESIGN): $(GRADE_2TO1_BUILD)/src.sha $(ECO_DESIGN)
-	@echo "derivative 2to1: copying $(ECO_SRC)$(if $(GRADE_2TO1_PATCHES), and applying $(notdir $(GRADE_2TO1_PATCHES))) into $(GRADE_2TO1_SRC)"
+$(GRADE_2TO1_DESIGN): $(GRADE_2TO1_BUILD)/src.sha
+	@echo "derivative 2to1: copying $(SOURCE_COPIED)$(if $(GRADE_2TO1_PATCHES), and applying $(notdir $(GRADE_2TO1_PATCHES))) into $(GRADE_2TO1_SRC)"
 	@rm -rf $(GRADE_2TO1_SRC) && mkdir -p $(GRADE_2TO1_SRC)
-	@cp -r $(addprefix $(ECO_SRC)/,$(ECO_COPIED)) $(GRADE_2TO1_SRC)/
+	@cp -r $(SOURCE_COPIED) $(GRADE_2TO1_SRC)/
 	@for patch in $(GRADE_2TO1_PATCHES); do \
 	  patch -p1 --quiet --no-backup-if-mismatch -d $(GRADE_2TO1_SRC) < $$patch || { echo "derivative 2to1: $$patch does not apply"; exit 1; }; done
-	@python3 scripts/grade_design.py $(ECO_DESIGN) --from-copy $(ECO_SRC) --copy $(GRADE_2TO1_SRC) --clock core_clk \
+	@python3 scripts/grade_design.py $(SOURCE_DESIGN) --from-copy . --copy $(GRADE_2TO1_SRC) --clock core_clk \
 	  --period-ns $(GRADE_2TO1_PERIOD_NS) --sdc constraints/schedar_hje_func.sdc --out $@
 
 $(GRADE_2TO1_BUILD)/src.sha: FORCE
 	@$(STAMP) $@ $(GRADE_2TO1_PATCHES) grades/2to1/targets.mk scripts/grade_design.py constraints/schedar_hje_func.sdc \
-	  $(ECO_PATCHES) $(DESIGN_JSON) $(shell git ls-files $(ECO_COPIED) 2>/dev/null || find $(ECO_COPIED) -type f)
+	  $(SOURCE_DESIGN) $(shell git ls-files $(SOURCE_COPIED) 2>/dev/null || find $(SOURCE_COPIED) -type f)
 
 # Run any target for the derivative: make grade-2to1-place, grade-2to1-final, grade-2to1-handoff, ...
 grade-2to1-%: $(GRADE_2TO1_DESIGN)
@@ -37,7 +37,7 @@ grade-2to1-%: $(GRADE_2TO1_DESIGN)
 GRADE_2TO1_CONFIG := signoff/schedar_hje_2to1.toml
 GRADE_2TO1_SIGNOFF_OUT := build/signoff/2to1
 GRADE_2TO1_CHECK_LOGS := $(GRADE_2TO1_BUILD)/checks
-# The derivative's own checks of its layout and views, as make signoff runs them for release 1.2
+# The derivative's own checks of its layout and views, as make signoff runs them for the strip
 GRADE_2TO1_OWN_CHECKS := clock-report check-floorplan check-floorplan-aspect-bad slvt-share equivalence-routed scan-sim \
   xcheck-routed flat-harness model-check model-check-bad
 
