@@ -41,7 +41,7 @@ ERROR_KEEP = 2
 ERROR_REJECTED = 4
 ERROR_BITS = ERROR_OVERFLOW | ERROR_KEEP | ERROR_REJECTED
 
-REVISION = 3
+REVISION = 4
 REVISION_SHIFT = 8
 
 OKAY = "OKAY"
@@ -381,10 +381,10 @@ def self_check():
 
     # register file rules
     engine = Engine()
-    check("CONFIG reads LANES in bits 3:0 and REVISION 3 in bits 11:8", engine.read(CONFIG) == (OKAY, 0x304))
-    check("CONFIG reads 0x302 with two lanes", Engine(lanes=2).read(CONFIG) == (OKAY, 0x302))
+    check("CONFIG reads LANES in bits 3:0 and REVISION 4 in bits 11:8", engine.read(CONFIG) == (OKAY, 0x404))
+    check("CONFIG reads 0x402 with two lanes", Engine(lanes=2).read(CONFIG) == (OKAY, 0x402))
     engine.write(CONFIG, WORD)
-    check("a write to CONFIG is ignored", engine.read(CONFIG) == (OKAY, 0x304))
+    check("a write to CONFIG is ignored", engine.read(CONFIG) == (OKAY, 0x404))
     check("unmapped and unaligned addresses give ERROR",
           all(engine.read(address)[0] == ERROR_RESPONSE for address in list(range(0x1C, 0x100, 4)) + [0x01, 0x02, 0x03, 0x05]))
     check("a write other than a word gives ERROR and changes nothing",

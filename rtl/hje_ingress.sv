@@ -60,8 +60,8 @@ module hje_ingress
   logic                                  beat_valid;
   logic                                  beat_valid_next;
   logic                                  second;
-  logic                                  second_go;
-  logic                                  active;
+  logic [LANES-1:0]                      active;
+  logic [TUPLES-1:0]                     beat_present;
   logic                                  beat_free_next;
   logic [BANKS-1:0][LANES-1:0]           push;
   logic                                  space_two_next;
@@ -73,6 +73,7 @@ module hje_ingress
   logic [LANES-1:0]                      row_left;
   logic [2:0]                            present_count;
   logic [2:0]                            kept_count;
+  logic [2:0]                            accepted_count;
 
   // Take a beat
   assign accept = s_axis_tvalid & s_axis_tready;
@@ -128,8 +129,13 @@ module hje_ingress
     logic [REST-1:0][TUPLE_WIDTH-1:0] rest_tuple;
     logic [REST-1:0]                  rest_held;
     logic [REST-1:0][1:0]             rest_bank;
+    logic [REST-1:0]                  rest_left;
+    logic [REST-1:0]                  rest_left_next;
+    logic [REST-1:0]                  rest_place;
+    logic                             rest_blocked_next;
+    logic [REST-1:0]                  second_go;
+    logic [REST-1:0]                  second_go_next;
     logic                             second_next;
-    logic                             second_go_next;
 
     // Hold the second cycle's tuples
     hje_clock_gate u_rest_clock_gate (
@@ -160,20 +166,44 @@ module hje_ingress
       end
     end
 
-    // Let the second cycle go only if each of its sub-queues keeps a place after this cycle
+    // Track the second-cycle tuples still waiting
     always_comb begin
-      second_go_next = 1'b1;
+      if (advance)
+        rest_left_next = rest_held;
+      else if (second)
+        rest_left_next = rest_left & ~second_go;
+      else
+        rest_left_next = rest_left;
+    end
+
+    // Find the second-cycle tuples whose sub-queue keeps a place after this cycle
+    always_comb begin
       for (int lane = 0; lane < REST; lane++) begin
+        rest_place[lane] = 1'b1;
         for (int bank_index = 0; bank_index < BANKS; bank_index++) begin
-          if (rest_held[lane] && rest_bank[lane] == 2'(bank_index)) begin
+          if (rest_bank[lane] == 2'(bank_index)) begin
             if (push[bank_index][lane] && !bank_lane_free_next[bank_index][lane][1])
-              second_go_next = 1'b0;
+              rest_place[lane] = 1'b0;
             if (!push[bank_index][lane] && !bank_lane_free_next[bank_index][lane][0])
-              second_go_next = 1'b0;
+              rest_place[lane] = 1'b0;
           end
         end
       end
     end
+
+    // Let each second-cycle tuple go on its own when it has a place
+    // Build tuples go in position order, because their row indices follow it.
+    always_comb begin
+      for (int lane = 0; lane < REST; lane++) begin
+        second_go_next[lane] = rest_left_next[lane] & rest_place[lane];
+        for (int earlier = 0; earlier < lane; earlier++) begin
+          if (!probe_phase && rest_left_next[earlier] && !second_go_next[earlier])
+            second_go_next[lane] = 1'b0;
+        end
+      end
+    end
+
+    assign rest_blocked_next = |(rest_left_next & ~rest_place);
 
     // Step through the beat
     always_comb begin
@@ -183,7 +213,7 @@ module hje_ingress
       end else if (advance) begin
         beat_valid_next = 1'b1;
         second_next = 1'b1;
-      end else if (second && second_go) begin
+      end else if (second && (rest_left & ~second_go) == '0) begin
         beat_valid_next = 1'b0;
         second_next = 1'b0;
       end else begin
@@ -195,14 +225,27 @@ module hje_ingress
     always_ff @(posedge clk) begin
       if (reset) begin
         second <= 1'b0;
-        second_go <= 1'b0;
+        second_go <= '0;
+        rest_left <= '0;
       end else begin
         second <= second_next;
         second_go <= second_go_next;
+        rest_left <= rest_left_next;
       end
     end
 
-    assign beat_free_next = ~beat_valid_next | (second_next & second_go_next);
+    assign beat_free_next = ~beat_valid_next | (second_next & ~rest_blocked_next);
+
+    // Feed the lanes
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_active
+      if (lane < REST) begin : g_shared
+        assign active[lane] = beat_valid & (~second | second_go[lane]);
+      end else begin : g_first
+        assign active[lane] = beat_valid & ~second;
+      end
+    end
+
+    assign beat_present = {rest_held, lane_held} & {TUPLES{beat_valid & ~second}};
   end else begin : g_whole
     // Hash the whole beat in one cycle
     assign advance = 1'b0;
@@ -211,8 +254,9 @@ module hje_ingress
     assign lane_bank_next = bank;
     assign beat_valid_next = accept;
     assign second = 1'b0;
-    assign second_go = 1'b0;
     assign beat_free_next = 1'b1;
+    assign active = {LANES{beat_valid}};
+    assign beat_present = lane_held & {TUPLES{beat_valid}};
   end
 
   always_ff @(posedge clk) begin
@@ -222,9 +266,7 @@ module hje_ingress
       beat_valid <= beat_valid_next;
   end
 
-  // Feed the lanes
-  assign active = beat_valid & (~second | second_go);
-  assign lane_present = lane_held & {LANES{active}};
+  assign lane_present = lane_held & active;
 
   // Number present build tuples in position order and drop those past the last row
   // Comparing the count with constants keeps the adder out of the push path.
@@ -270,8 +312,16 @@ module hje_ingress
       row_count <= row_count + ROW_COUNT_WIDTH'(kept_count);
   end
 
+  // Count present tuples as their beat is accepted
+  always_comb begin
+    accepted_count = '0;
+    for (int tuple = 0; tuple < TUPLES; tuple++) begin
+      accepted_count = accepted_count + 3'(beat_present[tuple]);
+    end
+  end
+
   // Report events
-  assign probe_events = probe_phase ? present_count : 3'd0;
+  assign probe_events = probe_phase ? accepted_count : 3'd0;
   assign overflow_event = ~probe_phase & |(lane_present & ~lane_kept);
   assign keep_event = beat_valid & ~second & beat_malformed;
 

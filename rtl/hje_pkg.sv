@@ -22,7 +22,7 @@ package hje_pkg;
 
   // Revision number that CONFIG reads; each release that changes the design moves it, in the metal layers alone
   // once the base layers are fixed
-  localparam logic [3:0] REVISION = 4'd3;
+  localparam logic [3:0] REVISION = 4'd4;
 
   // A tag bank request; a build request carries its row index in row
   typedef struct packed {

@@ -290,6 +290,7 @@ module hje_regs #(
 
   logic        control_req_sync;
   logic        hresetn_sync;
+  logic        hresetn_sync_last;
   logic [2:0]  reset_hold;
   logic        control_capture;
   logic        stored_registered;
@@ -333,18 +334,20 @@ module hje_regs #(
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      control_ack <= 1'b0;
       control_request <= 1'b0;
     end else begin
-      if (control_capture) begin
-        control_ack <= 1'b1;
+      if (control_capture)
         control_request <= 1'b1;
-      end
       if (control_request && control_done)
         control_request <= 1'b0;
-      if (control_ack && !control_request && !control_req_sync)
-        control_ack <= 1'b0;
     end
+  end
+
+  // Hold the acknowledge until the request has fallen, through a core reset too
+  // It has no reset of its own, so the hclk side sees every take in full and ends the change once, whether the
+  // core applies it or a core reset discards it. A power-up value falls once the request is seen low.
+  always_ff @(posedge core_clk) begin
+    control_ack <= (control_capture && !core_reset) || (control_ack && (control_request || control_req_sync));
   end
 
   always_ff @(posedge core_clk) begin
@@ -399,8 +402,14 @@ module hje_regs #(
   end
 
   // Gather errors until the next snapshot
+  // A core reset alone keeps what was gathered, because the snapshots run on through it. The start of a register
+  // reset, and a core reset that meets one, drop it, so both resets leave every error bit clear.
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    hresetn_sync_last <= hresetn_sync;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!hresetn_sync && (core_reset || hresetn_sync_last)) begin
       overflow_gathered <= 1'b0;
       keep_gathered <= 1'b0;
     end else if (status_capture) begin

@@ -67,13 +67,21 @@ module hje_sequencer
   assign control_start = control_request & ~control_taken;
 
   // Sequence a clear and each control change
+  // A change taken during the clear after a core reset goes through the drain, so the ingress stays shut until
+  // the change is applied.
   always_comb begin
     state_next = state;
     apply = 1'b0;
     if (state == STATE_CLEAR) begin
       if (clear_last) begin
-        state_next = STATE_RUN;
-        apply = applying;
+        if (applying) begin
+          state_next = STATE_RUN;
+          apply = 1'b1;
+        end else if (control_start) begin
+          state_next = STATE_DRAIN;
+        end else begin
+          state_next = STATE_RUN;
+        end
       end
     end else if (state == STATE_RUN) begin
       if (control_start)

@@ -46,7 +46,7 @@ package hje_tb_pkg;
   // CONFIG fields
   localparam logic [31:0] CONFIG_LANES = 32'h0000_000f;
   localparam logic [31:0] CONFIG_REVISION = 32'h0000_0f00;
-  localparam logic [3:0] REVISION = 4'd3;
+  localparam logic [3:0] REVISION = 4'd4;
 
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
   localparam logic [1:0] HTRANS_BUSY = 2'b01;
