@@ -179,8 +179,9 @@ Three choices keep long wires out of the critical cycles.
   port and stored with the beat. The rest of the hash runs in cycle 1, so
   the sub-queue write enables do not wait for the whole hash.
 * With two lanes the second half of a beat shifts down into the lane
-  registers, so no select sits in front of the hash. It waits a cycle only
-  when one of its sub-queues has no place.
+  registers, so no select sits in front of the hash. Each of its tuples
+  waits only while its own sub-queue has no place, and build tuples keep
+  their position order, because their row indices follow it.
 
 Sizing
 ------
@@ -188,7 +189,9 @@ Sizing
 The queue depths and ``LANES`` are set by the cycle model
 (``model/cycle_model.py``), which runs the throughput workload of the
 interface specification through the arbitration and credit rules above,
-over three seeds of 16,384 probes each. The table gives the smallest depths
+over three seeds of 16,384 probes each. The model takes the second half of a
+beat into its sub-queues only as a whole, while the ingress lets each tuple
+go on its own. The table gives the smallest depths
 at which every seed reaches 0.65 probes a lane and cycle (0.6 with a margin
 of 0.05), or the best run where none does. Flops count the sub-queues,
 continuation buffers, hit queues and egress buffers.
@@ -366,8 +369,10 @@ nets that reach a clock gate.
 
 Control and status cross between ``hclk`` and ``core_clk`` by four-phase
 request and acknowledge handshakes over two-flop synchronizers, with the
-data held stable while the request is up. Each crossing path is bounded by
-``set_max_delay`` in the constraints.
+data held stable while the request is up. Both handshakes run to their end
+through a core reset, so that the two sides decide the same about every
+change and snapshot. Each crossing path is bounded by ``set_max_delay`` in
+the constraints.
 
 Resets
 ~~~~~~

@@ -133,3 +133,35 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/rejected_not_read.patch"
 fails = "bench"
+
+# Faults of revision 3, each planted again where revision 4 mends it
+[[fault]]
+patch = "tests/faults/change_opens_ingress.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/second_half_together.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ack_cleared_by_core_reset.patch"
+fails = "bench"
+
+# The crossing bench shows the same fault with delays on the crossing wires, which the bench cannot model
+[[fault]]
+name = "ack_cleared_by_core_reset_crossing"
+patch = "tests/faults/ack_cleared_by_core_reset.patch"
+command = "make crossing-sim"
+says = "CROSSING FAIL"
+
+[[fault]]
+patch = "tests/faults/events_cleared_by_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/probes_counted_at_lanes.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revision_3.patch"
+fails = "bench"
