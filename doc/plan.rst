@@ -173,8 +173,9 @@ Three choices keep long wires out of the critical cycles.
 * The grant of the one new insert a cycle is registered a cycle ahead. The
   granted bank checks itself again and issues, or the grant lapses. The
   request and grant wires span the strip, and would otherwise sit in front
-  of the tag address pins. The build then stores about 0.93 tuples a cycle
-  against the cycle model's 0.96.
+  of the tag address pins. The build then stores 0.937 tuples a cycle in
+  the middle of a full build against the cycle model's 0.96, and 0.923 from
+  the first beat offered to the last accepted (bench build run).
 * The bank bits (hash bits 1:0) of all four positions are computed from the
   port and stored with the beat. The rest of the hash runs in cycle 1, so
   the sub-queue write enables do not wait for the whole hash.

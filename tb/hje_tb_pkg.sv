@@ -24,6 +24,7 @@ package hje_tb_pkg;
 
   // Inserts a cycle on uniform keys, to two places
   localparam real BUILD_RATE = 0.93;
+  localparam real BUILD_RATE_WHOLE = 0.89;
 
   // Register map
   localparam logic [7:0] ADDR_CTRL = 8'h00;

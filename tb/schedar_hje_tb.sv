@@ -2773,6 +2773,7 @@ module schedar_hje_tb;
       for (int index = 0; index < CAPACITY; index++)
         keys.push_back(fresh_key());
       source_gap_percent = 0;
+      first_offer_edge = -1;
       send_keys(keys, 0);
       rate_marks.delete();
       wait_source_idle();
@@ -2783,6 +2784,15 @@ module schedar_hje_tb;
       if (rate < BUILD_RATE - 0.005)
         fail($sformatf("the build stores %0.4f tuples a cycle on uniform keys, not the stated %0.2f", rate, BUILD_RATE));
       note($sformatf("build: tuples 512 to 1,536 taken from cycle %0d to %0d", rate_marks[0], rate_marks[1]));
+
+      // Measure the whole build as the specification states its bound
+      rate = real'(CAPACITY) / real'(last_accept_edge - first_offer_edge);
+      $display("FIGURE build_rate_whole %0.4f", rate);
+      if (rate < BUILD_RATE_WHOLE)
+        fail($sformatf("the build stores %0.4f tuples a cycle from the first beat offered to the last accepted, not at least %0.2f",
+          rate, BUILD_RATE_WHOLE));
+      note($sformatf("build: %0d tuples from the first beat offered at cycle %0d to the last accepted at cycle %0d", CAPACITY,
+        first_offer_edge, last_accept_edge));
       set_phase(1, 0);
       send_keys(keys, 1);
       wait_results();
