@@ -163,7 +163,7 @@ clock-report-bad:
 # Every committed view names HANDOFF_RUN in its header. Set it to the release run's number before that run, so
 # that a rebuild from the release commit gives the committed views exactly.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_RUN ?= 022
+HANDOFF_RUN ?= 032
 # Where the run number is set, as the headers name it
 HANDOFF_RUN_SOURCE ?= HANDOFF_RUN in flow/layout.mk
 VIEW_CORNERS := SS:slow TT:typical FF:fast
@@ -325,10 +325,11 @@ ir-estimate: $(LAYOUT_DIR)/2_place.odb
 	@grep -h "^Net \|^Percentage drop" $(LAYOUT_DIR)/ir_estimate.log
 
 # Hold the placement to the floorplan and scan targets
-# A grade that keeps another release's place gives FLOORPLAN_OUTLINE, an abstract whose size the die keeps, and
-# FLOORPLAN_PINS, a pin list that every pin keeps; its utilization is then reported, not held to the target.
-FLOORPLAN_OUTLINE ?=
-FLOORPLAN_PINS ?=
+# The strip and the grade keep release 1.2's place: FLOORPLAN_OUTLINE is an abstract whose size the die keeps, and
+# FLOORPLAN_PINS a pin list that every pin keeps; utilization is then reported, not held to the target. The
+# derivative gives neither.
+FLOORPLAN_OUTLINE ?= handoff/schedar_hje.lef
+FLOORPLAN_PINS ?= handoff/schedar_hje_pins.tsv
 
 check-floorplan: $(LAYOUT_DIR)/2_place.def
 	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/2_place.def \

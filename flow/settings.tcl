@@ -59,6 +59,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR*}
 
 # Floorplan
 set core_utilization 0.52
+# Keep release 1.2's place in the chip: the die from the strip's abstract, every pin from its pin list
+# The outline was fixed at RTL freeze, and sizing it again from a later revision's cells moves the die by a site.
+set outline_lef handoff/schedar_hje.lef
+set pin_table handoff/schedar_hje_pins.tsv
 set core_width_over_height 4.0
 set core_margin 1.08
 set tag_macro fakeram_256x128

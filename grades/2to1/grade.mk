@@ -29,7 +29,7 @@ HARNESS_RECORD_NAME := schedar_hje_2to1
 
 # Hand-off views, each naming the derivative's run in its header
 HANDOFF_DIR := $(GRADE_BUILD)/handoff
-HANDOFF_RUN := 030
+HANDOFF_RUN := 032
 HANDOFF_RUN_SOURCE := HANDOFF_RUN in grades/2to1/grade.mk
 HANDOFF_COMMITTED_DIR := handoff/2to1
 
@@ -37,6 +37,10 @@ HANDOFF_COMMITTED_DIR := handoff/2to1
 SIGNOFF_CONFIG := signoff/schedar_hje_2to1.toml
 SIGNOFF_LIMITS := signoff/schedar_hje_2to1.limits.toml
 SIGNOFF_OUT := build/signoff/2to1
+
+# The derivative has an outline and pins of its own
+FLOORPLAN_OUTLINE :=
+FLOORPLAN_PINS :=
 
 # The derivative's own checks
 include grades/2to1/checks.mk

@@ -4,6 +4,8 @@
 # The core is sized from the derivative's own cells and macros as release 1.2 sized its strip; a core that cannot
 # hold four slices and the west column stops the floorplan.
 set core_width_over_height 2.0
+set outline_lef ""
+set pin_table ""
 set core_aspect_held 1
 
 # Slices: a tag bank column at the west with pins east, a stack of two key banks at the east with pins west, and a
