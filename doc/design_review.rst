@@ -7,6 +7,9 @@ its severity, the fix now in the plan or the reason for none, and the test or
 run that covers it. Test names are bench runs (``test=...``) unless a row
 says otherwise.
 
+Rows 44 to 48 are faults of revision 3's RTL, found at its ports and mended
+in revision 4.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -444,8 +447,8 @@ says otherwise.
      - The slice width, the north channel's height and the aspect ratio are
        settings of a configuration. With the ratio held, a core that cannot
        hold the four slices and the west column stops the floorplan with an
-       error. The defaults are unchanged, so that releases 1.2 to 1.4
-       rebuild byte for byte.
+       error. The defaults leave the floorplans of the strip and the 1.1 GHz
+       grade as they were.
      - ``make grade-2to1-check-floorplan-aspect-bad`` (a west column one
        slice wider must stop the floorplan instead of widening the core, and
        a die 12 sites wider must fail the check); the released layouts'
@@ -454,13 +457,13 @@ says otherwise.
      - Requirement 6 asks for a 4:1 strip, which a 2:1 outline cannot meet
        as written.
      - moderate
-     - Requirement 6 holds for the block that releases 1.2 to 1.4 sign off,
-       which are still built and signed off from the same tree. The 2:1
+     - Requirement 6 holds for the strip and the 1.1 GHz grade in its
+       outline, which are built and signed off from the same tree. The 2:1
        outline is the derivative's own product requirement, set by the
        design plan's section The 2:1 derivative and the derivative's locked
        limits.
-     - the release run, which signs off all four configurations; the design
-       plan, section The 2:1 derivative
+     - the release run, which signs off the strip, the grade and the
+       derivative; the design plan, section The 2:1 derivative
    * - 43
      - The plan ran the M9 straps east to west across the block and counted
        M6 among the layers that cross the bank columns. In the kit M9 runs
@@ -472,6 +475,54 @@ says otherwise.
        along them falls to the chip's grid, and the integration notes give
        their count, length and pitch.
      - sign-off's grid and ir checks; the integration notes, section Power
+   * - 44
+     - A control change written during a core reset, or during the clear
+       after it, let one beat in under the old phase at the clear's end: the
+       four tuples of a probe beat were stored as build rows.
+     - serious
+     - A clear that ends with a change already taken goes to the drain, so
+       the ingress stays shut until the change is applied (revision 4).
+     - ``test=core_reset`` (case change); sign-off's faults check
+       (``change_opens_ingress``)
+   * - 45
+     - With ``LANES = 2`` the second half of a beat entered the lanes only
+       as a whole, so a probe of an idle tag bank waited for a beat-mate's
+       full sub-queue and matched 11 to 19 cycles after acceptance, against
+       requirement 3's 10.
+     - serious
+     - Each second-half tuple enters its own sub-queue when that sub-queue
+       has a place; build tuples keep position order (revision 4).
+     - ``test=stalls`` (case idle_bank); sign-off's faults check
+       (``second_half_together``)
+   * - 46
+     - A core reset cleared the control acknowledge just after the core took
+       a change. The ``hclk`` side then ended the change in some phases while
+       the core took it again after the reset and entered the probe phase
+       unasked.
+     - serious
+     - The acknowledge has no core reset and stays up until the request is
+       seen low, so the handshake ends the same way on both sides
+       (revision 4).
+     - ``test=core_reset`` (case take, no wire delay); ``make crossing-sim``
+       (0 to 400 ps on the crossing wires, 100 ``hclk`` phases each); both
+       in sign-off's faults check (``ack_cleared_by_core_reset``)
+   * - 47
+     - Error events gathered for the next status snapshot were cleared by a
+       core reset, so ``KEEP`` was lost for a malformed tuple accepted up to
+       18 cycles before one.
+     - minor
+     - The gathered events survive a core reset alone; the start of a
+       register reset and both resets together clear them (revision 4).
+     - ``test=core_reset`` (case error); sign-off's faults check
+       (``events_cleared_by_core_reset``)
+   * - 48
+     - With ``LANES = 2`` ``PROBE_COUNT`` counted tuples as they entered the
+       lanes, so reads during a long stall came 1 or 2 short.
+     - minor
+     - Probe tuples are counted in the cycle after their beat is accepted
+       (revision 4).
+     - ``test=stalls`` (case count); sign-off's faults check
+       (``probes_counted_at_lanes``)
 
 The review of the derivative's plan also noted, as a minor point, that the
 key return does not get shorter at 2:1 unless the compare sits next to the
