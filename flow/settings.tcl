@@ -256,7 +256,13 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
 # 6 ps worse inside its blocks than each block timed alone, so sign-off must read at least 6 ps at FF. The flow
 # reads up to 0.3 ps below sign-off, where the tool's own extraction had read 1.6 ps above it (run 017).
 set eco_hold_margin 9
-set eco_slew_margins {5 5 5}
+# Split a clock net whose far pins pass 58 ps at SS in the first ECO round, below the 60 ps clock transition limit
+# The strip's macro tree buffer clkbuf_macro_321844 read 62.2 ps at SS on its input in run 031.
+set eco_clock_slew_limit 58
+# The strip's second round works to 15% below the slew limit, and the third repairs hold on its extracted routes:
+# sign-off read 93.1 ps at u_ingress.g_rest.rest_tuple[175]/D on a layout of run 031 whose flow held every
+# data pin 5% below it. With the 15% in the third round, hold fell to 4.9 ps on the extracted routes.
+set eco_slew_margins {5 15 5}
 set port_buffer_cell BUFx4f_ASAP7_75t_L
 
 # Routing

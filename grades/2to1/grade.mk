@@ -38,9 +38,9 @@ SIGNOFF_CONFIG := signoff/schedar_hje_2to1.toml
 SIGNOFF_LIMITS := signoff/schedar_hje_2to1.limits.toml
 SIGNOFF_OUT := build/signoff/2to1
 
-# The derivative has an outline and pins of its own
-FLOORPLAN_OUTLINE :=
-FLOORPLAN_PINS :=
+# The floorplan check holds the outline and every pin to release 1.5's abstract and pin list
+FLOORPLAN_OUTLINE := handoff/2to1/schedar_hje.lef
+FLOORPLAN_PINS := handoff/2to1/schedar_hje_pins.tsv
 
 # The derivative's own checks
 include grades/2to1/checks.mk

@@ -4,8 +4,10 @@
 # The core is sized from the derivative's own cells and macros as release 1.2 sized its strip; a core that cannot
 # hold four slices and the west column stops the floorplan.
 set core_width_over_height 2.0
-set outline_lef ""
-set pin_table ""
+# Keep release 1.5's place in the eight-engine part: the die from the derivative's abstract, every pin from its pin
+# list, since sizing the core again from revision 4's cells gave a die of 263.03 um by 132.84 um (run 031)
+set outline_lef handoff/2to1/schedar_hje.lef
+set pin_table handoff/2to1/schedar_hje_pins.tsv
 set core_aspect_held 1
 
 # Slices: a tag bank column at the west with pins east, a stack of two key banks at the east with pins west, and a
@@ -22,3 +24,6 @@ set picture_channel_labels 1
 # in the south (egress, key crossbar and the key verify units' return side), 43% and 31% of their rows (run 028).
 # The heights follow the ratio of those areas.
 set north_channel_height 34.8
+
+# Keep 5% below the slew limit in every ECO round, which the layout meets at sign-off
+set eco_slew_margins {5 5 5}
