@@ -1,7 +1,50 @@
 diff -ru a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -318,11 +318,11 @@
+@@ -243,6 +243,8 @@
+ * At ``t`` no match of an earlier probe is owed for an entry that can sit in
+   tag bank ``h mod 4``. An entry can sit in any bucket from its home bucket
+   up to the first bucket that is not full.
++* At ``t`` no match of an earlier probe is owed for a row in a key bank that
++  holds a row of ``P``'s key.
+ * No other probe ``Q`` that reads ``n`` buckets and ``k`` keys and is
+   accepted at edges ``t - 8 - 2(n - 1) - 2(k - 1)`` to ``t`` (``k`` counts
+   as 1 when ``Q`` reads no key) reads a bucket of the same tag bank. ``Q``
+@@ -253,11 +255,14 @@
+   reads a key for every entry in the buckets it reads whose tag equals its
+   own tag.
+ 
++When any match is owed at ``t``, every window above is 16 cycles longer, and
++probes accepted at edges ``t + 1`` to ``t + 3`` count as well.
++
+ It checks the second match of such a probe as well when, in addition, no
+ probe accepted at edges ``t + 1`` to ``t + 3`` reads a bucket of tag bank
+ ``h mod 4`` or can read a key from a key bank that holds a row of ``P``'s
+ key, because a probe's first key read goes ahead of the later key reads of
+-older probes.
++older probes of its own tag bank.
+ 
+ Throughput
+ ~~~~~~~~~~
+@@ -269,11 +274,15 @@
+ tuples, four present tuples a beat. The figure is the number of probes
+ divided by ``LANES`` times the cycles of the probe phase, from the first
+ probe beat offered to the last match taken. It must be at least 0.6. The
++figure holds for the delivered design (``LANES = 2`` with the default
++depths). The design plan's sizing table gives the depths that three or four
++lanes would need. The
+ same workload with keys that are not stored gives the all-miss figure. The
+ cycle model's and the bench's figures are given in the plan.
+ 
+-The build stores at most one tuple a cycle, and about 0.93 a cycle on
+-uniform keys (the bench's build run gives the figure).
++The build stores at most one tuple a cycle, and at least 0.89 a cycle on
++2,048 distinct uniform keys offered at full rate, from the first beat
++offered to the last beat accepted (the bench's build run gives the figure).
+ 
+ Registers
+ ---------
+@@ -318,11 +327,11 @@
       - ``ERROR``
       - read, write 1 to clear
       - 0
@@ -15,14 +58,16 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
       - bits 3:0 ``LANES``, bits 11:8 ``REVISION``
  
  Unused bits read 0. The counters are 32 bits wide and wrap.
-@@ -330,9 +330,25 @@
+@@ -330,22 +339,42 @@
  ``ACTIVE_PHASE`` is the phase in which the core runs. ``BUSY`` is 1 while
  the core holds a tuple or a match, runs a clear, or has a control change
  to apply. ``CTRL_PENDING`` is 1 from a ``CTRL`` write until the core has
 -applied it. ``CORE_RESET`` is 1 while the core is in reset. The error bits
 -are set by the core and stay set until they are written with 1. Writing 0
 -to them has no effect.
-+applied it. ``CORE_RESET`` is 1 while the core is in reset.
++applied it. ``ACTIVE_PHASE`` can show the old phase for up to 12 ``hclk``
++cycles after ``CTRL_PENDING`` reads 0. ``CORE_RESET`` is 1 while the core is
++in reset.
 +
 +``OVERFLOW`` and ``KEEP`` are set by the core. ``REJECTED`` is set by the
 +register file when it refuses a word write (``hsize = 2``) to ``CTRL`` at
@@ -44,7 +89,10 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
  
  The status registers and counters are copies that the register file takes
  from the core continuously. A read returns the core's state as it was at
-@@ -341,11 +357,12 @@
+ most 12 ``hclk`` cycles before the read. An event that sets an error bit
+-is never lost.
++is never lost. An event happens within 20 ``core_clk`` cycles of the edge
++that accepts its beat, and the 12 ``hclk`` cycles of a read run from then.
  
  ``CONFIG`` holds no state and never changes, so neither reset affects it,
  and a write to it is ignored. ``LANES`` is the parameter of that name.
@@ -62,7 +110,7 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
  
  Transfers
  ~~~~~~~~~
-@@ -377,9 +394,9 @@
+@@ -377,9 +406,9 @@
     * - ``haddr[1:0]`` not zero
       - ``ERROR``
       - none
@@ -74,8 +122,15 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
  
  Control changes
  ~~~~~~~~~~~~~~~
-@@ -399,7 +416,8 @@
+@@ -397,15 +426,24 @@
+ and zeroes ``BUILD_COUNT``, ``PROBE_COUNT`` and ``MATCH_COUNT``. It leaves
+ ``ERROR`` as it is. ``s_axis_tready`` is low while a clear runs.
  
++The core takes a change within 20 ``hclk`` cycles of the write, of the end
++of a core reset, or of the end of an earlier change that it is still
++applying. Tuples accepted before it takes the change are handled in the old
++phase, so offer tuples of the new phase once ``CTRL_PENDING`` reads 0.
++
  Only one change is in flight at a time, so a second ``CTRL`` write before
  the first is applied gets an ``ERROR`` response. Poll ``STATUS.CTRL_PENDING``
 -before a write.
@@ -84,7 +139,17 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
  
  Resets
  ------
-@@ -433,13 +451,15 @@
+ 
+ Both resets are active low and must be released synchronously to their own
+-clock. Each clock must run while its reset is asserted. The minimum lengths
++clock. Each clock must run while its reset is asserted. Outside reset either
++clock may stop. The 12 ``hclk`` cycles of a read count ``hclk`` edges, and
++while ``core_clk`` is stopped the copies are not taken, so a read returns the
++last copy taken before the stop. The minimum lengths
+ are 4 ``core_clk`` cycles for ``core_rst_n`` and 8 ``hclk`` cycles for
+ ``hresetn``. The domain enters reset at the first rising edge of its clock
+ at which the reset input is low, so a beat or an AHB transfer taken at that
+@@ -433,13 +471,17 @@
  Register reset alone
  ~~~~~~~~~~~~~~~~~~~~
  
@@ -98,7 +163,9 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
 +``hresetn`` resets the register file: ``CTRL`` and ``ERROR`` become 0
 +(``REJECTED`` included), ``CTRL_PENDING`` falls, and the copies of the status
 +are taken again from the core within 12 ``hclk`` cycles after the reset ends.
-+The core keeps running. A control change that the core has already taken is
++Until then ``ACTIVE_PHASE``, ``BUSY`` and the three counters read 0, and an
++error event from before the reset can still set its bit. The core keeps
++running. A control change that the core has already taken is
 +still applied, and one that it has not taken is lost. A transfer whose
 +address phase is in the first cycle after ``hresetn`` rises is taken as
 +usual: the register file's address phase follows the ``hresetn`` pin itself.
