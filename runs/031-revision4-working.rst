@@ -1,5 +1,5 @@
 Run 031: revision 4, working runs of the strip, the grade and the derivative
-==========================================================================
+============================================================================
 
 Commands: in the working checkout from commit ``e813dd9`` (revision 4's RTL)
 to ``d1dc523``, ``make gds handoff``, ``make grade-1g1-gds
