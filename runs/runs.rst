@@ -320,6 +320,26 @@ macros add 11,236 um2.
      - 0
      - 8,192
      - 53,361
+   * - 031 revision 4 working
+     - ``e813dd9`` to ``074fa06``
+     - sign-off of the strip (slack and electrical), the grade and the derivative (strip figures)
+     - +46.1
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 8,284
+     - 54,760
+   * - 032 release 1.6
+     - ``074fa06``
+     - sign-off, the strip, the grade and the derivative (strip figures)
+     - +46.1
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 8,284
+     - 54,760
 
 Instance counts leave out filler and decap cells. The count that set
 ``LANES`` is the first synthesis at each value (32,221 instances at
