@@ -9,20 +9,26 @@ the interface specification, and the structure and budgets in the design
 plan. Measured figures name the run that made them, and most of them stand
 in the table under Figures.
 
-Release 1.3 is revision 3 of the design, a change made in the metal layers
-alone on release 1.2's routed layout. It records a refused ``CTRL`` write in
-``ERROR``, reads ``hwdata[2]`` and reads ``REVISION`` 3. Take its views from
-``handoff/eco/``. Everything below holds for both revisions unless it says
-otherwise, and the section Revision 3 lists what changes for the chip.
+This release is revision 4 of the design. It mends five faults of revision
+3 in the RTL, reads ``REVISION`` 4 and is a new full-mask layout of the
+strip in release 1.2's outline and pins. Take its views from ``handoff/``.
+The section Revision 4 lists what changes for a chip that used release 1.2
+or revision 3.
 
-Release 1.4 adds the 1.1 GHz grade, a new layout of revision 3's function
-with ``core_clk`` at 909 ps in the same outline and pins. Take its views
-from ``handoff/1g1/``; the section The 1.1 GHz grade lists what differs.
+The 1.1 GHz grade, first delivered in release 1.4, is now a layout of
+revision 4 with ``core_clk`` at 909 ps in the same outline and pins. Take
+its views from ``handoff/1g1/``. The section The 1.1 GHz grade lists what
+differs.
 
-Release 1.5 adds the 2:1 derivative, a new layout of revision 3's function
-at 1.0 GHz for the accelerator's eight-engine part, whose engine slots are
-about 2:1. It has an outline and pin positions of its own. Take its views
-from ``handoff/2to1/``; the section The 2:1 derivative lists what differs.
+The 2:1 derivative, first delivered in release 1.5, is now a layout of
+revision 4 at 1.0 GHz for the accelerator's eight-engine part, whose engine
+slots are about 2:1. It has an outline and pin positions of its own. Take
+its views from ``handoff/2to1/``. The section The 2:1 derivative lists what
+differs.
+
+The sections up to and including Revision 4 describe the strip. They hold
+for the grade and the derivative too, except where the sections of those
+two say otherwise.
 
 Views
 -----
@@ -80,21 +86,23 @@ committed.
      - sign-off's setup, hold and slew reports at SS and FF with the grade's aging derates, and the clock report, copied by ``make signoff``
 
 The abstract, the pin list, the timing models and the constraints begin
-with a header that names their generator and the run that made them, run
-022 for release 1.2. The spare list names its generator, its run and the
-routed layout that it was read from. Sign-off's rebuilt check compares a rebuild
-with the files in ``handoff/``. A timing model may differ by 1% or 0.5 ps in
-any figure, and every other file must be equal word for word, header
-included. A change of the flow that moves a view therefore fails sign-off
-until the views are taken again, as the README of ``handoff/`` describes
-under Updating the views at a release.
+with a header that names their generator and the run that made them. The
+spare list names its generator, its run and the routed layout that it was
+read from. The views of all three configurations name run 032, the release
+run of 1.6, which made every figure in these notes, as described under
+Figures. They were written by run 031, the working run.
 
-Revision 3's views stand in ``handoff/eco/`` under the same names, built by
-``make eco-handoff`` into ``build/eco/handoff/`` from the metal-changed
-layout in ``build/eco/layout/``, and their headers name run 024. Its
-abstract and pin list equal release 1.2's but for the run in the header, and
-its timing models gain the arcs of ``hwdata[2]``. ``make eco-handoff-check``
-checks both.
+Sign-off's rebuilt check compares a rebuild with the files in ``handoff/``.
+A timing model may differ by 1% or 0.5 ps in any figure, and every other
+file must be equal word for word, header included. A change of the flow
+that moves a view therefore fails sign-off until the views are taken again,
+as the README of ``handoff/`` describes under Updating the views at a
+release.
+
+Release 1.2's layout and revision 3's metal fix are no longer built or
+signed off, and their scripts and views (``eco/``,
+``signoff/schedar_hje_eco.toml`` and ``handoff/eco/``) stay in the tree to
+be run at commit ``423a901``.
 
 Placement and pins
 ------------------
@@ -105,8 +113,10 @@ interface, both clocks, both resets and the scan ports are on the west edge.
 The stream pins alternate between M5 and M7, and the west pins between M4
 and M6. The probe stream's pins stand over the middle half of the bank span
 on the north edge, and the match stream's pins over the whole bank span on
-the south edge. The table gives the pins of run 022. Positions are measured
-from the block's lower left corner, along the edge.
+the south edge. The pins are release 1.2's, because the floorplan reads the
+die and every pin from the committed abstract and pin list, and the table
+gives their spans in the pin list of run 032. Positions are measured from
+the block's lower left corner, along the edge.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +200,7 @@ of its own, which its section gives.
 ``make handoff-lef`` lists every pin into ``schedar_hje_pins.tsv``
 and checks the abstract. It fails if a signal pin leaves its edge or layers,
 if ``VDD`` or ``VSS`` is not a set of M9 straps across the block, or if
-the obstruction of any layer from M1 to M7 leaves a gap. In run 022 it
+the obstruction of any layer from M1 to M7 leaves a gap. In run 032 it
 passed on 845 signal pins, 38 ``VDD`` and 39 ``VSS`` straps and one
 rectangle on each layer. The abstract obstructs every layer that the block
 uses, M1 to M9, over the whole block, so your router must go around it. The
@@ -218,25 +228,27 @@ a core reset may drop a beat in flight and withdraws ``m_axis_tvalid``.
 Release both resets synchronously to their own clock, and hold them for at
 least 4 ``core_clk`` and 8 ``hclk`` cycles with the clocks running.
 
-The clock tree of run 022 meets the project's own limits on skew, insertion
-delay and transition. The skew of ``core_clk`` is 26.2 ps against 80 ps, its
-latest sink is reached at 270.2 ps against 350 ps, and no clock pin exceeds
-60 ps at SS or FF. The worst transitions are at the inputs of clock buffers
-in the trunk. The trunk nets are held to M6 and M7, but 53.4 um of trunk
-wire on 322 nets still lies below M6. All of it is the way into or out of a
-cell pin, under 1 um a net. The item is still open, and ``make
+The clock tree of run 032 meets the project's own limits on skew (80 ps),
+on the latest sink (350 ps) and on transition (60 ps at SS and FF), and so
+does ``hclk``. The worst transitions are at the inputs of clock buffers in
+the trunk. The layout splits a clock net whose far pins pass 58 ps at SS,
+to keep below the limit. The trunk nets are held to M6 and M7, but some
+trunk wire still lies below M6. All of it is the way into or out of a cell
+pin, because the tracks of M4 never meet those of M6 and the tracks of M3
+never meet those of M5, so every via stack from a pin up to M6 takes short
+offsets on the layers between. The item is still open, and ``make
 clock-report`` fails on it alone. Sign-off's clock check looks at
 transitions only on the registers' clock pins at TT, where the worst is
-31.6 ps. ``hclk`` meets the limits on skew, insertion delay and transition.
+31.5 ps. The figures of the tree stand in the table under Figures.
 
-The routed netlist holds 237 clock gates where the RTL has 58, because the
+The routed netlist holds 209 clock gates where the RTL has 58, because the
 clock tree stage copies a gate once for each group of its registers within
 35 um along the strip and places the copy at the group's median. A copy is
 named after its gate with ``_copyN`` appended (for example
-``g_tag_bank[3].u_bank_sequencer.g_lane[0].u_sub_queue.g_entry[2].u_clock_gate.u_cell_copy3``).
+``g_tag_bank[3].u_bank_sequencer.u_continuation.g_entry[1].u_clock_gate.u_cell_copy3``).
 Each copy was checked to take its gate's clock, enable and test enable
 through buffers and inverters alone. The routed equivalence proof merges
-the copies into their gates first (179 copies of 54 gates in run 022),
+the copies into their gates first (151 copies of 50 gates in run 032),
 because the proof cannot pair a copy's latch with the RTL. An equivalence
 check of your own on the netlist will need the same step.
 
@@ -277,11 +289,11 @@ meets hold if it stays until its hold arc has passed. The table compares the
 worst arc of each group with its budget. The margin is what the arc leaves
 beyond the budget once the budget is moved by the mean arrival, before the
 clock uncertainty of the constraints (30 ps and 75 ps for setup, 8 ps for
-hold). For example, ``m_axis_tready`` at SS may arrive 737.3 ps (1,000
-less 262.7) after the port's edge, and the budget asks for 635.0 ps (400
-plus 235.0), which leaves 102.3 ps. Arcs are read at the lightest slew and
-load of each table by ``make handoff-ports``, and the figures are from run
-022. The stream inputs include ``m_axis_tready``.
+hold). For example, ``s_axis_tkeep`` at SS may arrive 722.78 ps (1,000
+less 277.22) after the port's edge, and the budget asks for 625.95 ps (400
+plus 225.95), which leaves 96.83 ps. Arcs are read at the lightest slew and
+load of each table as ``make handoff-ports`` reads them, and the figures are
+from run 032. The stream inputs include ``m_axis_tready``.
 
 .. list-table::
    :header-rows: 1
@@ -290,62 +302,64 @@ load of each table by ``make handoff-ports``, and the figures are from run
      - check
      - worst arc (ps)
      - margin (ps)
-   * - stream inputs (worst ``m_axis_tready``)
+   * - stream inputs (worst ``s_axis_tkeep``)
      - setup at SS
-     - 262.7
-     - 102.3
+     - 277.2
+     - 96.8
    * - stream inputs (worst ``s_axis_tdata``)
      - hold at FF
-     - 129.9
-     - 30.2
+     - 127.1
+     - 26.0
    * - stream outputs (worst ``m_axis_tkeep``)
      - latest output at SS
-     - 516.1
-     - 318.9
+     - 516.2
+     - 309.7
    * - stream outputs (earliest ``m_axis_tdata``)
      - earliest output at FF
-     - 194.4
-     - 34.3
+     - 184.8
+     - 31.7
    * - AHB inputs (worst ``hresetn``)
      - setup at SS
-     - 152.8
-     - 1,038.5
-   * - AHB inputs (worst ``hresetn``)
+     - 133.9
+     - 1,054.8
+   * - AHB inputs (worst ``hwdata``)
      - hold at FF
-     - 11.4
-     - 26.3
+     - 13.3
+     - 25.7
    * - AHB outputs (worst ``hrdata``)
      - latest output at SS
-     - 325.8
-     - 983.0
+     - 374.7
+     - 936.6
    * - AHB outputs (earliest ``hrdata``)
      - earliest output at FF
-     - 87.2
-     - 49.5
+     - 88.6
+     - 49.6
 
 The model writer leaves out path exceptions that name an end point, so the
 models keep hold arcs between ``hresetn`` and ``core_clk`` (and setup arcs
 without the bound of 2.25 ns) that the constraints exclude, since the path
 ends at a two-stage synchronizer. Do not time that pin against ``core_clk``.
 
-The SS model gives ``core_clk`` a minimum period of 946.2 ps in run 022,
+The SS model gives ``core_clk`` a minimum period of 950.5 ps in run 032,
 which comes from the paths inside the block. The worst of them at sign-off
-(``u_regs.build_count[0]`` to ``u_regs.build_count[31]``) leaves +54.4 ps
-at SS, 0.6 ps more than the model leaves at 1 GHz. Where the 0.6 ps comes
-from was not traced. The block's worst setup path at SS starts at a port
-(``m_axis_tready`` to ``u_egress.count[5]``, +45.7 ps at sign-off), and the
-model carries it in the setup arc of ``m_axis_tready``.
+(``u_regs.probe_registered[0]`` to ``u_regs.probe_count[31]``) leaves
++50.2 ps at SS, 0.7 ps more than the model leaves at 1 GHz. Where the
+0.7 ps comes from was not traced. The block's worst setup path at SS starts
+at a port (``s_axis_tkeep[24]`` to ``u_ingress.beat_malformed``, with the
+worst setup slack under Figures), and the model carries it in the setup arc
+of ``s_axis_tkeep``.
 
 The hand-off SPEF is OpenROAD's extraction of the routed layout, made as
-sign-off makes its own, and in run 022 the two files are the same but for
-their headers. The standalone check of ``func`` at SS reads +44.9 ps of
-setup slack against sign-off's +45.7 ps. On sign-off's worst path the input
-delay of ``m_axis_tready`` counts from the clock at
-``u_egress.storage[47]``, which the clock reaches 0.8 ps earlier than the
-register that the standalone file counts from, and that accounts for most
-of the gap. At FF the check reads +9.04 ps of hold in ``func``, as sign-off
-does, and +9.08 ps in ``shift`` against sign-off's +9.04 ps. Sign-off's
-figures are the ones that the block is held to.
+sign-off makes its own, and in run 032 the two files are the same but for
+their headers. The standalone check of ``func`` at SS reads 1.2 ps less
+setup slack than sign-off. On sign-off's worst path the input delay of
+``s_axis_tkeep`` counts from the clock at
+``g_tag_bank[1].u_key_verify.match_valid`` (245.8 ps), which the clock
+reaches 1.2 ps earlier than the register that the standalone file counts
+from (247.0 ps late), and that accounts for the gap. At FF the check reads
++8.82 ps of hold in ``func`` and +8.31 ps in ``shift``, where sign-off reads
++8.77 ps in both. These gaps were not traced. Sign-off's figures are the
+ones that the block is held to.
 
 Constraints
 -----------
@@ -377,11 +391,11 @@ names the stream inputs.
 Flat timing
 -----------
 
-The block is signed off with at least 6 ps of hold at FF in both modes, and
-run 022 reads +9.0 ps in each. The margin is kept because blocks of this kit
-have read hold 4 to 6 ps worse inside the block when a chip times them flat
-than when they are timed alone. Hold repair on the routed layout works to
-9 ps, on the same extraction as sign-off's.
+The block is signed off with at least 6 ps of hold at FF in both modes. The
+margin is kept because blocks of this kit have read hold 4 to 6 ps worse
+inside the block when a chip times them flat than when they are timed
+alone. Hold repair on the routed layout works to 9 ps, on the same
+extraction as sign-off's.
 
 ``make flat-harness`` (in ``harness/``) places two routed engines,
 ``u_engine0`` and ``u_engine1``, under a small top whose only ports are the
@@ -394,7 +408,7 @@ at SS. The harness is timed in both modes at SS and FF and compared with the
 block alone, timed with the standalone constraints of the same mode and
 corner, on the paths with both ends inside an engine.
 
-.. list-table:: Inside the engines, run 022 (ps)
+.. list-table:: Inside the engines, run 032 (ps)
    :header-rows: 1
 
    * - mode, corner
@@ -403,30 +417,31 @@ corner, on the paths with both ends inside an engine.
      - hold alone
      - hold flat
    * - ``func``, SS
-     - +54.3918
-     - +54.3918
-     - +27.4414
-     - +27.4413
+     - +50.1990
+     - +50.1991
+     - +24.3242
+     - +24.3242
    * - ``func``, FF
-     - +364.6838
-     - +364.6838
-     - +9.0397
-     - +9.0398
+     - +368.9013
+     - +368.9013
+     - +9.1042
+     - +9.1042
    * - ``shift``, SS
-     - +808.7107
-     - +808.7100
-     - +27.4414
-     - +27.4413
+     - +838.7008
+     - +838.6998
+     - +30.2718
+     - +30.2718
    * - ``shift``, FF
-     - +897.9030
-     - +897.9023
-     - +9.6136
-     - +9.6136
+     - +917.7865
+     - +917.7862
+     - +9.2837
+     - +9.2837
 
-Both engines read the same figures. Flat timing differs from the block
-alone by 0.0001 ps at most in hold and 0.0007 ps in setup. The top's clock
-reaches each engine's root buffer between 151.6 and 175.5 ps at SS (102.9
-and 120.9 ps at FF), a spread of 24.0 ps where the block alone sees 1.4 ps.
+Both engines read the same figures. Flat timing reads the block alone's
+hold to the last digit shown and differs from it by 0.0010 ps at most in
+setup. The top's clock reaches each engine's root buffer between 151.6 and
+175.5 ps at SS (102.9 and 120.9 ps at FF), a spread of 24.0 ps where the
+block alone sees 1.4 ps.
 Both ends of every path inside an engine lie below that buffer, so the
 common clock credit takes the top's spread out again.
 
@@ -439,38 +454,50 @@ path through it, over the clock pin's slew and the port's slew or load) and
 the derate that the harness puts on the model's whole clock-to-output arc,
 where flat timing derates the engine's clock tree and data path apart. An
 arc that is 20 ps wrong exceeds it, and ``make model-check-bad`` shows this
-with the hold arc of ``m_axis_tready`` moved by 20 ps. In run 022 all 52
-group slacks agreed within 8 ps.
+with the hold arc of ``m_axis_tready`` moved by 20 ps.
 
-.. list-table:: Model less flat slack, run 022
+In run 032, 51 of the 52 group slacks agreed within 8 ps, and ``make
+model-check`` failed on the setup of ``s_axis_tdata`` at SS. There the
+model reads -12.14 ps at the top registers where flat timing reads
+-0.26 ps, so the model is 11.89 ps pessimistic, on the path from
+``s_axis_tdata[140]`` to ``u_ingress.lane_bank[2]``. The harness's delay
+chains take only about the block's budget, so only the difference of the
+two slacks is compared, not their sign. The harness drives that pin through
+three delay cells and a long top wire, which give it a transition far past
+the 65.7 ps at which the model's setup table for the pin ends, so the arc
+is extrapolated beyond its table and errs on the safe side. The same top
+wire leaves the flat slack near zero.
+
+.. list-table:: Model less flat slack, run 032
    :header-rows: 1
 
    * - largest difference
      - port group
      - check
-   * - -6.02 ps (the model pessimistic)
-     - ``scan_out`` on ``core_clk``
+   * - -11.89 ps (the model pessimistic, over the tolerance)
+     - ``s_axis_tdata``
      - setup at SS
-   * - +5.64 ps (the model optimistic)
-     - ``m_axis_tdata``, ``tkeep``, ``tvalid``, ``tlast``
+   * - +5.39 ps (the model optimistic)
+     - ``s_axis_tready``
      - setup at FF
-   * - +3.12 ps
+   * - +2.98 ps
      - ``scan_out[15]`` on ``hclk``
      - hold at SS
 
 The setup of ``hresetn`` into ``core_clk`` is left out. That path ends at a
 synchronizer under a bound that ignores clock latency, while the model
 folds the engine's ``core_clk`` latency into the setup arc. The model
-therefore reads it 204.2 ps better than flat timing at SS and 144.9 ps
-better at FF, with flat slack above 750 ps at both. Its hold and its paths
-to ``hclk`` are compared.
+therefore reads it 194.2 ps better than flat timing at SS and 134.3 ps
+better at FF, with flat slack of 746.6 ps at SS and 1,527.2 ps at FF. Its
+hold and its paths to ``hclk`` are compared.
 
 You can time the block flat, from the netlist and the SPEF, or with its
-Liberty model, since the model agreed with flat timing within the 8 ps
-tolerance. Keep the common path pessimism removal on in either case. The
-top's clock spread and its derates fall on the common path. Without the
-credit, the worst hold path inside an engine read -37.6 ps at FF in a trial
-of run 019 on an earlier layout.
+Liberty model. With the model, the probe stream's setup at SS reads about
+12 ps worse than flat timing, so a failure there that is smaller than that
+must be checked flat. Keep the common path pessimism removal on in either
+case. The top's clock spread and its derates fall on the common path.
+Without the credit, the worst hold path inside an engine read -37.6 ps at
+FF in a trial of run 019 on an earlier layout.
 
 Test
 ----
@@ -481,15 +508,8 @@ chains 0 to 14 on ``core_clk`` and chain 15 on ``hclk``. Their lengths are
 given under Figures. The chains run through ASAP7's scan flip-flop, which
 has only an inverted output, so a chain may invert the pattern. ``make
 scan-sim`` shifts a pattern through every chain and checks it at
-``scan_out``. In run 022 it passed on all 16 chains, and chains 14 and 15
-invert the pattern. The spare flip-flops are in no chain.
-
-In revision 3 the ``REJECTED`` flip-flop, a spare, joins chain 15 between
-``u_regs.mirror_match_count[0]`` and
-``u_regs.u_control_ack_sync.first_stage``. Chain 15 then has 130 stages and
-no longer inverts the pattern; the other chains are unchanged. ``make
-eco-scan-sim`` shifts the revision-3 netlist against the ECO's own chain
-report, ``build/eco/layout/reports/scan_chains.rpt``.
+``scan_out``. In run 032 it passed on all 16 chains, and chains 2, 5, 8, 11
+and 14 invert the pattern. The spare flip-flops are in no chain.
 
 Power
 -----
@@ -513,8 +533,8 @@ chip's own analysis.
 The 2:1 derivative's straps keep the strip's width, pitch and positions from
 the west edge, and run the height of the taller block, so they are fewer and
 longer. The table compares the ``VDD`` and ``VSS`` pin shapes of the two
-abstracts, ``handoff/schedar_hje.lef`` and ``handoff/2to1/schedar_hje.lef``.
-A strap's x is its west edge.
+abstracts, ``handoff/schedar_hje.lef`` and ``handoff/2to1/schedar_hje.lef``,
+as run 032 wrote them. A strap's x is its west edge.
 
 .. list-table::
    :header-rows: 1
@@ -538,9 +558,8 @@ A strap's x is its west edge.
      - 1.040 um to 93.460 um, 92.42 um
      - 1.040 um to 131.499 um, 130.46 um
 
-The derivative's share, 0.65% on ``VDD`` and 0.92% on ``VSS`` at sign-off
-in run 029, was found in the same way, so it leaves out the drop along
-straps about 40% longer than the strip's.
+The derivative's share, given under Figures, was found in the same way, so
+it leaves out the drop along straps about 41% longer than the strip's.
 
 Spare cells
 -----------
@@ -548,8 +567,8 @@ Spare cells
 The block carries 37 groups of 23 spare cells for fixes made in the metal
 layers alone. The groups are placed right after global placement, in a grid
 over the free spans and in the channels above and below each bank column,
-so that every placed cell lies within 25 um of a group's middle (21.5 um at
-most in run 022).
+so that every placed cell lies within 25 um of a group's middle (21.3 um at
+most in run 032).
 
 .. list-table::
    :header-rows: 1
@@ -602,66 +621,107 @@ it used, and the spare list then says in its last column what each used
 spare became, and ``free`` for the rest. A used spare must have no tied
 input and a connected output, and every listed name must be a spare.
 
-Revision 3 uses 18 spares of groups 1 and 2, listed in
-``handoff/eco/schedar_hje_spares.tsv``, and leaves 833 free for later fixes.
+Revision 4's layout has a spare list of its own, in new places, and no
+spare is used in it, so all 851 are free.
 
 Revision number
 ---------------
 
 ``CONFIG`` (``0x18``) bits 11:8 hold ``REVISION``, the revision number of
-the design, which reads 2 in release 1.2 and 3 in release 1.3. Software and test can read it
-over AHB to tell which revision of the engine they run on. Each bit is taken
-from one cell of its own pair of tie cells,
-``u_regs.u_revision.g_bit[N].u_tie_high`` and
-``u_regs.u_revision.g_bit[N].u_tie_low`` for bit ``N`` from 0 to 3. In this
-release bit 1 takes its high cell and bits 0, 2 and 3 their low cells. Revision
-3 moves bit 0 to its high cell.
+the design, which reads 2 in release 1.2, 3 in revision 3 and 4 in revision
+4. Software and test can read it over AHB to tell which revision of the
+engine they run on. Each bit is taken from one cell of its own pair of tie
+cells, ``u_regs.u_revision.g_bit[N].u_tie_high`` and
+``u_regs.u_revision.g_bit[N].u_tie_low`` for bit ``N`` from 0 to 3. In
+revision 4 bit 2 takes its high cell and bits 0, 1 and 3 their low cells.
 
 Both cells of every pair and their nets are kept through synthesis and
 every layout stage, and the unused cell's output is left open. A change in
 the metal layers alone can therefore give a new revision by moving a bit
 to the other cell of its pair (for example bit 0 to its high cell for
-revision 3). Move every pin on the bit's net, since bits 1 and 3 each drive
-two inputs of their read data gate.
+revision 5). Move every pin on the bit's net, since bits 0, 1 and 2 each
+drive two inputs in the routed netlist of run 032.
 
-Revision 3
+Revision 4
 ----------
 
-Revision 3 adds ``ERROR`` bit 2, ``REJECTED``, which is set by a word write
-to ``CTRL`` that is refused because ``CTRL_PENDING`` is 1 and is cleared by
-writing 1 to it or by ``hresetn``. ``REVISION`` reads 3, so ``CONFIG``
-reads ``0x00000302``. The specification of revision 3 is the interface
-specification with ``eco/doc.patch`` applied (``make eco-src`` writes it to
-``build/eco/src/doc/interface.rst``).
-
-The change was made in the metal layers alone on release 1.2's routed
-layout, with 18 spare cells and new wiring on M2 to M5. No cell was added,
-removed, moved or resized, and the base layers, M6 to M9 with their vias,
-the pins and the outline are as in release 1.2. For the chip this changes
-the following.
+Revision 4 mends five faults of revision 3 at their cause in the RTL, and
+the strip is laid out anew from it, so its cells, wires, clock trees, scan
+chains and spares are all new. Its outline, pins and M9 straps are release
+1.2's. The interface specification describes revision 4, and the ports and
+registers keep their names, widths and addresses. The table lists what
+changes for a chip that used release 1.2 or revision 3. Release 1.2 has the
+five faults as well, because revision 3 changed only the ``REJECTED`` logic
+and the revision number of release 1.2.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - release 1.2
-     - revision 3
-   * - ``hwdata[2]``
-     - no load, listed as unread
-     - one spare ``BUFx4f``, with setup and hold arcs to ``hclk`` in the
-       timing models
-   * - ``hrdata[2]``
-     - read mux into its port buffer
-     - one more AO22 ahead of the port buffer, for ``REJECTED``
-   * - chain 15
-     - 129 stages, inverting
-     - 130 stages, not inverting
+     - release 1.2 and revision 3
+     - revision 4
    * - ``CONFIG``
-     - ``0x00000202``
-     - ``0x00000302``
-   * - abstract, pin list
-     - run 022
-     - equal but for the run in the header (024)
+     - ``0x00000202`` (release 1.2), ``0x00000302`` (revision 3)
+     - ``0x00000402``
+   * - ``ERROR.REJECTED`` and ``hwdata[2]``
+     - not in release 1.2, where ``hwdata[2]`` is unread, and as in
+       revision 4 in revision 3
+     - set by a refused word write to ``CTRL``, cleared by writing 1 to it
+       or by ``hresetn``
+   * - a ``CTRL`` write during a core reset or the clear that follows it
+     - the ingress opens for a cycle as the clear ends, so a beat can be
+       taken in the old phase and stored as build rows
+     - the ingress does not open before the change, so no beat is taken in
+       the old phase
+   * - a probe in the second half of its beat (``LANES = 2``) whose tag
+       bank is idle
+     - can wait until every tuple of its half has a place, beyond the
+       limit of 10 cycles to its first match
+     - enters its own sub-queue and meets the 8 cycles of the interface
+       specification, section Latency
+   * - a core reset of 4 cycles right after the core takes a control change
+     - the change can revive after ``CTRL_PENDING`` has reported it
+       ended, depending on the ``hclk`` phase and the wire delay of the
+       crossing
+     - the change stays discarded (none of 500 revived by ``make
+       crossing-sim`` in run 032), because the acknowledge runs its
+       handshake to the end through a core reset
+   * - an error event just before a core reset
+     - can be lost, so its ``ERROR`` bit is never set
+     - sets its bit, since the events gathered for the next copy survive a
+       core reset alone
+   * - ``PROBE_COUNT`` read while the stream stalls
+     - can read fewer than the present probe tuples accepted, even after a
+       long stall
+     - counts the present tuples of a beat in the cycle after its
+       acceptance
+   * - scan chains
+     - release 1.2's order and lengths (revision 3 added a stage to chain
+       15)
+     - new order and lengths, given under Figures, so test patterns must be
+       generated again from revision 4's netlist
+   * - timing models, standalone SDCs, netlist and SPEF
+     - release 1.2's layout (revision 3 changed its metal)
+     - revision 4's layout of run 032, with revision 3's arcs as described
+       below the table
+   * - clock arrivals at the registers
+     - release 1.2's layout
+     - revision 4's, given under Figures, so balance the chip's tree for
+       them again
+   * - abstract, pin list and M9 straps
+     - release 1.2's
+     - equal to release 1.2's but for the run in the header
+   * - spare list
+     - release 1.2's places (revision 3 used 18 spares)
+     - new places, no spare used
+
+The timing groups of run 032's models were compared at each corner with
+revision 3's models in ``handoff/eco/`` by a one-off script outside the
+flow. Both carry the same
+845 pins with the same directions and the same 1,466 timing groups, each
+with the same related pin, timing type and timing sense. The setup and hold
+arcs of ``hwdata[2]`` are among them. The figures of every arc are revision
+4's own.
 
 The 1.1 GHz grade
 -----------------
@@ -669,15 +729,15 @@ The 1.1 GHz grade
 The grade serves the accelerator's faster part, whose memory runs at
 DDR5-8800: ``core_clk`` is 909 ps in the same slow corner, with the same
 derates and limits. ``hclk`` stays at 2.5 ns and the scan clocks at 10 ns.
-It has revision 3's function (``REVISION`` 3, ``CONFIG`` ``0x00000302``) and
-its cycle behaviour, so software and the tester see revision 3.
+It has revision 4's function (``REVISION`` 4, ``CONFIG`` ``0x00000402``) and
+its cycle behaviour, so software and the tester see revision 4.
 
-Its footprint is release 1.2's: the abstract and the pin list in
-``handoff/1g1/`` equal release 1.2's but for the run in their headers, and
-sign-off's frozen check holds its ports, pin shapes, pin order, die and core
-to release 1.2's layout. An engine slot planned for release 1.2 takes the
-grade with no change to the chip's floorplan, pins or supply straps. Its
-cells, wires, clock trees and spares are its own.
+Its footprint is the strip's: the abstract and the pin list in
+``handoff/1g1/`` equal the strip's, and so release 1.2's, but for the run in
+their headers, and sign-off's frozen check holds its ports, pin shapes, pin
+order and outline to the strip's routed layout. An engine slot planned for
+the strip takes the grade with no change to the chip's floorplan, pins or
+supply straps. Its cells, wires, clock trees and spares are its own.
 
 What differs for the chip:
 
@@ -685,7 +745,7 @@ What differs for the chip:
    :header-rows: 1
 
    * - item
-     - releases 1.2 and 1.3
+     - strip
      - 1.1 GHz grade
    * - ``core_clk`` period
      - 1,000 ps
@@ -700,71 +760,81 @@ What differs for the chip:
      - 2,250 ps (``func``), 5,000 ps (``shift``)
      - 2,159 ps, 4,909 ps
    * - timing models and standalone SDCs
-     - ``handoff/`` or ``handoff/eco/``
+     - ``handoff/``
      - ``handoff/1g1/``, written from the grade's SDCs at 909 ps
    * - ``core_clk`` mean arrival at the registers, SS / FF
-     - 235.0 / 160.2 ps
-     - 242.0 / 164.6 ps
+     - under Figures
+     - 250.0 / 170.8 ps
    * - ``core_clk`` insertion delay from the models' clock tree arcs at the
        smallest input transition, earliest to latest of the rising and
        falling arcs, SS / FF
-     - see Figures
-     - 206.1 to 275.3 ps / 143.7 to 193.8 ps
+     - under Figures
+     - 210.9 to 285.8 ps / 144.2 to 199.4 ps
    * - ``hclk`` mean arrival at the registers, SS / FF
-     - 58.8 / 37.7 ps
-     - 58.6 / 37.3 ps
-   * - chain 15
-     - 129 stages, inverting (130, not inverting, in revision 3)
-     - 130 stages, not inverting
+     - under Figures
+     - 56.4 / 36.5 ps
+   * - scan chains
+     - under Figures
+     - the strip's lengths, in an order of its own
    * - spare cells
      - ``handoff/schedar_hje_spares.tsv``
-     - ``handoff/1g1/schedar_hje_spares.tsv``: 37 groups in other places
+     - ``handoff/1g1/schedar_hje_spares.tsv``: 37 groups in other places,
+       none used
    * - power at the bench workload
-     - 98.3 mW
+     - under Figures
      - 107.9 mW
    * - static drop, block share, VDD / VSS
-     - 1.02% / 0.87%
-     - 1.26% / 1.00%
+     - under Figures
+     - 1.19% / 1.19%
 
-Timing of the grade at sign-off (run 027): setup +20.7 ps at SS in
-``func``, hold +9.1 ps at FF in both modes, no data transition over 90 ps
-(84.9 ps at SS), clock transitions 55.6 ps at SS and 48.2 ps at FF, skew
-53.3 ps and latest sink 291.1 ps at SS by the project's clock report. A
-flat harness of two grade engines read the paths inside the engines as the
-block alone within 0.0003 ps, and the grade's Liberty model agreed with flat
-timing within 8 ps in all 52 port groups (6.9 ps at most, ``scan_out`` on
-``core_clk`` setup at SS). Each standalone SDC gave the project's slacks
-within 0.0002 ps in ``func`` and 0.0010 ps in ``shift``.
+Timing of the grade at sign-off (run 032): setup +14.5 ps at SS in
+``func``, hold +9.1 ps at FF in both modes and no data transition over
+90 ps (82.4 ps at SS). Sign-off gave **SIGNOFF PASS** with 30 checks
+passed, ``rebuilt`` and ``frozen`` among them. Each standalone SDC gave the
+project's slacks within 0.0003 ps in ``func`` and 0.0010 ps in ``shift``.
 
-The grade's worst setup path is a stream input: ``s_axis_tdata`` into the
-ingress leaves +20.7 ps at SS, so a probe stream that reaches the pins
-more than 20.7 ps after its 363.6 ps budget would miss. Take the clock
-arrivals above into the chip's own tree, as for release 1.2.
+The project's clock report of the grade reads ``core_clk`` at its sinks at
+SS from 248.5 to 301.1 ps, late and derated, a skew of 52.6 ps, with the
+SRAM clock pins from 256.4 to 295.5 ps. Its worst clock transitions are
+59.1 ps at SS and 51.2 ps at FF on ``core_clk`` and 31.1 ps and 21.0 ps on
+``hclk``, none over 60 ps. It failed on the trunk wire below M6 alone, as
+for the strip (52.4 um on 284 nets, in 3,959 pieces of at most 0.228 um).
+A flat harness of two grade engines read the paths inside the engines as
+the block alone within 0.0023 ps, and the grade's Liberty model agreed with
+flat timing within 8 ps in all 52 port groups. The largest difference is
+on the setup of ``s_axis_tdata`` at SS, where the model reads 7.17 ps
+worse than flat timing.
+
+The grade's worst setup path is a stream input: ``s_axis_tdata[131]`` into
+``u_ingress.lane_bank[3]`` leaves +14.5 ps at SS, so a probe stream that
+reaches the pins more than 14.5 ps after its 363.6 ps budget would miss.
+Take the clock arrivals above into the chip's own tree, as for the strip.
 
 The 2:1 derivative
 ------------------
 
 The derivative serves the accelerator's eight-engine part, whose engine
-slots are about 2:1 instead of the 4:1 strip of releases 1.2 to 1.4. The
-slot still lies between the partitioner (north) and the result writer
-(south). The derivative has revision 3's function and cycle behaviour
-(``REVISION`` 3, ``CONFIG`` ``0x00000302``) at 1.0 GHz, with release 1.2's
-clocks, budgets, derates and limits. Software and the tester see revision
-3, and the chip's budgets for the block are unchanged. Its floorplan, cells, wires, clock trees and
-spares are its own, and the design plan derives the floorplan. The views in
-``handoff/2to1/`` name run 030, the release run of 1.5, and were written by
-the working run 029, which made every figure of the derivative in these
-notes.
+slots are about 2:1 instead of the 4:1 strip. The slot still lies between
+the partitioner (north) and the result writer (south). The derivative has
+revision 4's function and cycle behaviour (``REVISION`` 4, ``CONFIG``
+``0x00000402``) at 1.0 GHz, with the strip's clocks, budgets, derates and
+limits. Software and the tester see revision 4, and the chip's budgets for
+the block are unchanged. Its floorplan, cells, wires, clock trees and
+spares are its own, and the design plan derives the floorplan. As for the
+strip, the floorplan reads the die and every pin from the committed
+abstract and pin list, so the abstract and the pin list in ``handoff/2to1/``
+equal release 1.5's but for the run in their headers, and a slot planned
+for release 1.5 takes revision 4 with no change.
 
 The die is 262.98 um by 132.57 um (34,863 um2), as the ``SIZE`` of the
-abstract gives it, where the strip is 371.03 um by 94.50 um. The core
-is 260.82 um by 130.41 um and keeps the strip's margin of 1.08 um on every
+abstract gives it, where the strip is 371.03 um by 94.50 um. The core is
+260.82 um by 130.41 um and keeps the strip's margin of 1.08 um on every
 side, as the rows of the routed DEF show. The abstract obstructs M1 to M9
 over the whole block, as the strip's does.
 
-Every signal pin keeps release 1.2's edge, layer and place in the order
-along its edge, and every position is new. The table gives the spans in
-the pin list, measured as under Placement and pins.
+Every signal pin keeps the strip's edge, layer and place in the order along
+its edge, at positions of the derivative's own. The table gives the spans
+in the pin list, measured as under Placement and pins.
 
 .. list-table::
    :header-rows: 1
@@ -833,7 +903,7 @@ What differs for the chip:
    :header-rows: 1
 
    * - item
-     - releases 1.2 and 1.3
+     - strip
      - 2:1 derivative
    * - die
      - 371.03 um by 94.50 um
@@ -845,62 +915,61 @@ What differs for the chip:
      - 38 ``VDD`` and 39 ``VSS``, 92.4 um long
      - 27 of each net, 130.5 um long, described under Power
    * - timing models and standalone SDCs
-     - ``handoff/`` or ``handoff/eco/``
+     - ``handoff/``
      - ``handoff/2to1/``, at 1.0 GHz on the derivative's layout
    * - ``core_clk`` minimum period of the SS model
-     - 946.2 ps (run 022)
-     - 909.9 ps
+     - under Timing models
+     - 912.7 ps
    * - clock gates in the routed netlist
-     - 237, with 179 copies of 54 gates (run 022)
-     - 229, with 171 copies of 55 gates
-   * - chain 15
-     - 129 stages, inverting (130, not inverting, in revision 3)
-     - 130 stages, not inverting
+     - 209, with 151 copies of 50 gates
+     - 238, with 180 copies of 56 gates
+   * - scan chains
+     - under Figures
+     - the strip's lengths, in an order of its own
    * - spare cells
      - ``handoff/schedar_hje_spares.tsv``: 37 groups
      - ``handoff/2to1/schedar_hje_spares.tsv``: 35 groups of the same 23
-       cells (805 in all), the farthest placed cell 20.9 um from a group
+       cells (805 in all), none used, the farthest placed cell 20.9 um from
+       a group
 
-The timing models hold the same arcs as revision 3's in ``handoff/eco/``
-and the grade's in ``handoff/1g1/``, because the function is revision 3's.
-The Liberty files of each corner were compared with both by a one-off
-script outside the flow. All three carry the same 845 pins with the same
-directions and the same 1,466 timing groups, each with the same related
-pin, timing type and timing sense. The setup and hold arcs of ``hwdata[2]``
-are among them, and they are the only groups that release 1.2's models
-lack. The figures of every arc are the derivative's own.
+The timing models hold the same arcs as the strip's and the grade's,
+because the function is revision 4's. The Liberty files of each corner
+were compared with the strip's by the one-off script described under
+Revision 4, with the same result. The figures of every arc are the
+derivative's own.
 
 The six standalone SDCs are written at 1.0 GHz (``core_clk`` at 1,000 ps and
 ``hclk`` at 2,500 ps in ``func``, both at 10 ns in ``shift``). They equal
-revision 3's files but for their headers and the port delays, which hold
-the clock arrivals of the new layout. The clock reaches the registers about
-31 ps earlier at SS than in the strip, so a chip tree balanced for the
-strip must be balanced again for the derivative. The mean arrivals and the
-insertion delays are given under Figures.
+the strip's files but for their headers and the port delays, which hold
+the clock arrivals of the derivative's layout. The clock reaches the
+registers about 30 ps earlier at SS than in the strip, so a chip tree
+balanced for the strip must be balanced again for the derivative. The mean
+arrivals and the insertion delays are given under Figures.
 
-The model check passed on a harness of two derivative engines. The Liberty
-models agreed with flat timing within 8 ps in all 52 port groups (6.29 ps
-at most, ``scan_out`` on ``core_clk`` setup at SS). As for release 1.2, the
-setup of ``hresetn`` into ``core_clk`` is left out, and the model reads it
-179.7 ps better than flat timing at SS and 127.0 ps better at FF.
+The project's clock report of the derivative failed on the trunk wire
+below M6 alone, as for the strip, and its figures stand under Figures. A
+flat harness of two derivative engines read the paths inside the engines as
+the block alone within 0.0013 ps, and the derivative's Liberty model agreed
+with flat timing within 8 ps in all 52 port groups (6.40 ps at most, the
+model pessimistic on the setup of ``scan_out`` on ``core_clk`` at SS).
 
 The worst setup path of the derivative is a stream input.
-``s_axis_tdata[199]`` into ``u_ingress.g_rest.rest_bank[0]`` leaves
-+72.1 ps at SS, so a probe stream that reaches the pins more than 72.1 ps
-after its 400 ps budget would miss.
+``s_axis_tkeep[36]`` into ``u_ingress.beat_malformed`` leaves +63.6 ps at
+SS, so a probe stream that reaches the pins more than 63.6 ps after its
+400 ps budget would miss.
 
 Figures
 -------
 
-These figures are from run 022, the release run of 1.2, which built commit
-``2a29ff3`` in a clean clone and signed it off with ``make signoff``. Run
-024, the release run of 1.3, built the same release 1.2 layout byte for byte
-from commit ``cde3171`` and signed off both it and revision 3: each
-configuration ended SIGNOFF PASS (29 and 31 checks passed), with the same
-setup (+45.7 ps), hold (+9.0 ps at FF), worst slew and drop. Revision 3's
-figures differ only where a row says so. The project's clock report failed
-on the trunk wire below M6 alone in both layouts, as described under Clocks
-and resets, and the other own checks passed.
+These figures are from run 032, the release run of 1.6, which built commit
+``074fa06`` in a clean clone with ``make signoff SIGNOFF_ARGS=--record``. It
+built the strip's layout and views from the source folders and signed them
+off: **SIGNOFF PASS** with 30 checks passed, ``rebuilt`` among them, so the
+rebuilt views equal those in ``handoff/``. The record check did not compare,
+since ``--record`` wrote the figures into ``runs/signoff.csv``. The project's
+clock report failed on the trunk wire below M6 alone, as described under
+Clocks and resets, ``make model-check`` failed as described under Flat
+timing, and the other own checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -914,85 +983,87 @@ and resets, and the other own checks passed.
      -
      - the abstract
    * - ``core_clk`` mean arrival at the registers
-     - 235.0 ps
-     - 160.2 ps
+     - 225.9 ps
+     - 153.1 ps
      - sign-off
    * - ``hclk`` mean arrival at the registers
-     - 58.8 ps
-     - 37.7 ps
+     - 61.3 ps
+     - 39.0 ps
      - sign-off
    * - ``core_clk`` insertion delay, earliest to latest sink
-     - 207.2 to 254.2 ps
-     - 139.8 to 178.0 ps
+     - 192.1 to 263.6 ps
+     - 131.3 to 187.5 ps
      - the models' clock tree arcs
    * - ``hclk`` insertion delay, earliest to latest sink
-     - 40.7 to 47.5 ps
-     - 28.5 to 32.1 ps
+     - 44.3 to 52.3 ps
+     - 30.1 to 33.5 ps
      - the models' clock tree arcs
    * - ``core_clk`` at every sink, late and derated, and skew
-     - 244.1 to 270.2 ps, 26.2 ps (limit 80 ps)
+     - 227.4 to 278.9 ps, 51.5 ps (limit 80 ps)
      -
      - the project's clock report
    * - ``core_clk`` SRAM clock pins, late and derated
-     - 252.6 to 269.1 ps
+     - 233.0 to 278.9 ps
      -
      - the project's clock report
    * - ``core_clk`` worst clock transition, pins over 60 ps
-     - 54.6 ps, none
-     - 45.3 ps, none
+     - 53.8 ps, none
+     - 47.5 ps, none
      - the project's clock report
    * - ``hclk`` worst clock transition, pins over 60 ps
-     - 28.4 ps, none
-     - 17.2 ps, none (17.3 ps in revision 3)
+     - 26.6 ps, none
+     - 16.8 ps, none
+     - the project's clock report
+   * - ``core_clk`` trunk wire below M6
+     - 48.7 um of 8,443 um, on 276 nets, in 3,935 pieces of at most
+       0.234 um, at most 1.12 um on a net
+     -
      - the project's clock report
    * - worst setup slack, ``func``
-     - +45.7 ps
-     - +275.0 ps
+     - +46.1 ps
+     - +282.9 ps
      - sign-off
    * - worst setup slack, ``func``, on the hand-off parasitics
      - +44.9 ps
-     - +274.8 ps
+     - +282.9 ps
      - ``make standalone-sdc-check``
    * - worst hold slack, ``func``, on the hand-off parasitics
-     - +27.4 ps
-     - +9.0 ps
+     - +24.3 ps
+     - +8.82 ps
      - ``make standalone-sdc-check``
    * - worst hold slack, both modes
-     - +27.4 ps
-     - +9.0 ps
+     - +24.3 ps
+     - +8.77 ps
      - sign-off
    * - pins over the 90 ps slew limit, worst slew
-     - none, 84.9 ps
-     - none, 63.4 ps
+     - none, 81.0 ps
+     - none, 65.3 ps
      - sign-off's slew reports
    * - static IR drop, block share
-     - 1.02% (7.1 mV) on ``VDD``, 0.87% (6.1 mV) on ``VSS``
+     - 0.87% (6.1 mV) on ``VDD``, 1.13% (7.9 mV) on ``VSS``
      -
      - sign-off
    * - power at the bench workload
-     - 98.3 mW
+     - 98.1 mW
      -
      - sign-off
    * - scan chain lengths
-     - chains 0 to 13 of 750 registers, chain 14 of 751, chain 15 of 129 (130
-       in revision 3)
+     - chains 0, 1, 3, 4, 6, 7, 9, 10, 12 and 13 of 750 registers, chains
+       2, 5, 8, 11 and 14 of 751, chain 15 of 130
      -
      - the scan stitch report
    * - standalone SDCs against the project's, largest slack gap of 1,693
      - 0.0002 ps (``func``), 0.0010 ps (``shift``)
-     - 0.0002 ps (``func``), 0.0005 ps (``shift``)
+     - 0.0002 ps (``func``), 0.0010 ps (``shift``)
      - ``make standalone-sdc-check``
 
-The 2:1 derivative's figures are from run 029, its working run, which built
-the layout and the views with ``make signoff-2to1``. Once the views were
-committed, its recording run gave **SIGNOFF PASS** (29 checks passed,
-``rebuilt`` among them). The project's clock report failed on the trunk
-wire below M6 alone, as for release 1.2, and the other own checks passed,
-the flat harness with a gap of at most 0.0003 ps inside the engines.
-Release run 030 rebuilt the same layout from a clean checkout, byte for
-byte, with the same figures.
+The 2:1 derivative's figures are from run 032 as well, which built its
+layout and views from the source folders and signed them off:
+**SIGNOFF PASS** with 29 checks passed, ``rebuilt`` among them. Its own
+checks passed but the project's clock report, which failed on the trunk
+wire below M6 alone.
 
-.. list-table:: The 2:1 derivative, run 029
+.. list-table:: The 2:1 derivative, run 032
    :header-rows: 1
 
    * - figure
@@ -1004,76 +1075,78 @@ byte, with the same figures.
      -
      - the abstract
    * - ``core_clk`` mean arrival at the registers
-     - 204.1 ps
-     - 137.3 ps
+     - 196.2 ps
+     - 132.7 ps
      - sign-off
    * - ``hclk`` mean arrival at the registers
-     - 60.7 ps
-     - 38.6 ps
+     - 63.8 ps
+     - 40.4 ps
      - sign-off
    * - ``core_clk`` insertion delay, earliest to latest sink
-     - 169.5 to 218.6 ps
-     - 116.4 to 150.8 ps
+     - 168.9 to 207.4 ps
+     - 115.8 to 142.8 ps
      - the models' clock tree arcs
    * - ``hclk`` insertion delay, earliest to latest sink
-     - 44.5 to 52.0 ps
-     - 30.1 to 33.2 ps
+     - 45.4 to 52.7 ps
+     - 31.2 to 34.4 ps
      - the models' clock tree arcs
    * - ``core_clk`` at every sink, late and derated, and skew
-     - 206.5 to 238.6 ps, 32.1 ps (limit 80 ps)
+     - 204.3 to 225.4 ps, 21.1 ps (limit 80 ps)
      -
      - the project's clock report
    * - ``core_clk`` SRAM clock pins, late and derated
-     - 213.3 to 238.6 ps
+     - 214.0 to 225.4 ps
      -
      - the project's clock report
    * - ``core_clk`` worst clock transition, pins over 60 ps
-     - 51.5 ps, none
-     - 42.5 ps, none
+     - 52.7 ps, none
+     - 44.5 ps, none
      - the project's clock report
    * - ``hclk`` worst clock transition, pins over 60 ps
-     - 29.4 ps, none
-     - 18.5 ps, none
+     - 30.3 ps, none
+     - 17.7 ps, none
      - the project's clock report
    * - ``core_clk`` trunk wire below M6
-     - 52.3 um of 7,814 um, on 309 nets, in 4,073 pieces of at most 0.188 um
+     - 46.2 um of 4,638 um, on 289 nets, in 3,535 pieces of at most
+       0.147 um, at most 0.90 um on a net
      -
      - the project's clock report
    * - worst setup slack, ``func``
-     - +72.1 ps
-     - +307.5 ps
+     - +63.6 ps
+     - +303.3 ps
      - sign-off
    * - worst setup slack, ``func``, on the hand-off parasitics
-     - +71.3 ps
-     - +308.6 ps
+     - +62.9 ps
+     - +303.6 ps
      - ``make standalone-sdc-check``
    * - worst hold slack, ``func``, on the hand-off parasitics
-     - +28.0 ps
-     - +9.2 ps
+     - +26.3 ps
+     - +8.71 ps
      - ``make standalone-sdc-check``
    * - worst hold slack, both modes
-     - +28.0 ps
-     - +9.2 ps
+     - +26.3 ps
+     - +8.38 ps
      - sign-off
    * - pins over the 90 ps slew limit, worst slew
-     - none, 71.3 ps
-     - none, 49.0 ps
+     - none, 72.9 ps
+     - none, 63.3 ps
      - sign-off's slew reports
    * - static IR drop, block share, every M9 strap ideal
-     - 0.65% (4.5 mV) on ``VDD``, 0.92% (6.4 mV) on ``VSS``
+     - 0.95% (6.6 mV) on ``VDD``, 1.08% (7.6 mV) on ``VSS``
      -
      - sign-off
    * - power at the bench workload
-     - 97.1 mW
+     - 96.9 mW
      -
      - sign-off
    * - scan chain lengths
-     - chains 0 to 13 of 750 registers, chain 14 of 751, chain 15 of 130
+     - chains 0, 1, 3, 4, 6, 7, 9, 10, 12 and 13 of 750 registers, chains
+       2, 5, 8, 11 and 14 of 751, chain 15 of 130
      -
      - the scan stitch report
    * - standalone SDCs against the project's, largest slack gap of 1,693
      - 0.0002 ps (``func``), 0.0010 ps (``shift``)
-     - 0.0001 ps (``func``), 0.0001 ps (``shift``)
+     - 0.0002 ps (``func``), 0.0010 ps (``shift``)
      - ``make standalone-sdc-check``
 
 Not checked
@@ -1084,20 +1157,21 @@ Not checked
 * Whether the models' arcs include the clock uncertainty of the constraints.
 * The ``shift`` mode has no Liberty model, and the models were compared
   with flat timing at SS and FF only, not at TT.
+* The strip's model against flat timing with ``s_axis_tdata`` driven
+  within the range of the model's setup table, which the harness exceeds
+  as described under Flat timing.
 * Flat timing of more than two engines, of engines placed apart or on
   clock branches that differ, and of top wire at the engines' pins.
 * The spread of the wires between corners. The kit has one set of
-  extraction rules, so run 022's SPEF files of the three corners are the
+  extraction rules, so run 032's SPEF files of the three corners are the
   same but for their headers, and sign-off's corners share one set of rules
   too.
-* Fixes with spare cells beyond revision 3's. Revision 3 rewired 18 spares
-  of groups 1 and 2, by the west edge, routed their nets on M2 to M5 with
-  every other wire held, and proved the result equal to its RTL (runs 023
-  and 024). A fix that needs wiring on M6 or above, takes spares among the
-  banks or changes ``core_clk`` logic has not been tried, and neither has
-  a fix on the 1.1 GHz grade's or the 2:1 derivative's layout.
-  In nine draws, sign-off's DRC
-  reached 13 of the 23 windows that hold revision 3's new wiring (run 023).
+* Fixes with spare cells on revision 4's layouts. No spare of the strip,
+  the grade or the derivative has been used, and the one metal fix made so
+  far, revision 3's on release 1.2's layout (runs 023 and 024), wired only
+  spares by the west edge on M2 to M5. A fix that needs wiring on M6 or
+  above, takes spares among the banks or changes ``core_clk`` logic has not
+  been tried.
 * Crosstalk, electromigration, dynamic IR drop and the drop of the chip's
   grid, which includes the drop along the block's M9 straps, since sign-off
   feeds each strap as an ideal source. The derivative's straps are the
@@ -1106,12 +1180,10 @@ Not checked
   since the kit has no LVS deck and sign-off traced only the metal and vias
   to the cells' pins.
 * Design rules outside the 76 of the die's 380 windows that sign-off's deck
-  ran on (76 of 378 in the 2:1 derivative), and inside the SRAMs, which are
-  black boxes.
+  ran on (76 of 378 in the 2:1 derivative), and inside the SRAMs, which are black boxes.
 * The SRAM figures at any corner but typical, for want of views.
 * For the 1.1 GHz grade, the SRAMs' own timing at 909 ps beyond their
-  typical view, and flat timing of a grade engine beside a release 1.2
-  engine.
+  typical view, and flat timing of a grade engine beside a strip engine.
 * For the 2:1 derivative, flat timing of the eight engines that its part
-  places. The harness places two engines, as for release 1.2, and no harness
+  places. The harness places two engines, as for the strip, and no harness
   of eight was built.

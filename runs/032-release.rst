@@ -82,9 +82,9 @@ Figures
      - 478 of 35,636
      - 461 of 35,636
    * - flat harness gap, model check
-     - 0.001 ps; 51 of 52 groups (s_axis_tdata setup -11.89 ps)
-     - 0.003 ps; 52 of 52 (largest -7.17 ps)
-     - 0.0003 ps; 52 of 52 (largest -6.40 ps)
+     - 0.0010 ps; 51 of 52 groups (s_axis_tdata setup -11.89 ps)
+     - 0.0023 ps; 52 of 52 (largest -7.17 ps)
+     - 0.0013 ps; 52 of 52 (largest -6.40 ps)
 
 Own checks
 ----------
