@@ -15,9 +15,135 @@ foreach report [glob -nocomplain $report_dir/place_*] {
 source $clock_layers_file
 set_routing_layers -signal $signal_layers -clock $clock_trunk_bottom-$clock_trunk_top
 
-# Buffer every port that switches
-# Sign-off asks for a cell between each port and the logic behind it.
-buffer_ports -inputs -outputs
+# Find the free gaps of each row, {xMin xMax} in database units, keyed by the row's y
+# Cells placed so far (taps, macros) and hard blockages take their spans out of the rows that they cover.
+proc row_gaps {} {
+  set block [ord::get_db_block]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+      set box [$inst getBBox]
+      lappend taken [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] == 0} {
+      set box [$blockage getBBox]
+      lappend taken [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  set gaps {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    set spans {}
+    foreach span $taken {
+      lassign $span x0 x1 y0 y1
+      if {$x1 > [$box xMin] && $x0 < [$box xMax] && $y1 > $y && $y0 < [$box yMax]} {
+        lappend spans [list $x0 $x1]
+      }
+    }
+    set edge [$box xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span x0 x1
+      if {$x0 > $edge} {
+        dict lappend gaps $y [list $edge $x0 $row]
+      }
+      set edge [expr {max($edge, $x1)}]
+    }
+    if {[$box xMax] > $edge} {
+      dict lappend gaps $y [list $edge [$box xMax] $row]
+    }
+  }
+  return $gaps
+}
+
+# Place each port's buffer in the free site nearest its pin, fixed, and keep the buffer and its wire to the pin
+# as they are through every repair
+proc place_port_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($::port_pin_buffer_reach * $dbu)}]
+  set gaps [row_gaps]
+  set placed {INPUT 0 OUTPUT 0}
+  set farthest 0
+  foreach term [$block getBTerms] {
+    set inst [port_buffer_of $term]
+    if {$inst eq ""} {
+      continue
+    }
+    set net [$term getNet]
+    set width [[$inst getMaster] getWidth]
+    set pin [$term getBBox]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+
+    # Find the nearest free place in any row, from the pin to the cell's middle
+    set best {}
+    dict for {y row_gaps} $gaps {
+      set dy [expr {abs($y + [[$inst getMaster] getHeight] / 2 - $py)}]
+      if {$dy > $reach} {
+        continue
+      }
+      foreach gap $row_gaps {
+        lassign $gap x0 x1 row
+        set site [[$row getSite] getWidth]
+        set origin [lindex [$row getOrigin] 0]
+        set x [expr {min(max($px - $width / 2, $x0), $x1 - $width)}]
+        set x [expr {$origin + int(ceil(double($x - $origin) / $site)) * $site}]
+        if {$x + $width > $x1} {
+          set x [expr {$x - $site}]
+        }
+        if {$x < $x0} {
+          continue
+        }
+        set cost [expr {abs($x + $width / 2 - $px) + $dy}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $x $y $gap]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no free site within $::port_pin_buffer_reach um of port [$term getName]"
+    }
+    lassign $best cost x y gap
+    lassign $gap x0 x1 row
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set_dont_touch [list [$inst getName] [$net getName]]
+
+    # Split the gap around the new cell
+    set kept {}
+    foreach other [dict get $gaps $y] {
+      if {$other ne $gap} {
+        lappend kept $other
+        continue
+      }
+      if {$x > $x0} {
+        lappend kept [list $x0 $x $row]
+      }
+      if {$x1 > $x + $width} {
+        lappend kept [list [expr {$x + $width}] $x1 $row]
+      }
+    }
+    dict set gaps $y $kept
+    dict incr placed [$term getIoType]
+    set farthest [expr {max($farthest, $cost)}]
+  }
+  return [format "port buffers: %d inputs and %d outputs fixed beside their pins, the farthest %.2f um from its pin\
+    (reach %g um)" [dict get $placed INPUT] [dict get $placed OUTPUT] [expr {double($farthest) / $dbu}] \
+    $::port_pin_buffer_reach]
+}
+
+# Buffer every port that switches, and the scan ports
+# Sign-off asks for a cell between each port and the logic behind it. Each buffer stands beside its pin, so
+# that the wire between the pin and its cell stays short. Ports that synthesis already drives through a buffer
+# alone keep that buffer.
+buffer_ports -inputs -outputs -buffer_cell $port_pin_buffer_cell
+scan_port_buffers
+set port_buffer_summary [place_port_buffers]
+puts $port_buffer_summary
 
 # Place for timing with ideal clocks
 global_placement -timing_driven -density $place_density -random_seed $place_seed
@@ -187,4 +313,5 @@ puts $summary [format "utilization: %.1f%% (cells %.0f um2, macros %.0f um2, cor
   [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
 puts $summary [format "spares: %d cells in %d groups, %.1f um2 of the cells; %.1f%% without them" \
   $spare_count $spare_groups $spare_area [expr {100 * ($cell_area - $spare_area + $macro_area) / $core_area}]]
+puts $summary $port_buffer_summary
 close $summary

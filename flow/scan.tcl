@@ -152,6 +152,54 @@ proc serpentine {flops} {
   return [lmap entry [concat $outward $inward] {lindex $entry 0}]
 }
 
+# Put a buffer on each scan input and output, for placement beside its pin
+# The chains are stitched after global placement, so until then synthesis leaves each scan input unread and each
+# scan output on a tie cell. The chain's first flop takes the input buffer's output, and the last flop drives the
+# output buffer in place of the tie cell.
+proc scan_port_buffers {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::port_pin_buffer_cell]
+  set count 0
+  for {set chain 0} {[set scan_in [$block findBTerm "$::scan_in_port\[$chain\]"]] ne "NULL"} {incr chain} {
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_chain_${chain}_in"]
+      $scan_in connect $net
+    }
+    if {[llength [$net getITerms]] > 0} {
+      error "scan input $chain is read before the chains are stitched"
+    }
+    set buffer [odb::dbInst_create $block $master "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect [odb::dbNet_create $block "scan_chain_${chain}_first"]
+
+    set scan_out [$block findBTerm "$::scan_out_port\[$chain\]"]
+    set tie [$scan_out getNet]
+    if {$tie eq "NULL"} {
+      error "scan output $chain has no net before the chains are stitched"
+    }
+    set net [odb::dbNet_create $block "scan_chain_${chain}_out"]
+    $scan_out disconnect
+    $scan_out connect $net
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $tie
+    incr count 2
+  }
+  global_connect
+  return $count
+}
+
+# Find the buffer that a port's net alone leads to or comes from
+proc port_buffer_of {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    return ""
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  return [expr {[regexp {^BUF} [[$inst getMaster] getName]] ? $inst : ""}]
+}
+
 proc connect_chain {chain flops} {
   set block [ord::get_db_block]
   set scan_in [$block findBTerm "$::scan_in_port\[$chain\]"]
@@ -160,16 +208,31 @@ proc connect_chain {chain flops} {
     set net [odb::dbNet_create $block "scan_chain_${chain}_in"]
     $scan_in connect $net
   }
+  set buffer [port_buffer_of $scan_in]
+  if {$buffer ne ""} {
+    set net [[$buffer findITerm Y] getNet]
+  }
   foreach flop $flops {
     [$flop findITerm SI] connect $net
     set net [[$flop findITerm QN] getNet]
   }
 
-  # Take the output off its tie cell and onto the last flop
+  # Take the output off its tie cell and onto the last flop, through the output's buffer where it has one
   set scan_out [$block findBTerm "$::scan_out_port\[$chain\]"]
-  set old [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $net
+  set buffer [port_buffer_of $scan_out]
+  if {$buffer ne ""} {
+    set kept [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
+    set input [$buffer findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $net
+    $buffer setDoNotTouch $kept
+  } else {
+    set old [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $net
+  }
   remove_unloaded $old
 }
 

@@ -116,6 +116,13 @@ set north_pin_span 0.5
 set south_layers {M5 M7}
 set west_layers {M4 M6}
 set west_split 0.5
+# Each port's buffer is fixed in the free site nearest its pin, within port_pin_buffer_reach um
+# Left to the placer, the probe stream's input buffers followed their loads up to 49 um into the core, and repair
+# put buffers ahead of some, so that 112 of the 384 s_axis_tdata pins had over 3 fF in the strip's timing model
+# and the two-engine harness drove them far beyond the model's tables (run 032). The cells that drove output
+# pins lay up to 41 um from them.
+set port_pin_buffer_cell BUFx4_ASAP7_75t_L
+set port_pin_buffer_reach 5.0
 
 # Scan
 set scan_flop_map {
