@@ -71,15 +71,28 @@ if {$route_stage eq "global"} {
 filler_placement [concat $decap_cells $filler_cells]
 global_connect
 
-# Route in detail
-detailed_route -output_drc $report_dir/route_drc.rpt -or_seed $route_seed -verbose 1
-set violations 0
-if {[file exists $report_dir/route_drc.rpt]} {
-  set drc [open $report_dir/route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $drc]]
-  close $drc
+# Route in detail, and call the router again on its own wires while violations remain, up to route_calls calls
+# One of the strip's layouts of run 033 kept three shorts in the ingress under the north pins, where global route
+# reads its tightest area, after a first call that had stopped short of closing the route.
+proc router_violations {} {
+  set violations 0
+  if {[file exists $::report_dir/route_drc.rpt]} {
+    set drc [open $::report_dir/route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $drc]]
+    close $drc
+  }
+  return $violations
 }
-lappend summary "router violations: $violations"
+set route_call 0
+set violations {}
+while {$route_call < $route_calls && ($route_call == 0 || [lindex $violations end] > 0)} {
+  file delete $report_dir/route_drc.rpt
+  detailed_route -output_drc $report_dir/route_drc.rpt -or_seed $route_seed -verbose 1
+  lappend violations [router_violations]
+  incr route_call
+}
+lappend summary "router violations: [join $violations {, then }]"
+set violations [lindex $violations end]
 
 write_db $layout_dir/5_route.odb
 write_def $layout_dir/5_route.def

@@ -277,6 +277,7 @@ set port_buffer_cell BUFx4f_ASAP7_75t_L
 set groute_allow_congestion 0
 set antenna_diode DECAPx1_ASAP7_75t_L
 set route_seed 1
+set route_calls 3
 # Decap cells go in before detailed routing, in the route and ECO stages, since their own M1 can break
 # spacing to wires laid before them. The last gaps take plain fillers. Each threshold needs its own cells.
 set decap_cells {}
