@@ -57,9 +57,11 @@ remove_fillers
 global_route -start_incremental
 
 # Split the clock nets whose far pins pass the clock transition limit, where a grade sets eco_clock_slew_limit
-# A new clock buffer at the middle of those pins drives them, and the net keeps its other pins. Each new net is a
-# clock net, and one that reaches no register is a trunk net, on the trunk's rule and layers. The repairs below
-# then take the later clock at those pins into account.
+# A new clock buffer midway between the net's driver and the middle of those pins drives them, and the net keeps
+# its other pins. Each new net is a clock net, and one that reaches no register is a trunk net, on the trunk's
+# rule and layers. The repairs below then take the later clock at those pins into account. At the far pins' own
+# middle, the buffer that the grade's trunk net clknet_2_0_0_core_clk got for its one pin 100 um from the driver
+# kept the whole wire ahead of it, and its input read 67.6 ps at SS (run 033).
 set clock_buffers_added 0
 if {[info exists eco_clock_slew_limit] && $eco_clock_slew_limit ne "" && $eco_round == 1} {
   set slow_pins {}
@@ -91,7 +93,19 @@ if {[info exists eco_clock_slew_limit] && $eco_clock_slew_limit ne "" && $eco_ro
       lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
       lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
     }
-    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set driver_place {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        set driver_place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
+          [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
+      }
+    }
+    if {$driver_place eq ""} {
+      error "clock net [$net getName] has no driving cell to split it from"
+    }
+    set location [list [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] + [lindex $driver_place 0]) / 2}] \
+      [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + [lindex $driver_place 1]) / 2}]]
     set buffer [insert_buffer -load_pins $far -buffer_cell $macro_clock_buffer -location $location \
       -buffer_name clock_slew_buffer -net_name clock_slew_net]
     set new_net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
