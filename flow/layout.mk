@@ -163,7 +163,7 @@ clock-report-bad:
 # Every committed view names HANDOFF_RUN in its header. Set it to the release run's number before that run, so
 # that a rebuild from the release commit gives the committed views exactly.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_RUN ?= 032
+HANDOFF_RUN ?= 034
 # Where the run number is set, as the headers name it
 HANDOFF_RUN_SOURCE ?= HANDOFF_RUN in flow/layout.mk
 VIEW_CORNERS := SS:slow TT:typical FF:fast

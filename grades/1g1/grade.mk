@@ -29,7 +29,7 @@ HARNESS_RECORD_NAME := schedar_hje_1g1
 
 # Hand-off views, each naming the grade's run in its header
 HANDOFF_DIR := $(GRADE_BUILD)/handoff
-HANDOFF_RUN := 032
+HANDOFF_RUN := 034
 HANDOFF_RUN_SOURCE := HANDOFF_RUN in grades/1g1/grade.mk
 HANDOFF_COMMITTED_DIR := handoff/1g1
 
