@@ -340,6 +340,26 @@ macros add 11,236 um2.
      - 0
      - 8,284
      - 54,760
+   * - 033 port buffers working
+     - ``d4ea336`` to ``807f873``
+     - sign-off of each configuration (slack and electrical) and the model checks (strip figures)
+     - +40.2
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 8,339
+     - 54,541
+   * - 034 release 1.7
+     - ``50e7025``
+     - sign-off, the strip, the grade and the derivative (strip figures)
+     - +40.2
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 8,339
+     - 54,541
 
 Instance counts leave out filler and decap cells. The count that set
 ``LANES`` is the first synthesis at each value (32,221 instances at
