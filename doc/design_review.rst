@@ -8,7 +8,8 @@ run that covers it. Test names are bench runs (``test=...``) unless a row
 says otherwise.
 
 Rows 44 to 48 are faults of revision 3's RTL, found at its ports and mended
-in revision 4.
+in revision 4. Rows 49 and 50 are faults of the layout flow, found in
+revision 4's layouts.
 
 .. list-table::
    :header-rows: 1
@@ -523,6 +524,29 @@ in revision 4.
        (revision 4).
      - ``test=stalls`` (case count); sign-off's faults check
        (``probes_counted_at_lanes``)
+   * - 49
+     - The placer put each port's buffer near its loads and repair put
+       buffers ahead of some, up to 49 um from the pin. Revision 4's strip
+       then gave 112 of the 384 ``s_axis_tdata`` pins over 3 fF in its
+       timing model, the harness drove them far past the model's tables, and
+       the model read that group's setup 11.9 ps below flat timing, against
+       the 8 ps of the integration notes.
+     - moderate
+     - Every port's buffer, the scan ports' included, is fixed in the free
+       site nearest its pin before global placement and kept through every
+       repair.
+     - ``make model-check`` in all three configurations; the placement
+       summary's count of fixed port buffers and their farthest distance
+   * - 50
+     - The routed layout's clock split put its new buffer at the middle of
+       the far pins. On a trunk net with one far pin, the wire ahead of the
+       buffer stayed whole, and the buffer's input read 67.6 ps at SS
+       against the 60 ps limit.
+     - moderate
+     - The new buffer goes midway between the net's driver and the middle of
+       the far pins.
+     - the clock report's clock pin check at SS and FF (``make
+       clock-report``) in all three configurations
 
 The review of the derivative's plan also noted, as a minor point, that the
 key return does not get shorter at 2:1 unless the compare sits next to the

@@ -301,6 +301,13 @@ and global route detoured 181 nets (run 010). The register interface,
 clocks, resets and scan are on the west edge, on M4 and M6. Gaps between macros narrower than 14 um carry a
 placement blockage, because rows there get no tap.
 
+Every port but the two clocks and the unread inputs has a buffer of its own,
+fixed before global placement in the free site nearest its pin (within
+1.8 um of the pin's middle) and kept through every repair, so that the wire
+between the pin and its first or last cell stays short. The timing model
+then gives each input pin little more than the buffer's own 0.53 fF (at
+most 0.92 fF on ``s_axis_tdata`` at SS in run 034).
+
 Signals use M1 to M7. The supply has rails on M1 and M2 and straps on M9,
 1.6 um wide at a 9.6 um pitch (six times the width, against a limit of
 twelve), which reach the rails and the macros' M4 supply stripes through via
