@@ -88,9 +88,10 @@ committed.
 The abstract, the pin list, the timing models and the constraints begin
 with a header that names their generator and the run that made them. The
 spare list names its generator, its run and the routed layout that it was
-read from. The views of all three configurations name run 032, the release
-run of 1.6, which made every figure in these notes, as described under
-Figures. They were written by run 031, the working run.
+read from. The views of all three configurations name run 034, the release
+run of 1.7, which made every figure in these notes that names no other run,
+as described under Figures. They were written before that run, and it
+rebuilt each of them byte for byte.
 
 Sign-off's rebuilt check compares a rebuild with the files in ``handoff/``.
 A timing model may differ by 1% or 0.5 ps in any figure, and every other
@@ -115,7 +116,7 @@ and M6. The probe stream's pins stand over the middle half of the bank span
 on the north edge, and the match stream's pins over the whole bank span on
 the south edge. The pins are release 1.2's, because the floorplan reads the
 die and every pin from the committed abstract and pin list, and the table
-gives their spans in the pin list of run 032. Positions are measured from
+gives their spans in the pin list of run 034. Positions are measured from
 the block's lower left corner, along the edge.
 
 .. list-table::
@@ -200,11 +201,18 @@ of its own, which its section gives.
 ``make handoff-lef`` lists every pin into ``schedar_hje_pins.tsv``
 and checks the abstract. It fails if a signal pin leaves its edge or layers,
 if ``VDD`` or ``VSS`` is not a set of M9 straps across the block, or if
-the obstruction of any layer from M1 to M7 leaves a gap. In run 032 it
+the obstruction of any layer from M1 to M7 leaves a gap. In run 034 it
 passed on 845 signal pins, 38 ``VDD`` and 39 ``VSS`` straps and one
 rectangle on each layer. The abstract obstructs every layer that the block
 uses, M1 to M9, over the whole block, so your router must go around it. The
 pins touch the block edge and are reached from outside.
+
+Every signal pin but the two clocks and the 30 inputs that the block does
+not read (``htrans[0]`` and ``hwdata[31:3]``) leads to or comes from one
+buffer placed beside it, at most 1.77 um from the pin in the strip and the
+grade and 1.97 um in the 2:1 derivative (run 034). An input pin's
+capacitance is therefore that buffer's input and a short wire, at most
+0.92 fF on ``s_axis_tdata`` in the SS models of run 034.
 
 Clocks and resets
 -----------------
@@ -228,27 +236,28 @@ a core reset may drop a beat in flight and withdraws ``m_axis_tvalid``.
 Release both resets synchronously to their own clock, and hold them for at
 least 4 ``core_clk`` and 8 ``hclk`` cycles with the clocks running.
 
-The clock tree of run 032 meets the project's own limits on skew (80 ps),
+The clock tree of run 034 meets the project's own limits on skew (80 ps),
 on the latest sink (350 ps) and on transition (60 ps at SS and FF), and so
-does ``hclk``. The worst transitions are at the inputs of clock buffers in
-the trunk. The layout splits a clock net whose far pins pass 58 ps at SS,
-to keep below the limit. The trunk nets are held to M6 and M7, but some
-trunk wire still lies below M6. All of it is the way into or out of a cell
-pin, because the tracks of M4 never meet those of M6 and the tracks of M3
-never meet those of M5, so every via stack from a pin up to M6 takes short
-offsets on the layers between. The item is still open, and ``make
+does ``hclk``. The worst transitions are at the inputs of clock buffers.
+The layout splits a clock net whose far pins pass 58 ps at SS, with the new
+buffer midway between the net's driver and its far pins, to keep below the
+limit. The trunk nets are held to M6 and M7, but some trunk wire still lies
+below M6. All of it is the way into or out of a cell pin, because the
+tracks of M4 never meet those of M6 and the tracks of M3 never meet those
+of M5, so every via stack from a pin up to M6 takes short offsets on the
+layers between. The item is still open, and ``make
 clock-report`` fails on it alone. Sign-off's clock check looks at
 transitions only on the registers' clock pins at TT, where the worst is
-31.5 ps. The figures of the tree stand in the table under Figures.
+30.6 ps. The figures of the tree stand in the table under Figures.
 
-The routed netlist holds 209 clock gates where the RTL has 58, because the
+The routed netlist holds 202 clock gates where the RTL has 58, because the
 clock tree stage copies a gate once for each group of its registers within
 35 um along the strip and places the copy at the group's median. A copy is
 named after its gate with ``_copyN`` appended (for example
 ``g_tag_bank[3].u_bank_sequencer.u_continuation.g_entry[1].u_clock_gate.u_cell_copy3``).
 Each copy was checked to take its gate's clock, enable and test enable
 through buffers and inverters alone. The routed equivalence proof merges
-the copies into their gates first (151 copies of 50 gates in run 032),
+the copies into their gates first (144 copies of 54 gates in run 034),
 because the proof cannot pair a copy's latch with the RTL. An equivalence
 check of your own on the netlist will need the same step.
 
@@ -289,11 +298,11 @@ meets hold if it stays until its hold arc has passed. The table compares the
 worst arc of each group with its budget. The margin is what the arc leaves
 beyond the budget once the budget is moved by the mean arrival, before the
 clock uncertainty of the constraints (30 ps and 75 ps for setup, 8 ps for
-hold). For example, ``s_axis_tkeep`` at SS may arrive 722.78 ps (1,000
-less 277.22) after the port's edge, and the budget asks for 625.95 ps (400
-plus 225.95), which leaves 96.83 ps. Arcs are read at the lightest slew and
+hold). For example, ``s_axis_tdata`` at SS may arrive 725.77 ps (1,000
+less 274.23) after the port's edge, and the budget asks for 635.19 ps (400
+plus 235.19), which leaves 90.58 ps. Arcs are read at the lightest slew and
 load of each table as ``make handoff-ports`` reads them, and the figures are
-from run 032. The stream inputs include ``m_axis_tready``.
+from run 034. The stream inputs include ``m_axis_tready``.
 
 .. list-table::
    :header-rows: 1
@@ -302,64 +311,64 @@ from run 032. The stream inputs include ``m_axis_tready``.
      - check
      - worst arc (ps)
      - margin (ps)
-   * - stream inputs (worst ``s_axis_tkeep``)
+   * - stream inputs (worst ``s_axis_tdata``)
      - setup at SS
-     - 277.2
-     - 96.8
+     - 274.2
+     - 90.6
    * - stream inputs (worst ``s_axis_tdata``)
      - hold at FF
-     - 127.1
-     - 26.0
+     - 124.9
+     - 34.1
    * - stream outputs (worst ``m_axis_tkeep``)
      - latest output at SS
-     - 516.2
-     - 309.7
+     - 547.7
+     - 287.5
    * - stream outputs (earliest ``m_axis_tdata``)
      - earliest output at FF
-     - 184.8
-     - 31.7
+     - 196.8
+     - 37.9
    * - AHB inputs (worst ``hresetn``)
      - setup at SS
-     - 133.9
-     - 1,054.8
+     - 131.1
+     - 1,055.2
    * - AHB inputs (worst ``hwdata``)
      - hold at FF
-     - 13.3
-     - 25.7
+     - 12.3
+     - 28.1
    * - AHB outputs (worst ``hrdata``)
      - latest output at SS
-     - 374.7
-     - 936.6
+     - 369.3
+     - 944.4
    * - AHB outputs (earliest ``hrdata``)
      - earliest output at FF
-     - 88.6
-     - 49.6
+     - 93.8
+     - 53.4
 
 The model writer leaves out path exceptions that name an end point, so the
 models keep hold arcs between ``hresetn`` and ``core_clk`` (and setup arcs
 without the bound of 2.25 ns) that the constraints exclude, since the path
 ends at a two-stage synchronizer. Do not time that pin against ``core_clk``.
 
-The SS model gives ``core_clk`` a minimum period of 950.5 ps in run 032,
+The SS model gives ``core_clk`` a minimum period of 926.3 ps in run 034,
 which comes from the paths inside the block. The worst of them at sign-off
-(``u_regs.probe_registered[0]`` to ``u_regs.probe_count[31]``) leaves
-+50.2 ps at SS, 0.7 ps more than the model leaves at 1 GHz. Where the
-0.7 ps comes from was not traced. The block's worst setup path at SS starts
-at a port (``s_axis_tkeep[24]`` to ``u_ingress.beat_malformed``, with the
-worst setup slack under Figures), and the model carries it in the setup arc
-of ``s_axis_tkeep``.
+(``g_tag_bank[3].u_bank_sequencer.g_lane[1].u_sub_queue.head_fast[0]`` to
+``g_tag_bank[3].u_bank_sequencer.stage_request[78]``) leaves +73.66 ps at
+SS, which is what the model leaves at 1 GHz to within 0.01 ps. The block's
+worst setup path at SS starts at a port (``s_axis_tdata[100]`` to
+``u_ingress.lane_bank[2]``, with the worst setup slack under Figures), and
+the model carries it in the setup arc of ``s_axis_tdata``.
 
 The hand-off SPEF is OpenROAD's extraction of the routed layout, made as
-sign-off makes its own, and in run 032 the two files are the same but for
-their headers. The standalone check of ``func`` at SS reads 1.2 ps less
+sign-off makes its own, and in run 034 the two files are the same but for
+their headers. The standalone check of ``func`` at SS reads 0.7 ps less
 setup slack than sign-off. On sign-off's worst path the input delay of
-``s_axis_tkeep`` counts from the clock at
-``g_tag_bank[1].u_key_verify.match_valid`` (245.8 ps), which the clock
-reaches 1.2 ps earlier than the register that the standalone file counts
-from (247.0 ps late), and that accounts for the gap. At FF the check reads
-+8.82 ps of hold in ``func`` and +8.31 ps in ``shift``, where sign-off reads
-+8.77 ps in both. These gaps were not traced. Sign-off's figures are the
-ones that the block is held to.
+``s_axis_tdata`` counts from the clock at
+``u_ingress.g_rest.rest_tuple[70]`` (256.6 ps), which the clock reaches
+about 0.7 ps earlier than the register that the standalone file counts from
+(257.4 ps late), and that accounts for the gap. At FF the check reads +9.06 ps of hold in ``func``
+and +9.21 ps in ``shift``, where sign-off reads +8.61 ps and +8.62 ps.
+These gaps were not traced. Sign-off's figures are the ones that the block
+is held to.
 
 Constraints
 -----------
@@ -408,7 +417,7 @@ at SS. The harness is timed in both modes at SS and FF and compared with the
 block alone, timed with the standalone constraints of the same mode and
 corner, on the paths with both ends inside an engine.
 
-.. list-table:: Inside the engines, run 032 (ps)
+.. list-table:: Inside the engines, run 034 (ps)
    :header-rows: 1
 
    * - mode, corner
@@ -417,28 +426,28 @@ corner, on the paths with both ends inside an engine.
      - hold alone
      - hold flat
    * - ``func``, SS
-     - +50.1990
-     - +50.1991
-     - +24.3242
-     - +24.3242
+     - +73.6616
+     - +73.6614
+     - +26.9734
+     - +26.9734
    * - ``func``, FF
-     - +368.9013
-     - +368.9013
-     - +9.1042
-     - +9.1042
+     - +366.0013
+     - +366.0012
+     - +9.1066
+     - +9.1066
    * - ``shift``, SS
-     - +838.7008
-     - +838.6998
-     - +30.2718
-     - +30.2718
+     - +836.4989
+     - +836.4979
+     - +31.3321
+     - +31.3321
    * - ``shift``, FF
-     - +917.7865
-     - +917.7862
-     - +9.2837
-     - +9.2837
+     - +916.7588
+     - +916.7576
+     - +9.5247
+     - +9.5247
 
 Both engines read the same figures. Flat timing reads the block alone's
-hold to the last digit shown and differs from it by 0.0010 ps at most in
+hold to the last digit shown and differs from it by 0.0012 ps at most in
 setup. The top's clock reaches each engine's root buffer between 151.6 and
 175.5 ps at SS (102.9 and 120.9 ps at FF), a spread of 24.0 ps where the
 block alone sees 1.4 ps.
@@ -456,48 +465,51 @@ where flat timing derates the engine's clock tree and data path apart. An
 arc that is 20 ps wrong exceeds it, and ``make model-check-bad`` shows this
 with the hold arc of ``m_axis_tready`` moved by 20 ps.
 
-In run 032, 51 of the 52 group slacks agreed within 8 ps, and ``make
-model-check`` failed on the setup of ``s_axis_tdata`` at SS. There the
-model reads -12.14 ps at the top registers where flat timing reads
--0.26 ps, so the model is 11.89 ps pessimistic, on the path from
-``s_axis_tdata[140]`` to ``u_ingress.lane_bank[2]``. The harness's delay
-chains take only about the block's budget, so only the difference of the
-two slacks is compared, not their sign. The harness drives that pin through
-three delay cells and a long top wire, which give it a transition far past
-the 65.7 ps at which the model's setup table for the pin ends, so the arc
-is extrapolated beyond its table and errs on the safe side. The same top
-wire leaves the flat slack near zero.
+The harness's delay chains take only about the block's budget, so only the
+difference of the two slacks is compared, not their sign. In run 034 the
+model check passed in each configuration, with all 52 group slacks within
+8 ps of flat timing. The table gives each one's largest difference, the
+model's slack less the flat slack, so a positive figure means that the
+model reads more slack than flat timing.
 
-.. list-table:: Model less flat slack, run 032
+.. list-table:: Model less flat slack, run 034
    :header-rows: 1
 
-   * - largest difference
+   * - configuration
+     - groups within 8 ps
+     - largest difference
      - port group
      - check
-   * - -11.89 ps (the model pessimistic, over the tolerance)
-     - ``s_axis_tdata``
-     - setup at SS
-   * - +5.39 ps (the model optimistic)
-     - ``s_axis_tready``
+   * - strip
+     - 52 of 52
+     - +6.19 ps
+     - ``scan_out`` on ``core_clk``
      - setup at FF
-   * - +2.98 ps
-     - ``scan_out[15]`` on ``hclk``
-     - hold at SS
+   * - 1.1 GHz grade
+     - 52 of 52
+     - +6.04 ps
+     - ``scan_out`` on ``core_clk``
+     - setup at FF
+   * - 2:1 derivative
+     - 52 of 52
+     - +5.17 ps
+     - ``scan_out`` on ``core_clk``
+     - setup at FF
 
 The setup of ``hresetn`` into ``core_clk`` is left out. That path ends at a
 synchronizer under a bound that ignores clock latency, while the model
 folds the engine's ``core_clk`` latency into the setup arc. The model
-therefore reads it 194.2 ps better than flat timing at SS and 134.3 ps
-better at FF, with flat slack of 746.6 ps at SS and 1,527.2 ps at FF. Its
-hold and its paths to ``hclk`` are compared.
+therefore reads it 206.4 ps better than flat timing at SS and 141.9 ps
+better at FF in the strip, with flat slack of 774.1 ps at SS and 1,541.5 ps
+at FF. Its hold and its paths to ``hclk`` are compared.
 
 You can time the block flat, from the netlist and the SPEF, or with its
-Liberty model. With the model, the probe stream's setup at SS reads about
-12 ps worse than flat timing, so a failure there that is smaller than that
-must be checked flat. Keep the common path pessimism removal on in either
-case. The top's clock spread and its derates fall on the common path.
-Without the credit, the worst hold path inside an engine read -37.6 ps at
-FF in a trial of run 019 on an earlier layout.
+Liberty model. The model was checked to 8 ps, so a port slack read with the
+model that lies within 8 ps of zero, on either side, must be checked flat.
+Keep the common path pessimism removal on in either case. The top's clock
+spread and its derates fall on the common path. Without the credit, the
+worst hold path inside an engine read -37.6 ps at FF in a trial of run 019
+on an earlier layout.
 
 Test
 ----
@@ -508,7 +520,7 @@ chains 0 to 14 on ``core_clk`` and chain 15 on ``hclk``. Their lengths are
 given under Figures. The chains run through ASAP7's scan flip-flop, which
 has only an inverted output, so a chain may invert the pattern. ``make
 scan-sim`` shifts a pattern through every chain and checks it at
-``scan_out``. In run 032 it passed on all 16 chains, and chains 2, 5, 8, 11
+``scan_out``. In run 034 it passed on all 16 chains, and chains 2, 5, 8, 11
 and 14 invert the pattern. The spare flip-flops are in no chain.
 
 Power
@@ -534,7 +546,7 @@ The 2:1 derivative's straps keep the strip's width, pitch and positions from
 the west edge, and run the height of the taller block, so they are fewer and
 longer. The table compares the ``VDD`` and ``VSS`` pin shapes of the two
 abstracts, ``handoff/schedar_hje.lef`` and ``handoff/2to1/schedar_hje.lef``,
-as run 032 wrote them. A strap's x is its west edge.
+as run 034 wrote them. A strap's x is its west edge.
 
 .. list-table::
    :header-rows: 1
@@ -567,8 +579,8 @@ Spare cells
 The block carries 37 groups of 23 spare cells for fixes made in the metal
 layers alone. The groups are placed right after global placement, in a grid
 over the free spans and in the channels above and below each bank column,
-so that every placed cell lies within 25 um of a group's middle (21.3 um at
-most in run 032).
+so that every placed cell lies within 25 um of a group's middle (21.4 um at
+most in run 034).
 
 .. list-table::
    :header-rows: 1
@@ -640,7 +652,7 @@ every layout stage, and the unused cell's output is left open. A change in
 the metal layers alone can therefore give a new revision by moving a bit
 to the other cell of its pair (for example bit 0 to its high cell for
 revision 5). Move every pin on the bit's net, since bits 0, 1 and 2 each
-drive two inputs in the routed netlist of run 032.
+drive two inputs in the routed netlist of run 034.
 
 Revision 4
 ----------
@@ -684,7 +696,7 @@ and the revision number of release 1.2.
        ended, depending on the ``hclk`` phase and the wire delay of the
        crossing
      - the change stays discarded (none of 500 revived by ``make
-       crossing-sim`` in run 032), because the acknowledge runs its
+       crossing-sim`` in run 034), because the acknowledge runs its
        handshake to the end through a core reset
    * - an error event just before a core reset
      - can be lost, so its ``ERROR`` bit is never set
@@ -702,7 +714,7 @@ and the revision number of release 1.2.
        generated again from revision 4's netlist
    * - timing models, standalone SDCs, netlist and SPEF
      - release 1.2's layout (revision 3 changed its metal)
-     - revision 4's layout of run 032, with revision 3's arcs as described
+     - revision 4's layout of run 034, with revision 3's arcs as described
        below the table
    * - clock arrivals at the registers
      - release 1.2's layout
@@ -715,7 +727,7 @@ and the revision number of release 1.2.
      - release 1.2's places (revision 3 used 18 spares)
      - new places, no spare used
 
-The timing groups of run 032's models were compared at each corner with
+The timing groups of run 034's models were compared at each corner with
 revision 3's models in ``handoff/eco/`` by a one-off script outside the
 flow. Both carry the same
 845 pins with the same directions and the same 1,466 timing groups, each
@@ -764,15 +776,15 @@ What differs for the chip:
      - ``handoff/1g1/``, written from the grade's SDCs at 909 ps
    * - ``core_clk`` mean arrival at the registers, SS / FF
      - under Figures
-     - 250.0 / 170.8 ps
+     - 238.5 / 162.0 ps
    * - ``core_clk`` insertion delay from the models' clock tree arcs at the
        smallest input transition, earliest to latest of the rising and
        falling arcs, SS / FF
      - under Figures
-     - 210.9 to 285.8 ps / 144.2 to 199.4 ps
+     - 205.2 to 274.1 ps / 139.7 to 188.5 ps
    * - ``hclk`` mean arrival at the registers, SS / FF
      - under Figures
-     - 56.4 / 36.5 ps
+     - 57.3 / 36.8 ps
    * - scan chains
      - under Figures
      - the strip's lengths, in an order of its own
@@ -782,32 +794,30 @@ What differs for the chip:
        none used
    * - power at the bench workload
      - under Figures
-     - 107.9 mW
+     - 108.0 mW
    * - static drop, block share, VDD / VSS
      - under Figures
-     - 1.19% / 1.19%
+     - 1.03% / 1.13%
 
-Timing of the grade at sign-off (run 032): setup +14.5 ps at SS in
+Timing of the grade at sign-off (run 034): setup +9.0 ps at SS in
 ``func``, hold +9.1 ps at FF in both modes and no data transition over
-90 ps (82.4 ps at SS). Sign-off gave **SIGNOFF PASS** with 30 checks
+90 ps (80.5 ps at SS). Sign-off gave **SIGNOFF PASS** with 30 checks
 passed, ``rebuilt`` and ``frozen`` among them. Each standalone SDC gave the
 project's slacks within 0.0003 ps in ``func`` and 0.0010 ps in ``shift``.
 
 The project's clock report of the grade reads ``core_clk`` at its sinks at
-SS from 248.5 to 301.1 ps, late and derated, a skew of 52.6 ps, with the
-SRAM clock pins from 256.4 to 295.5 ps. Its worst clock transitions are
-59.1 ps at SS and 51.2 ps at FF on ``core_clk`` and 31.1 ps and 21.0 ps on
+SS from 242.8 to 289.8 ps, late and derated, a skew of 47.0 ps, with the
+SRAM clock pins from 251.2 to 267.8 ps. Its worst clock transitions are
+55.4 ps at SS and 47.8 ps at FF on ``core_clk`` and 26.8 ps and 15.4 ps on
 ``hclk``, none over 60 ps. It failed on the trunk wire below M6 alone, as
-for the strip (52.4 um on 284 nets, in 3,959 pieces of at most 0.228 um).
+for the strip (44.9 um on 246 nets, in 3,467 pieces of at most 0.228 um).
 A flat harness of two grade engines read the paths inside the engines as
-the block alone within 0.0023 ps, and the grade's Liberty model agreed with
-flat timing within 8 ps in all 52 port groups. The largest difference is
-on the setup of ``s_axis_tdata`` at SS, where the model reads 7.17 ps
-worse than flat timing.
+the block alone within 0.0038 ps, and the grade's Liberty model agreed with
+flat timing within 8 ps in all 52 port groups, as given under Flat timing.
 
-The grade's worst setup path is a stream input: ``s_axis_tdata[131]`` into
-``u_ingress.lane_bank[3]`` leaves +14.5 ps at SS, so a probe stream that
-reaches the pins more than 14.5 ps after its 363.6 ps budget would miss.
+The grade's worst setup path is a stream input: ``s_axis_tdata[159]`` into
+``u_ingress.lane_bank[3]`` leaves +9.0 ps at SS, so a probe stream that
+reaches the pins more than 9.0 ps after its 363.6 ps budget would miss.
 Take the clock arrivals above into the chip's own tree, as for the strip.
 
 The 2:1 derivative
@@ -919,10 +929,10 @@ What differs for the chip:
      - ``handoff/2to1/``, at 1.0 GHz on the derivative's layout
    * - ``core_clk`` minimum period of the SS model
      - under Timing models
-     - 912.7 ps
+     - 894.6 ps
    * - clock gates in the routed netlist
-     - 209, with 151 copies of 50 gates
-     - 238, with 180 copies of 56 gates
+     - 202, with 144 copies of 54 gates
+     - 234, with 176 copies of 54 gates
    * - scan chains
      - under Figures
      - the strip's lengths, in an order of its own
@@ -942,34 +952,35 @@ The six standalone SDCs are written at 1.0 GHz (``core_clk`` at 1,000 ps and
 ``hclk`` at 2,500 ps in ``func``, both at 10 ns in ``shift``). They equal
 the strip's files but for their headers and the port delays, which hold
 the clock arrivals of the derivative's layout. The clock reaches the
-registers about 30 ps earlier at SS than in the strip, so a chip tree
+registers about 33 ps earlier at SS than in the strip, so a chip tree
 balanced for the strip must be balanced again for the derivative. The mean
 arrivals and the insertion delays are given under Figures.
 
 The project's clock report of the derivative failed on the trunk wire
 below M6 alone, as for the strip, and its figures stand under Figures. A
 flat harness of two derivative engines read the paths inside the engines as
-the block alone within 0.0013 ps, and the derivative's Liberty model agreed
-with flat timing within 8 ps in all 52 port groups (6.40 ps at most, the
-model pessimistic on the setup of ``scan_out`` on ``core_clk`` at SS).
+the block alone within 0.0015 ps, and the derivative's Liberty model agreed
+with flat timing within 8 ps in all 52 port groups, as given under Flat
+timing.
 
 The worst setup path of the derivative is a stream input.
-``s_axis_tkeep[36]`` into ``u_ingress.beat_malformed`` leaves +63.6 ps at
-SS, so a probe stream that reaches the pins more than 63.6 ps after its
+``s_axis_tkeep[27]`` into ``u_ingress.beat_malformed`` leaves +96.5 ps at
+SS, so a probe stream that reaches the pins more than 96.5 ps after its
 400 ps budget would miss.
 
 Figures
 -------
 
-These figures are from run 032, the release run of 1.6, which built commit
-``074fa06`` in a clean clone with ``make signoff SIGNOFF_ARGS=--record``. It
-built the strip's layout and views from the source folders and signed them
-off: **SIGNOFF PASS** with 30 checks passed, ``rebuilt`` among them, so the
-rebuilt views equal those in ``handoff/``. The record check did not compare,
-since ``--record`` wrote the figures into ``runs/signoff.csv``. The project's
-clock report failed on the trunk wire below M6 alone, as described under
-Clocks and resets, ``make model-check`` failed as described under Flat
-timing, and the other own checks passed.
+These figures are from run 034, the release run of 1.7, which built commit
+``50e7025`` in a clean clone with ``make signoff SIGNOFF_ARGS=--record``,
+and the 2:1 derivative in a second clean clone with ``make signoff-2to1
+SIGNOFF_ARGS=--record``. It built the strip's layout and views from the
+source folders and signed them off: **SIGNOFF PASS** with 30 checks
+passed, ``rebuilt`` among them, so the rebuilt views equal those in
+``handoff/``. The record check did not compare, since ``--record`` wrote
+the figures into ``runs/signoff.csv``. The project's clock report failed on
+the trunk wire below M6 alone, as described under Clocks and resets, and
+the other own checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -983,68 +994,68 @@ timing, and the other own checks passed.
      -
      - the abstract
    * - ``core_clk`` mean arrival at the registers
-     - 225.9 ps
-     - 153.1 ps
+     - 235.2 ps
+     - 158.9 ps
      - sign-off
    * - ``hclk`` mean arrival at the registers
-     - 61.3 ps
-     - 39.0 ps
+     - 63.7 ps
+     - 40.4 ps
      - sign-off
    * - ``core_clk`` insertion delay, earliest to latest sink
-     - 192.1 to 263.6 ps
-     - 131.3 to 187.5 ps
+     - 206.2 to 256.2 ps
+     - 137.4 to 175.8 ps
      - the models' clock tree arcs
    * - ``hclk`` insertion delay, earliest to latest sink
-     - 44.3 to 52.3 ps
-     - 30.1 to 33.5 ps
+     - 45.5 to 53.5 ps
+     - 31.1 to 34.9 ps
      - the models' clock tree arcs
    * - ``core_clk`` at every sink, late and derated, and skew
-     - 227.4 to 278.9 ps, 51.5 ps (limit 80 ps)
+     - 242.1 to 272.9 ps, 30.8 ps (limit 80 ps)
      -
      - the project's clock report
    * - ``core_clk`` SRAM clock pins, late and derated
-     - 233.0 to 278.9 ps
+     - 246.4 to 267.1 ps
      -
      - the project's clock report
    * - ``core_clk`` worst clock transition, pins over 60 ps
-     - 53.8 ps, none
-     - 47.5 ps, none
+     - 52.1 ps, none
+     - 45.9 ps, none
      - the project's clock report
    * - ``hclk`` worst clock transition, pins over 60 ps
-     - 26.6 ps, none
-     - 16.8 ps, none
+     - 28.6 ps, none
+     - 16.6 ps, none
      - the project's clock report
    * - ``core_clk`` trunk wire below M6
-     - 48.7 um of 8,443 um, on 276 nets, in 3,935 pieces of at most
-       0.234 um, at most 1.12 um on a net
+     - 48.4 um of 7,947 um, on 256 nets, in 3,693 pieces of at most
+       0.252 um, at most 0.94 um on a net
      -
      - the project's clock report
    * - worst setup slack, ``func``
-     - +46.1 ps
-     - +282.9 ps
+     - +40.2 ps
+     - +284.7 ps
      - sign-off
    * - worst setup slack, ``func``, on the hand-off parasitics
-     - +44.9 ps
-     - +282.9 ps
+     - +39.5 ps
+     - +285.2 ps
      - ``make standalone-sdc-check``
    * - worst hold slack, ``func``, on the hand-off parasitics
-     - +24.3 ps
-     - +8.82 ps
+     - +27.0 ps
+     - +9.06 ps
      - ``make standalone-sdc-check``
    * - worst hold slack, both modes
-     - +24.3 ps
-     - +8.77 ps
+     - +27.0 ps
+     - +8.61 ps
      - sign-off
    * - pins over the 90 ps slew limit, worst slew
-     - none, 81.0 ps
-     - none, 65.3 ps
+     - none, 73.9 ps
+     - none, 64.6 ps
      - sign-off's slew reports
    * - static IR drop, block share
-     - 0.87% (6.1 mV) on ``VDD``, 1.13% (7.9 mV) on ``VSS``
+     - 1.05% (7.3 mV) on ``VDD``, 1.14% (8.0 mV) on ``VSS``
      -
      - sign-off
    * - power at the bench workload
-     - 98.1 mW
+     - 97.9 mW
      -
      - sign-off
    * - scan chain lengths
@@ -1053,17 +1064,17 @@ timing, and the other own checks passed.
      -
      - the scan stitch report
    * - standalone SDCs against the project's, largest slack gap of 1,693
-     - 0.0002 ps (``func``), 0.0010 ps (``shift``)
-     - 0.0002 ps (``func``), 0.0010 ps (``shift``)
+     - 0.0002 ps (``func``), 0.0005 ps (``shift``)
+     - 0.0002 ps (``func``), 0.0005 ps (``shift``)
      - ``make standalone-sdc-check``
 
-The 2:1 derivative's figures are from run 032 as well, which built its
+The 2:1 derivative's figures are from run 034 as well, which built its
 layout and views from the source folders and signed them off:
 **SIGNOFF PASS** with 29 checks passed, ``rebuilt`` among them. Its own
 checks passed but the project's clock report, which failed on the trunk
 wire below M6 alone.
 
-.. list-table:: The 2:1 derivative, run 032
+.. list-table:: The 2:1 derivative, run 034
    :header-rows: 1
 
    * - figure
@@ -1075,68 +1086,68 @@ wire below M6 alone.
      -
      - the abstract
    * - ``core_clk`` mean arrival at the registers
-     - 196.2 ps
-     - 132.7 ps
+     - 201.9 ps
+     - 135.9 ps
      - sign-off
    * - ``hclk`` mean arrival at the registers
-     - 63.8 ps
-     - 40.4 ps
+     - 59.9 ps
+     - 38.2 ps
      - sign-off
    * - ``core_clk`` insertion delay, earliest to latest sink
-     - 168.9 to 207.4 ps
-     - 115.8 to 142.8 ps
+     - 171.3 to 220.6 ps
+     - 115.2 to 153.1 ps
      - the models' clock tree arcs
    * - ``hclk`` insertion delay, earliest to latest sink
-     - 45.4 to 52.7 ps
-     - 31.2 to 34.4 ps
+     - 40.6 to 47.4 ps
+     - 28.2 to 32.0 ps
      - the models' clock tree arcs
    * - ``core_clk`` at every sink, late and derated, and skew
-     - 204.3 to 225.4 ps, 21.1 ps (limit 80 ps)
+     - 207.5 to 241.3 ps, 33.8 ps (limit 80 ps)
      -
      - the project's clock report
    * - ``core_clk`` SRAM clock pins, late and derated
-     - 214.0 to 225.4 ps
+     - 212.6 to 241.3 ps
      -
      - the project's clock report
    * - ``core_clk`` worst clock transition, pins over 60 ps
-     - 52.7 ps, none
-     - 44.5 ps, none
+     - 54.3 ps, none
+     - 44.6 ps, none
      - the project's clock report
    * - ``hclk`` worst clock transition, pins over 60 ps
-     - 30.3 ps, none
-     - 17.7 ps, none
+     - 30.6 ps, none
+     - 17.6 ps, none
      - the project's clock report
    * - ``core_clk`` trunk wire below M6
-     - 46.2 um of 4,638 um, on 289 nets, in 3,535 pieces of at most
-       0.147 um, at most 0.90 um on a net
+     - 66.8 um of 13,635 um, on 366 nets, in 5,032 pieces of at most
+       0.225 um, at most 0.97 um on a net
      -
      - the project's clock report
    * - worst setup slack, ``func``
-     - +63.6 ps
-     - +303.3 ps
+     - +96.5 ps
+     - +314.8 ps
      - sign-off
    * - worst setup slack, ``func``, on the hand-off parasitics
-     - +62.9 ps
-     - +303.6 ps
+     - +95.0 ps
+     - +315.7 ps
      - ``make standalone-sdc-check``
    * - worst hold slack, ``func``, on the hand-off parasitics
-     - +26.3 ps
-     - +8.71 ps
+     - +27.3 ps
+     - +9.04 ps
      - ``make standalone-sdc-check``
    * - worst hold slack, both modes
-     - +26.3 ps
-     - +8.38 ps
+     - +27.3 ps
+     - +8.64 ps
      - sign-off
    * - pins over the 90 ps slew limit, worst slew
-     - none, 72.9 ps
-     - none, 63.3 ps
+     - none, 75.0 ps
+     - none, 52.6 ps
      - sign-off's slew reports
    * - static IR drop, block share, every M9 strap ideal
-     - 0.95% (6.6 mV) on ``VDD``, 1.08% (7.6 mV) on ``VSS``
+     - 0.87% (6.1 mV) on ``VDD``, 1.56% (10.9 mV) on ``VSS``
      -
      - sign-off
    * - power at the bench workload
-     - 96.9 mW
+     - 97.5 mW
      -
      - sign-off
    * - scan chain lengths
@@ -1145,8 +1156,8 @@ wire below M6 alone.
      -
      - the scan stitch report
    * - standalone SDCs against the project's, largest slack gap of 1,693
-     - 0.0002 ps (``func``), 0.0010 ps (``shift``)
-     - 0.0002 ps (``func``), 0.0010 ps (``shift``)
+     - 0.0001 ps (``func``), 0.0005 ps (``shift``)
+     - 0.0001 ps (``func``), 0.0001 ps (``shift``)
      - ``make standalone-sdc-check``
 
 Not checked
@@ -1157,13 +1168,12 @@ Not checked
 * Whether the models' arcs include the clock uncertainty of the constraints.
 * The ``shift`` mode has no Liberty model, and the models were compared
   with flat timing at SS and FF only, not at TT.
-* The strip's model against flat timing with ``s_axis_tdata`` driven
-  within the range of the model's setup table, which the harness exceeds
-  as described under Flat timing.
+* Whether the harness drives each engine pin at a slew within the range
+  of the model's tables. The model check compares slacks alone.
 * Flat timing of more than two engines, of engines placed apart or on
   clock branches that differ, and of top wire at the engines' pins.
 * The spread of the wires between corners. The kit has one set of
-  extraction rules, so run 032's SPEF files of the three corners are the
+  extraction rules, so run 034's SPEF files of the three corners are the
   same but for their headers, and sign-off's corners share one set of rules
   too.
 * Fixes with spare cells on revision 4's layouts. No spare of the strip,
