@@ -303,7 +303,7 @@ placement blockage, because rows there get no tap.
 
 Every port but the two clocks and the unread inputs has a buffer of its own,
 fixed before global placement in the free site nearest its pin (within
-1.8 um of the pin's middle) and kept through every repair, so that the wire
+2 um of the pin's middle) and kept through every repair, so that the wire
 between the pin and its first or last cell stays short. The timing model
 then gives each input pin little more than the buffer's own 0.53 fF (at
 most 0.92 fF on ``s_axis_tdata`` at SS in run 034).

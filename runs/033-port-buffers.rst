@@ -50,6 +50,9 @@ kept through every repair. The placement summary reads:
 
    port buffers: 472 inputs and 341 outputs fixed beside their pins, the farthest 1.77 um from its pin (reach 5 um)
 
+The grade's reads the same, and the derivative's farthest buffer stands
+1.97 um from its pin.
+
 The 84 outputs that synthesis already drives through a BUFx2 alone keep
 that buffer, fixed in the same way.
 

@@ -5,8 +5,9 @@ Commands: in a clean clone of commit ``50e7025`` beside the locked limits,
 with a bare environment (``env -i PATH=/usr/local/bin:/usr/bin:/bin
 HOME=...``), ``make signoff SIGNOFF_ARGS=--record``, which built and signed
 off the strip and the 1.1 GHz grade with their own checks in 89 min 41 s
-and was then stopped at its derivative step; and in a second clean clone of
-the same commit, started 73 minutes later beside it, ``make signoff-2to1
+and was then stopped at its derivative step, which the second clone had
+already run; and in a second clean clone of the same commit, started 73
+minutes after the first beside it, ``make signoff-2to1
 SIGNOFF_ARGS=--record`` (31 min 21 s), which built and signed off the 2:1
 derivative with its own checks. Each clone wrote its configurations' rows
 of ``runs/signoff.csv``, committed after the run.
@@ -21,7 +22,9 @@ rebuilt check on one line:
 The committed spare list had been written by the working build before the
 run number changed, so its header named run 032. That start was stopped,
 the list was taken from its build (commit ``50e7025``), and the release ran
-again. Its strip layout was the same as the second start's.
+again. Its strip layout was the same as the second start's. The picture
+below is of working run 033's derivative, whose final DEF the release
+rebuilt byte for byte.
 
 .. image:: 034-derivative.png
    :alt: Routed layout of the 2:1 derivative in release 1.5's outline: four slices of 57 um with a tag bank and a stack of two key banks each, the west column, the north and south channels, the 35 spare groups and the core_clk trunk
@@ -63,8 +66,8 @@ Figures
      - +9.1 / +9.1 ps
      - +8.6 / +8.6 ps
    * - worst data transition, SS
-     - 74.0 ps
-     - 80.6 ps
+     - 73.9 ps
+     - 80.5 ps
      - 75.0 ps
    * - worst clock pin, SS / FF (clock report)
      - 52.1 / 45.9 ps
