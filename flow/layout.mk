@@ -37,9 +37,16 @@ $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/1_floorplan.def &: $$(LAYOUT_NETLIST
 
 place: $(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/place.png
 
+# A placement whose registers stray from their clock gates' groups is dropped, and the stage places again with the
+# gates' output nets weighted (flow/place.tcl)
 $(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/2_place.def $(LAYOUT_DIR)/2_place.v &: $(LAYOUT_DIR)/1_floorplan.odb $$(LAYOUT_SDC) \
     $$(CLOCK_LAYERS) $(LAYOUT_COMMON) flow/place.tcl
+	@rm -f $(LAYOUT_DIR)/place_gate_nets.request $(LAYOUT_DIR)/place_weighted.log
 	$(call LAYOUT_STAGE,place)
+	@if [ -f $(LAYOUT_DIR)/place_gate_nets.request ]; then \
+	  echo "layout: place again, the clock gates' output nets weighted"; \
+	  $(LAYOUT_ENV) PLACE_GATE_NETS_WEIGHTED=1 $(PNR_RUN) flow/place.tcl > $(LAYOUT_DIR)/place_weighted.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/place_weighted.log; exit 1; }; fi
 	@cat $(LAYOUT_DIR)/reports/place_summary.rpt
 
 # Draw the placement
@@ -375,16 +382,19 @@ check-floorplan-outline-bad: $(LAYOUT_DIR)/2_place.def
 # Flow through placement for CI, failing on what the tool reports
 # A constraint that matches nothing, an unconstrained or unclocked endpoint, an illegal placement or an open
 # supply net each stops it, and so does a report that is missing.
+# The placement's log is the second placement's where the stage placed again
 ci-place: $(LAYOUT_DIR)/2_place.def check-floorplan check-floorplan-bad
-	@for log in floorplan place; do \
+	@place=place; test ! -f $(LAYOUT_DIR)/place_gate_nets.request || place=place_weighted; \
+	for log in floorplan $$place; do \
 	  test -s $(LAYOUT_DIR)/$$log.log || { echo "ci-place: no $$log log"; exit 1; }; \
 	  if grep -E "\[ERROR|\[WARNING STA-[0-9]+\] .*(not found|does nothing)" $(LAYOUT_DIR)/$$log.log; then \
 	    echo "ci-place: $$log.log reports the lines above"; exit 1; fi; done
 	@test -f $(LAYOUT_DIR)/reports/place_check_setup.rpt || { echo "ci-place: no check_setup report"; exit 1; }
 	@if [ -s $(LAYOUT_DIR)/reports/place_check_setup.rpt ]; then head -n 20 $(LAYOUT_DIR)/reports/place_check_setup.rpt; \
 	  echo "ci-place: check_setup is not clean"; exit 1; fi
-	@for net in VDD VSS; do \
-	  grep -q "All shapes on net $$net are connected" $(LAYOUT_DIR)/place.log \
+	@place=place; test ! -f $(LAYOUT_DIR)/place_gate_nets.request || place=place_weighted; \
+	for net in VDD VSS; do \
+	  grep -q "All shapes on net $$net are connected" $(LAYOUT_DIR)/$$place.log \
 	    || { echo "ci-place: supply net $$net is not shown connected"; exit 1; }; done
 	@test ! -s $(LAYOUT_DIR)/reports/place_legality.rpt || { echo "ci-place: illegal placement"; exit 1; }
 	@echo "ci-place: passed"

@@ -145,8 +145,102 @@ scan_port_buffers
 set port_buffer_summary [place_port_buffers]
 puts $port_buffer_summary
 
+# Weight each clock gate's output net in placement
+proc weight_clock_gate_nets {weight} {
+  set nets 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      [$output getNet] setWeight $weight
+      incr nets
+    }
+  }
+  if {$nets == 0} {
+    error "no clock gate output net to weight"
+  }
+  return $nets
+}
+
+# Share, in percent, of the registers behind clock gates that lie more than clock_gate_stray_distance across the
+# strip from the middle of their group, each gate's registers grouped along the strip as the clock tree stage groups
+# them for the gate's copies
+proc gated_register_scatter {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr {round($::clock_gate_group_span * $dbu)}]
+  set reach [expr {$::clock_gate_stray_distance * $dbu}]
+  set registers 0
+  set strays 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set places {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend places [[$iterm getInst] getLocation]
+      }
+    }
+    set groups {}
+    set group {}
+    foreach place [lsort -integer -index 0 $places] {
+      if {[llength $group] > 0 && [lindex $place 0] - [lindex $group 0 0] > $span} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $place
+    }
+    lappend groups $group
+    foreach group $groups {
+      set ys [lsort -integer [lmap place $group {lindex $place 1}]]
+      set middle [lindex $ys [expr {[llength $ys] / 2}]]
+      foreach y $ys {
+        incr registers
+        if {abs($y - $middle) > $reach} {
+          incr strays
+        }
+      }
+    }
+  }
+  if {$registers == 0} {
+    error "no register behind a clock gate to measure"
+  }
+  return [expr {100.0 * $strays / $registers}]
+}
+
+# On the second placement of the stage, weight the gates' output nets (see below)
+set gate_nets_weighted [expr {[setting_from_env PLACE_GATE_NETS_WEIGHTED 0] eq "1"}]
+if {$gate_nets_weighted} {
+  set weighted_gate_nets [weight_clock_gate_nets $clock_gate_net_weight]
+  puts "Weighted $weighted_gate_nets clock gate output nets by $clock_gate_net_weight"
+}
+
 # Place for timing with ideal clocks
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# See that the registers behind each clock gate stay together across the strip
+# Placement counts a gate's output net as one net among thousands, so the registers behind a gate can follow their
+# data in clumps of a few. The tree then gives every clump a leaf of its own below the gate's copy, and each leaf
+# brings trunk pins, each with a via stack that has short offsets below M6. Where more than clock_gate_scatter_limit
+# of the gated registers stray, this placement is dropped and the stage places again from the floorplan with each
+# gate's output net weighted clock_gate_net_weight times (flow/layout.mk); a placement that still scatters stops the
+# stage.
+set gate_scatter [gated_register_scatter]
+set gate_scatter_summary [format "registers behind clock gates over %g um across the strip from their group's\
+  middle: %.1f%% (limit %g%%), %s" $clock_gate_stray_distance $gate_scatter $clock_gate_scatter_limit \
+  [expr {$gate_nets_weighted ? "the gates' output nets weighted $clock_gate_net_weight times" : "no net weighted"}]]
+puts $gate_scatter_summary
+if {$gate_scatter > $clock_gate_scatter_limit} {
+  if {$gate_nets_weighted} {
+    error "the registers behind the clock gates still scatter with the gates' nets weighted: $gate_scatter_summary"
+  }
+  set request [open $layout_dir/place_gate_nets.request w]
+  puts $request $gate_scatter_summary
+  close $request
+  puts "Placement dropped: placing again with the clock gates' output nets weighted"
+  exit
+}
 
 # Stitch the chains by location
 scan_stitch_chains
@@ -314,4 +408,5 @@ puts $summary [format "utilization: %.1f%% (cells %.0f um2, macros %.0f um2, cor
 puts $summary [format "spares: %d cells in %d groups, %.1f um2 of the cells; %.1f%% without them" \
   $spare_count $spare_groups $spare_area [expr {100 * ($cell_area - $spare_area + $macro_area) / $core_area}]]
 puts $summary $port_buffer_summary
+puts $summary $gate_scatter_summary
 close $summary

@@ -142,6 +142,16 @@ set sync_first_stage_pattern *first_stage*
 # Placement
 set place_density 0.62
 set place_seed 1
+# Registers behind a clock gate that lie more than 30 um across the strip from the middle of their group, as the
+# clock tree stage groups them, stray from the leaves that the tree gives the group. The strip's, the 1.1 GHz
+# grade's and the 2:1 derivative's placements on seeds 2 to 4 left 2.0 to 3.6% of them astray, the derivative's on
+# seed 1 17.1%, whose tree came out with 815 buffers against 469 to 485 and 1,431 trunk pins against 1,004 to 1,037.
+# Placed again with the gates' output nets weighted 16 times, that design left none astray and 715 trunk pins;
+# weights of 8 and 12 still left 11.6% and 13.7% astray (1,100 and 975 trunk pins), and 16 on every placement
+# overflowed global routing in the strip and the grade (run 035).
+set clock_gate_stray_distance 30
+set clock_gate_scatter_limit 10
+set clock_gate_net_weight 16
 set repair_slew_margin 10
 set repair_cap_margin 10
 set repair_setup_margin 0
