@@ -29,7 +29,7 @@ HARNESS_RECORD_NAME := schedar_hje_2to1
 
 # Hand-off views, each naming the derivative's run in its header
 HANDOFF_DIR := $(GRADE_BUILD)/handoff
-HANDOFF_RUN := 034
+HANDOFF_RUN := 036
 HANDOFF_RUN_SOURCE := HANDOFF_RUN in grades/2to1/grade.mk
 HANDOFF_COMMITTED_DIR := handoff/2to1
 
