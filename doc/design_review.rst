@@ -547,6 +547,20 @@ revision 4's layouts.
        the far pins.
      - the clock report's clock pin check at SS and FF (``make
        clock-report``) in all three configurations
+   * - 51
+     - The clock tree stage groups each gate's registers along the strip
+       alone. On one placement of the 2:1 derivative, 17.1% of the gated
+       registers lay more than 30 um across the strip from the middle of
+       their group, in clumps of a few down the slice channels; the tree
+       gave each clump its own leaf, 815 buffers in all against 469 to 485
+       on other placements, and 66.8 um of trunk wire below M6 against
+       46.2 um before.
+     - moderate
+     - The placement stage measures that share, and above 10% places again
+       with each gate's output net weighted 16 times; a placement that
+       still passes 10% stops the stage.
+     - the trunk item of the clock report (``make clock-report``) in the
+       derivative; the share in each placement summary
 
 The review of the derivative's plan also noted, as a minor point, that the
 key return does not get shorter at 2:1 unless the compare sits next to the

@@ -370,7 +370,14 @@ its fields lies near the slice that reads it. The clock tree stage therefore
 copies every gate once for each group of its registers within 35 um along
 the strip, with the gate's clock, enable and test enable, and places the copy
 at the group's median. The 58 gates of the RTL become 215, and the gated
-registers arrive with the ungated ones (run 014). The trunk nets, from the
+registers arrive with the ungated ones (run 014). Placement can also scatter
+an entry's registers across the strip in clumps of a few, and the tree then
+gives each clump a leaf of its own below the gate's copy, with the trunk
+pins that each leaf brings. The placement stage therefore measures the share
+of gated registers that lie more than 30 um across the strip from the middle
+of their group. Where that share passes 10%, it places again from the
+floorplan with each gate's output net weighted 16 times, and a placement
+that still passes it stops the stage. The trunk nets, from the
 root to the last buffer level, have double width and spacing and are held to
 M6 and M7 net by net, because the routers' clock layer range leaves out the
 nets that reach a clock gate.
