@@ -369,8 +369,9 @@ registers, and placement spreads an entry over up to 250 um, because each of
 its fields lies near the slice that reads it. The clock tree stage therefore
 copies every gate once for each group of its registers within 35 um along
 the strip, with the gate's clock, enable and test enable, and places the copy
-at the group's median. The 58 gates of the RTL become 215, and the gated
-registers arrive with the ungated ones (run 014). Placement can also scatter
+at the group's median. The 58 gates of the RTL become 202 in the strip,
+203 in the grade and 127 in the derivative, and the gated registers arrive
+with the ungated ones (run 014). Placement can also scatter
 an entry's registers across the strip in clumps of a few, and the tree then
 gives each clump a leaf of its own below the gate's copy, with the trunk
 pins that each leaf brings. The placement stage therefore measures the share
