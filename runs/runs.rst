@@ -360,6 +360,26 @@ macros add 11,236 um2.
      - 0
      - 8,339
      - 54,541
+   * - 035 gate scatter working
+     - ``331c20e`` to ``907e3c8``
+     - sign-off of the derivative (slack and electrical) and its model check (derivative figures)
+     - +50.3
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 8,254
+     - 54,281
+   * - 036 release 1.8
+     - ``80e78d9``
+     - sign-off, the strip, the grade and the derivative (derivative figures)
+     - +50.3
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 8,254
+     - 54,281
 
 Instance counts leave out filler and decap cells. The count that set
 ``LANES`` is the first synthesis at each value (32,221 instances at

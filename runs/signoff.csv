@@ -49,19 +49,19 @@ schedar_hje_2to1,bench_miss_probes_per_lane_cycle,0.8392
 schedar_hje_2to1,bench_probes_per_lane_cycle,0.7509
 schedar_hje_2to1,bench_workload_probe_end_ns,13870.5
 schedar_hje_2to1,bench_workload_probe_start_ns,2960.1
-schedar_hje_2to1,cell_area_um2,8328.02
+schedar_hje_2to1,cell_area_um2,8253.88
 schedar_hje_2to1,core_area_um2,34013.5
 schedar_hje_2to1,die_area_um2,34863.3
 schedar_hje_2to1,excepted_endpoints,438
 schedar_hje_2to1,exceptions,12
-schedar_hje_2to1,hold_slack_ns,0.008639
+schedar_hje_2to1,hold_slack_ns,0.009087
 schedar_hje_2to1,max_delays_ns,8.25
 schedar_hje_2to1,period_ns,1
-schedar_hje_2to1,power_mw,97.4678
-schedar_hje_2to1,setup_slack_ns,0.096505
+schedar_hje_2to1,power_mw,97.3272
+schedar_hje_2to1,setup_slack_ns,0.050302
 schedar_hje_2to1,synth_cells,32857
-schedar_hje_2to1,timed_endpoints,48778
-schedar_hje_2to1,wire_length_um,468601
+schedar_hje_2to1,timed_endpoints,48564
+schedar_hje_2to1,wire_length_um,488982
 schedar_hje_eco,bench_build_inserts_per_cycle,0.9369
 schedar_hje_eco,bench_cycles,23803
 schedar_hje_eco,bench_first_match_latency_max,8
