@@ -88,10 +88,11 @@ committed.
 The abstract, the pin list, the timing models and the constraints begin
 with a header that names their generator and the run that made them. The
 spare list names its generator, its run and the routed layout that it was
-read from. The views of all three configurations name run 034, the release
-run of 1.7, which made every figure in these notes that names no other run,
-as described under Figures. They were written before that run, and it
-rebuilt each of them byte for byte.
+read from. The views of the strip and the grade name run 034, the release
+run of 1.7, and those of the 2:1 derivative name run 036, the release run
+of 1.8. These two runs made every figure in these notes that names no other
+run, as described under Figures. Each view was written before the run that
+it names, and that run rebuilt it byte for byte.
 
 Sign-off's rebuilt check compares a rebuild with the files in ``handoff/``.
 A timing model may differ by 1% or 0.5 ps in any figure, and every other
@@ -210,9 +211,10 @@ pins touch the block edge and are reached from outside.
 Every signal pin but the two clocks and the 30 inputs that the block does
 not read (``htrans[0]`` and ``hwdata[31:3]``) leads to or comes from one
 buffer placed beside it, at most 1.77 um from the pin in the strip and the
-grade and 1.97 um in the 2:1 derivative (run 034). An input pin's
+grade (run 034) and 1.97 um in the 2:1 derivative (run 036). An input pin's
 capacitance is therefore that buffer's input and a short wire, at most
-0.92 fF on ``s_axis_tdata`` in the SS models of run 034.
+0.92 fF on ``s_axis_tdata`` in the SS models of run 034 and the
+derivative's SS model of run 036.
 
 Clocks and resets
 -----------------
@@ -466,13 +468,14 @@ arc that is 20 ps wrong exceeds it, and ``make model-check-bad`` shows this
 with the hold arc of ``m_axis_tready`` moved by 20 ps.
 
 The harness's delay chains take only about the block's budget, so only the
-difference of the two slacks is compared, not their sign. In run 034 the
-model check passed in each configuration, with all 52 group slacks within
-8 ps of flat timing. The table gives each one's largest difference, the
-model's slack less the flat slack, so a positive figure means that the
-model reads more slack than flat timing.
+difference of the two slacks is compared, not their sign. The model check
+passed in each configuration, in run 034 for the strip and the grade and in
+run 036 for the derivative, with all 52 group slacks within 8 ps of flat
+timing. The table gives each one's largest difference, the model's slack
+less the flat slack, so a positive figure means that the model reads more
+slack than flat timing.
 
-.. list-table:: Model less flat slack, run 034
+.. list-table:: Model less flat slack, runs 034 and 036
    :header-rows: 1
 
    * - configuration
@@ -492,9 +495,9 @@ model reads more slack than flat timing.
      - setup at FF
    * - 2:1 derivative
      - 52 of 52
-     - +5.17 ps
-     - ``scan_out`` on ``core_clk``
-     - setup at FF
+     - -5.73 ps
+     - ``s_axis_tvalid``, ``s_axis_tlast`` and ``s_axis_tkeep``
+     - hold at SS
 
 The setup of ``hresetn`` into ``core_clk`` is left out. That path ends at a
 synchronizer under a bound that ignores clock latency, while the model
@@ -546,7 +549,7 @@ The 2:1 derivative's straps keep the strip's width, pitch and positions from
 the west edge, and run the height of the taller block, so they are fewer and
 longer. The table compares the ``VDD`` and ``VSS`` pin shapes of the two
 abstracts, ``handoff/schedar_hje.lef`` and ``handoff/2to1/schedar_hje.lef``,
-as run 034 wrote them. A strap's x is its west edge.
+as runs 034 and 036 wrote them. A strap's x is its west edge.
 
 .. list-table::
    :header-rows: 1
@@ -836,6 +839,12 @@ abstract and pin list, so the abstract and the pin list in ``handoff/2to1/``
 equal release 1.5's but for the run in their headers, and a slot planned
 for release 1.5 takes revision 4 with no change.
 
+Release 1.8 changes only the derivative's layout, whose placement holds
+the registers behind each clock gate together. Its clock arrivals, timing
+models, standalone SDCs and spare list are new, so a chip tree balanced for
+release 1.7's derivative must be balanced again for the arrivals given
+under Figures.
+
 The die is 262.98 um by 132.57 um (34,863 um2), as the ``SIZE`` of the
 abstract gives it, where the strip is 371.03 um by 94.50 um. The core is
 260.82 um by 130.41 um and keeps the strip's margin of 1.08 um on every
@@ -929,10 +938,10 @@ What differs for the chip:
      - ``handoff/2to1/``, at 1.0 GHz on the derivative's layout
    * - ``core_clk`` minimum period of the SS model
      - under Timing models
-     - 894.6 ps
+     - 952.0 ps
    * - clock gates in the routed netlist
      - 202, with 144 copies of 54 gates
-     - 234, with 176 copies of 54 gates
+     - 127, with 69 copies of 42 gates
    * - scan chains
      - under Figures
      - the strip's lengths, in an order of its own
@@ -944,43 +953,49 @@ What differs for the chip:
 
 The timing models hold the same arcs as the strip's and the grade's,
 because the function is revision 4's. The Liberty files of each corner
-were compared with the strip's by the one-off script described under
-Revision 4, with the same result. The figures of every arc are the
-derivative's own.
+were compared with the strip's in the way described under Revision 4, with
+the same result. The figures of every arc are the derivative's own.
 
 The six standalone SDCs are written at 1.0 GHz (``core_clk`` at 1,000 ps and
 ``hclk`` at 2,500 ps in ``func``, both at 10 ns in ``shift``). They equal
 the strip's files but for their headers and the port delays, which hold
 the clock arrivals of the derivative's layout. The clock reaches the
-registers about 33 ps earlier at SS than in the strip, so a chip tree
+registers about 18 ps earlier at SS than in the strip, so a chip tree
 balanced for the strip must be balanced again for the derivative. The mean
 arrivals and the insertion delays are given under Figures.
 
 The project's clock report of the derivative failed on the trunk wire
-below M6 alone, as for the strip, and its figures stand under Figures. A
+below M6 alone, as for the strip, and its figures stand under Figures.
+Unlike the strip's, its worst ``core_clk`` transition at SS and FF is at
+the clock pin of a clock gate copy, not at the input of a clock buffer. A
 flat harness of two derivative engines read the paths inside the engines as
-the block alone within 0.0015 ps, and the derivative's Liberty model agreed
+the block alone within 0.0044 ps, and the derivative's Liberty model agreed
 with flat timing within 8 ps in all 52 port groups, as given under Flat
 timing.
 
-The worst setup path of the derivative is a stream input.
-``s_axis_tkeep[27]`` into ``u_ingress.beat_malformed`` leaves +96.5 ps at
-SS, so a probe stream that reaches the pins more than 96.5 ps after its
-400 ps budget would miss.
+The worst setup path of the derivative runs inside tag bank 3's sequencer,
+from ``g_tag_bank[3].u_bank_sequencer.u_write_back.read_pointer[0]`` to
+``g_tag_bank[3].u_bank_sequencer.stage_request[36]``, and leaves +50.3 ps
+at SS. Both of its ends are inside the block, so no port budget is at
+stake. Of the paths through a port, the one from ``s_axis_tkeep[39]``
+leaves the least at SS (+75.5 ps), so a probe stream that reaches the pins
+more than 75.5 ps after its 400 ps budget would miss.
 
 Figures
 -------
 
 These figures are from run 034, the release run of 1.7, which built commit
-``50e7025`` in a clean clone with ``make signoff SIGNOFF_ARGS=--record``,
-and the 2:1 derivative in a second clean clone with ``make signoff-2to1
-SIGNOFF_ARGS=--record``. It built the strip's layout and views from the
-source folders and signed them off: **SIGNOFF PASS** with 30 checks
-passed, ``rebuilt`` among them, so the rebuilt views equal those in
-``handoff/``. The record check did not compare, since ``--record`` wrote
-the figures into ``runs/signoff.csv``. The project's clock report failed on
-the trunk wire below M6 alone, as described under Clocks and resets, and
-the other own checks passed.
+``50e7025`` in a clean clone with ``make signoff SIGNOFF_ARGS=--record``.
+It built the strip's layout and views from the source folders and signed
+them off: **SIGNOFF PASS** with 30 checks passed, ``rebuilt`` among them,
+so the rebuilt views equal those in ``handoff/``. The record check did not
+compare, since ``--record`` wrote the figures into ``runs/signoff.csv``.
+The project's clock report failed on the trunk wire below M6 alone, as
+described under Clocks and resets, and the other own checks passed.
+Release 1.8 keeps the strip's and the grade's views and figures of run
+034. Its release run, run 036, rebuilt both layouts byte for byte from
+commit ``80e78d9`` and signed them off again (**SIGNOFF PASS**, 30 checks
+passed each).
 
 .. list-table::
    :header-rows: 1
@@ -1068,13 +1083,15 @@ the other own checks passed.
      - 0.0002 ps (``func``), 0.0005 ps (``shift``)
      - ``make standalone-sdc-check``
 
-The 2:1 derivative's figures are from run 034 as well, which built its
-layout and views from the source folders and signed them off:
-**SIGNOFF PASS** with 29 checks passed, ``rebuilt`` among them. Its own
-checks passed but the project's clock report, which failed on the trunk
-wire below M6 alone.
+The 2:1 derivative's figures are from run 036, the release run of 1.8,
+which built commit ``80e78d9`` with ``make signoff-2to1
+SIGNOFF_ARGS=--record``. It built the derivative's layout and views from
+the source folders and signed them off: **SIGNOFF PASS** with 29 checks
+passed, ``rebuilt`` among them, so the rebuilt views equal those in
+``handoff/2to1/``. Its own checks passed but the project's clock report,
+which failed on the trunk wire below M6 alone.
 
-.. list-table:: The 2:1 derivative, run 034
+.. list-table:: The 2:1 derivative, run 036
    :header-rows: 1
 
    * - figure
@@ -1086,68 +1103,68 @@ wire below M6 alone.
      -
      - the abstract
    * - ``core_clk`` mean arrival at the registers
-     - 201.9 ps
-     - 135.9 ps
+     - 216.7 ps
+     - 146.6 ps
      - sign-off
    * - ``hclk`` mean arrival at the registers
-     - 59.9 ps
-     - 38.2 ps
+     - 60.1 ps
+     - 38.6 ps
      - sign-off
    * - ``core_clk`` insertion delay, earliest to latest sink
-     - 171.3 to 220.6 ps
-     - 115.2 to 153.1 ps
+     - 175.0 to 242.3 ps
+     - 119.4 to 169.7 ps
      - the models' clock tree arcs
    * - ``hclk`` insertion delay, earliest to latest sink
-     - 40.6 to 47.4 ps
-     - 28.2 to 32.0 ps
+     - 41.6 to 48.8 ps
+     - 29.1 to 33.7 ps
      - the models' clock tree arcs
    * - ``core_clk`` at every sink, late and derated, and skew
-     - 207.5 to 241.3 ps, 33.8 ps (limit 80 ps)
+     - 214.9 to 264.2 ps, 49.4 ps (limit 80 ps)
      -
      - the project's clock report
    * - ``core_clk`` SRAM clock pins, late and derated
-     - 212.6 to 241.3 ps
+     - 224.8 to 264.2 ps
      -
      - the project's clock report
    * - ``core_clk`` worst clock transition, pins over 60 ps
-     - 54.3 ps, none
-     - 44.6 ps, none
+     - 56.5 ps, none
+     - 50.3 ps, none
      - the project's clock report
    * - ``hclk`` worst clock transition, pins over 60 ps
-     - 30.6 ps, none
-     - 17.6 ps, none
+     - 30.1 ps, none
+     - 17.7 ps, none
      - the project's clock report
    * - ``core_clk`` trunk wire below M6
-     - 66.8 um of 13,635 um, on 366 nets, in 5,032 pieces of at most
-       0.225 um, at most 0.97 um on a net
+     - 32.9 um of 4,946 um, on 184 nets, in 2,535 pieces of at most
+       0.140 um, at most 1.15 um on a net
      -
      - the project's clock report
    * - worst setup slack, ``func``
-     - +96.5 ps
-     - +314.8 ps
+     - +50.3 ps
+     - +311.2 ps
      - sign-off
    * - worst setup slack, ``func``, on the hand-off parasitics
-     - +95.0 ps
-     - +315.7 ps
+     - +50.3 ps
+     - +310.7 ps
      - ``make standalone-sdc-check``
    * - worst hold slack, ``func``, on the hand-off parasitics
-     - +27.3 ps
-     - +9.04 ps
+     - +27.8 ps
+     - +9.09 ps
      - ``make standalone-sdc-check``
    * - worst hold slack, both modes
-     - +27.3 ps
-     - +8.64 ps
+     - +27.8 ps
+     - +9.09 ps
      - sign-off
    * - pins over the 90 ps slew limit, worst slew
-     - none, 75.0 ps
-     - none, 52.6 ps
+     - none, 72.9 ps
+     - none, 52.5 ps
      - sign-off's slew reports
    * - static IR drop, block share, every M9 strap ideal
-     - 0.87% (6.1 mV) on ``VDD``, 1.56% (10.9 mV) on ``VSS``
+     - 0.77% (5.4 mV) on ``VDD``, 0.83% (5.8 mV) on ``VSS``
      -
      - sign-off
    * - power at the bench workload
-     - 97.5 mW
+     - 97.3 mW
      -
      - sign-off
    * - scan chain lengths
@@ -1156,8 +1173,8 @@ wire below M6 alone.
      -
      - the scan stitch report
    * - standalone SDCs against the project's, largest slack gap of 1,693
-     - 0.0001 ps (``func``), 0.0005 ps (``shift``)
-     - 0.0001 ps (``func``), 0.0001 ps (``shift``)
+     - 0.0002 ps (``func``), 0.0010 ps (``shift``)
+     - 0.0002 ps (``func``), 0.0010 ps (``shift``)
      - ``make standalone-sdc-check``
 
 Not checked
